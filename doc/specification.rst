@@ -1,0 +1,429 @@
+.. ===========================================================================
+.. specification.rst: RMSC remosaic engine specification
+.. ===========================================================================
+
+=====================================
+RMSC Remosaic Engine: Specification
+=====================================
+
+1. Design
+=========
+
+The block ``rmsc`` converts RGBW raw data from a 50-Mpixel sensor into Bayer
+data for the camera ISP of a phone application processor. The ISP has one
+instance for each main-camera pipe. Pixels arrive on AXI4-Stream at one pixel
+per clock in stripes of up to 2,048 pixels, and leave the same way, with no
+backpressure in either direction. Configuration is written over AXI4-Lite.
+
+Each pixel passes, in order, an input stage, a raw window with white
+interpolation, a residual seed, ``PASSES`` refinement passes and a Bayer
+output stage. ``PASSES`` is 3 (section 12). The latency is fixed and does not
+depend on data, bypass or strength, because an autofocus statistics path
+beside the block is matched to it.
+
+The block is implemented flat in ASAP7 with 16 SRAM macros, at 960 MHz for
+the base revision and 1.0 GHz after timing ECO on the routed base.
+
+2. Pixel format and colour pattern
+==================================
+
+2.1 Colour filter array
+-----------------------
+
+Coordinates are absolute in the frame. The stripe's first pixel has the
+absolute phases ``X_PHASE`` and ``Y_PHASE`` (0 to 3) from the STRIPE
+register, so a pixel at stripe column ``x`` and row ``y`` has
+``xa = x + X_PHASE`` and ``ya = y + Y_PHASE``. Only ``xa mod 4`` and
+``ya mod 4`` matter.
+
+White lies on the checkerboard where ``xa + ya`` is even. Every other site
+holds a colour chosen by ``((ya >> 1) & 1, (xa >> 1) & 1)``:
+
+========  ========  =======
+ya bit 1  xa bit 1  colour
+========  ========  =======
+0         0         R
+0         1         G
+1         0         G
+1         1         B
+========  ========  =======
+
+The 4 x 4 tile at phase (0, 0) is therefore::
+
+    W R W G
+    R W G W
+    W G W B
+    G W B W
+
+Along a row or a column the same colour repeats every 4 pixels, so the sites
+at x - 2 and x + 2 of a colour site hold one colour.
+
+The output is RGGB Bayer on the same absolute coordinates: R where ``ya`` and
+``xa`` are both even, B where both are odd, G elsewhere.
+
+2.2 Number formats
+------------------
+
+The following formats are used inside the block.
+
+==============  ======  ===============================================
+Quantity        Bits    Format
+==============  ======  ===============================================
+raw pixel       12      unsigned, 0 to 4,095
+white (W)       12      unsigned, 0 to 4,095
+residual (D)    13      two's complement, -4,095 to 4,095; -4,096 is
+                        the unknown code
+stored pixel    51      W, then the R, G and B residuals (W in bits
+                        50:39, D_R in 38:26, D_G in 25:13, D_B in 12:0)
+strength        8       unsigned, 16 is unity
+weight          7       unsigned, 1 to 64 for a known neighbour
+==============  ======  ===============================================
+
+A residual is a colour value minus white at the same site. The unknown code
+-4,096 never results from arithmetic, because every computed residual is
+clamped to -4,095 to 4,095.
+
+2.3 Black level
+---------------
+
+The input stage subtracts the black level of the site's channel (R, G, B or
+W, from BLACK_RG and BLACK_BW) and clamps the result at zero. In block bypass
+no black level is subtracted.
+
+3. Stripes and timing at the ports
+==================================
+
+3.1 Stripe structure
+--------------------
+
+A stripe is ``HEIGHT`` lines of ``WIDTH`` pixels in raster order. Its first
+pixel carries ``s_axis_tuser``, and the last pixel of each line carries
+``s_axis_tlast``. A line's pixels arrive on consecutive clocks. Between lines
+the source leaves at least 8 clocks with ``s_axis_tvalid`` low, so a line
+time is ``T = WIDTH + 8`` clocks in the sustained case, and 2,048 pixels take
+2,056 clocks.
+
+The block counts pixels. A line ends at its ``WIDTH``-th pixel, and
+``s_axis_tlast`` is only checked against that count.
+
+After the last line a stripe needs vertical blanking: at least ``6 T + 8``
+clocks with ``s_axis_tvalid`` low between the last pixel of one stripe and
+the first pixel of the next (8 idle clocks after the last line, then six
+whole line times). The input stage uses the first ``2 + PASSES`` of these
+line times to issue virtual lines (section 4.1).
+
+``WIDTH`` is 4 to 2,048 and ``HEIGHT`` is at least 4, so that every colour is
+present at every phase. Throughput within a stripe is ``WIDTH`` pixels in
+``T`` clocks. With the blanking, a stripe of 972 lines or more carries
+0.99 Gpixel/s at 1.0 GHz.
+
+3.2 Output
+----------
+
+The output stream has the input's structure: ``HEIGHT`` lines of ``WIDTH``
+pixels, ``m_axis_tuser`` on the first pixel of the stripe and
+``m_axis_tlast`` on the last pixel of each line. The pixels of a line leave
+on consecutive clocks. ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` are 0 while ``m_axis_tvalid`` is low.
+
+3.3 Latency
+-----------
+
+The latency is the number of ``clk`` cycles from the edge at which a pixel is
+presented on ``s_axis`` to the edge at which the same pixel position is
+presented on ``m_axis``. For a source that sends lines at the sustained
+cadence of ``T`` clocks it is exactly::
+
+    L = 2 T + 14 + PASSES x (T + 10)
+
+The terms follow from the window geometry and the pipeline:
+
+=============================  ===============  ================  =========
+Section                        Geometric delay  Pipeline clocks   Total
+=============================  ===============  ================  =========
+input stage                    0                2                 2
+raw window, white, seed        2 T + 2          8                 2 T + 10
+each refinement pass           T + 1            9                 T + 10
+output stage                   0                2                 2
+=============================  ===============  ================  =========
+
+At ``WIDTH`` = 2,048 and three passes, L = 10,324 clocks, one clock inside
+the specification's limit of two line times plus 15 clocks plus one line and
+ten clocks a pass (10,325).
+
+When the source leaves more than 8 idle clocks between lines, the geometric
+terms follow the actual line-to-line distance. Virtual lines are always
+issued at the cadence ``T``.
+
+4. Units
+========
+
+4.1 Input stage
+---------------
+
+The input stage registers the AXI4-Stream input next to its pins, counts
+columns and lines, applies the black level and checks the stripe's markers.
+The register file's settings are copied into the input stage's shadow when a
+stripe is accepted (section 6.2).
+
+After the last pixel of line ``HEIGHT - 1`` the input stage issues
+``2 + PASSES`` virtual lines of ``WIDTH`` beats each, the first starting 9
+clocks after that pixel and each following one ``T`` clocks after the one
+before. A virtual line carries no data and gives the units below it the
+look-ahead rows that the bottom edge needs.
+
+Pixels that arrive while no stripe is open are dropped (section 7).
+
+4.2 Raw window and line-buffer sequencer
+----------------------------------------
+
+The four raw line buffers hold the four lines above the incoming line, one
+line a macro, ten pixels a word (section 9). The sequencer counts columns
+and lines, drives the macros' addresses and enables, and selects the window
+rows. The raw window holds a 5 x 5 array of 12-bit pixels around the centre
+``(x, y)``, which is the pixel two lines and two columns behind the incoming
+one.
+
+All four stripe edges are mirrored without repeating the edge pixel: column
+-1 reads column 1, -2 reads 2, ``WIDTH`` reads ``WIDTH - 2`` and
+``WIDTH + 1`` reads ``WIDTH - 3``, and rows likewise with ``HEIGHT``. Taps
+beyond the right edge are taken in the idle clocks after each line, and rows
+below the bottom edge in the virtual lines. Mirrored taps never read a macro
+word that holds a line outside the stripe.
+
+4.3 White interpolation
+-----------------------
+
+At a white site W is the pixel itself. At a colour site ``c`` at ``(x, y)``
+the unit forms two classifiers from the window, where ``P(dx, dy)`` is the
+pixel at ``(x + dx, y + dy)`` after mirroring::
+
+    H = |P(-1,0) - P(1,0)| + CH
+        + |2 P(0,-1) - P(-2,-1) - P(2,-1)| + |2 P(0,1) - P(-2,1) - P(2,1)|
+    V = |P(0,-1) - P(0,1)| + CV
+        + |2 P(-1,0) - P(-1,-2) - P(-1,2)| + |2 P(1,0) - P(1,-2) - P(1,2)|
+    CH = |P(-2,0) - P(2,0)|
+    CV = |P(0,-2) - P(0,2)|
+
+The four neighbours at distance 1 are white sites, and so are the second
+difference taps. ``CH`` and ``CV`` compare two sites of one colour.
+
+Where a colour tap is mirrored onto a site of another colour, which happens
+at columns 1 and ``WIDTH - 2`` and rows 1 and ``HEIGHT - 2``, both ``CH``
+and ``CV`` are taken as 0. Otherwise a horizontal edge in a red area would
+be compared against green, and the wrong direction would be chosen along
+every stripe boundary.
+
+W is then the rounded mean of the two white neighbours along the direction
+of the smaller classifier, or of all four on a tie::
+
+    H < V:  W = (P(-1,0) + P(1,0) + 1) >> 1
+    V < H:  W = (P(0,-1) + P(0,1) + 1) >> 1
+    H = V:  W = (P(-1,0) + P(1,0) + P(0,-1) + P(0,1) + 2) >> 2
+
+The classifiers follow the adaptive colour plane interpolation of
+*Demosaicking with Neural Networks, Aberration and Multi-frame Fusion*,
+section 1.7, adapted to this pattern. A second derivative of the centre
+colour is not used, because along a row the same colour repeats only every
+four pixels.
+
+4.4 Residual seed
+-----------------
+
+At a colour site of colour ``k`` the seed forms ``D(k) = C - W`` from the
+site's own pixel ``C`` and the interpolated W, and marks the other two
+residuals unknown. At a white site all three residuals are unknown. The
+stored pixel is W and the three residuals.
+
+In block bypass the seed places the centre pixel, which the input stage has
+left without black-level subtraction, in the W field and marks all residuals
+unknown.
+
+4.5 Refinement pass
+-------------------
+
+Each pass takes a 3 x 3 window of stored pixels around the centre ``c``, one
+line and one column behind its input, with mirrored edges as in section 4.2.
+For each channel ``k`` (R, G, B) and each of the eight neighbours ``n`` it
+forms a weight::
+
+    if D(k,n) = unknown:          w(k,n) = 0
+    else
+        dW = |W(n) - W(c)|
+        if D(k,c) = unknown:      d = dW
+        else:                     d = dW + |D(k,n) - D(k,c)|
+        p = d x STRENGTH                      (22 bits)
+        g = 63 if p >= 1024, else p >> 4     (so g is min(p >> 4, 63))
+        w(k,n) = WT[g]
+
+``WT[i] = floor(64 / (1 + i) + 1/2)`` for ``i`` from 0 to 63, so WT[0] is 64
+and WT[63] is 1. A known neighbour never has weight zero, and a centre that
+is still unknown takes its weights from white alone.
+
+The sums are::
+
+    S(k) = sum of w(k,n)                 (0 to 512)
+    N(k) = sum of w(k,n) x D(k,n)        (22-bit two's complement)
+
+If ``S(k)`` is 0 the result is unknown. Otherwise the quotient comes from a
+normalizing reciprocal table and one multiply::
+
+    m  = position of the leading one of S(k)       (0 to 9)
+    e  = 9 - m
+    M  = S(k) << e                                 (512 to 1,023)
+    i  = (M >> 2) & 127
+    R  = RT[i] = floor(2^20 / (512 + 4 i) + 1/2)    (1,028 to 2,048)
+    s  = 20 - e
+    Q  = floor((N(k) x R + 2^(s-1)) / 2^s)
+    Q  = clamped to -4,095 to 4,095
+
+The table is exact where ``M`` is a multiple of 4, which covers every sum of
+equal power-of-two weights. Elsewhere the quotient can exceed its operands by
+up to 0.6%, and the clamp keeps a saturated residual from wrapping or
+becoming the unknown code.
+
+The site's own measured residual is then restored: at a colour site of
+colour ``k`` the output ``D(k)`` is the centre's input ``D(k)``. The W field
+passes unchanged. A bypassed pass forwards its centre pixel unchanged through
+its own line buffer and pipeline, so the latency is the same. Every pass is
+bypassed while the block is.
+
+The weighting follows the adaptive weighted colour-difference interpolation
+of *High Performance Image Demosaicing Hardware Designs*, chapter 3.
+
+Two passes fill every residual inside a stripe, because every site lies
+within two steps of a sample of each colour. At some corners and phases the
+nearest sample is three steps away and needs the third pass. A residual that
+is known at the input of a pass stays known at its output.
+
+4.6 Bayer output stage
+----------------------
+
+The output stage forms the pixel of the Bayer colour ``k`` at the site::
+
+    out = clamp(W + D(k), 0, 4095),  with an unknown D(k) taken as 0
+
+In block bypass the output is the W field. Virtual lines are dropped. The
+stage registers ``m_axis`` next to its pins.
+
+5. Reference model
+==================
+
+``model/rmsc_model.py`` implements sections 2 to 4 bit for bit and gives the
+expected output stripe for any input stripe and register setting. The
+testbench compares every output pixel with the model's vectors in
+``tests/cases``.
+
+6. Configuration
+================
+
+6.1 Registers
+-------------
+
+The registers are listed in the interface description (``doc/interface.rst``).
+The core reads them only through shadows.
+
+6.2 Shadows
+-----------
+
+When a stripe is accepted the input stage copies every setting from the
+register file into its shadow. A start-of-stripe tag travels with the first
+pixel of the stripe, and when it reaches the raw window, each pass and the
+output stage, that unit copies the settings it needs from the shadow of the
+unit before it, never from the register file. A write therefore takes effect
+for the next accepted stripe, every unit of a stripe works with the same
+settings, and a stripe's last pixels keep their own settings while the next
+stripe enters. A reset of ``axil_clk`` alone leaves the shadows untouched.
+
+7. Errors
+=========
+
+The input stage flags each error below in STATUS and goes on as stated.
+
+============  ==================================================  ==========================================
+Flag          Cause                                               Action
+============  ==================================================  ==========================================
+ERR_LINE      ``s_axis_tlast`` missing on a line's last pixel,    counting goes on; pixels in the gap are
+              present on another pixel, or a pixel within 8       dropped; the stripe's data is not defined
+              clocks after a line's last pixel
+ERR_START     ``s_axis_tuser`` on a pixel other than a stripe's   the pixel is taken as ordinary data, or
+              first, or a pixel without it while no stripe is     dropped where no stripe is open
+              open
+ERR_BLANK     ``s_axis_tuser`` earlier than ``6 T + 8`` clocks    the stripe is rejected
+              after the previous stripe's last pixel
+ERR_SIZE      ``s_axis_tuser`` while WIDTH is outside 4 to        the stripe is rejected
+              2,048 or HEIGHT is under 4
+============  ==================================================  ==========================================
+
+The pixels of a rejected stripe are dropped without further flags until the
+next ``s_axis_tuser``, and nothing of it is output. A stripe with ERR_LINE or
+ERR_START keeps its structure at the output (``HEIGHT`` lines of ``WIDTH``
+pixels), so the next stripe is unaffected.
+
+8. Resets and clocks
+====================
+
+``axil_clk`` is ``clk`` divided by 2, with rising edges aligned to ``clk`` at
+the pins. The register file runs on ``axil_clk``, everything else on
+``clk``. Values cross from the register file to the shadows as synchronous
+paths of one ``clk`` period. Status events from the ``clk`` domain are held
+for exactly two ``clk`` cycles, so one ``axil_clk`` edge samples each.
+
+Each reset pin is sampled by two plain flip-flops of its own clock with no
+asynchronous clear, so both assertion and release reach the logic
+synchronously, two cycles after the pin. A reset pulse must last at least
+two cycles of its own clock, with the clock running. In ``test_mode`` the
+synchronizer output is replaced by the pin.
+
+A reset of ``rst_n`` alone clears the core: stripes in flight are lost,
+``m_axis_tvalid`` falls, the stripe-in-progress bit clears and the next
+stripe must start with ``s_axis_tuser``. The register file keeps its
+contents. A reset of ``axil_rst_n`` alone returns the registers to their
+reset values and the AXI4-Lite port to idle, while the core finishes its
+stripes with its shadows. No port accepts a transfer while the logic behind
+it is in reset, and both accept one in the first cycle after their reset
+ends.
+
+9. Memories
+===========
+
+Every macro is single-port and sits behind a wrapper. Read data are valid in
+the cycle after a read and are captured in that cycle.
+
+The memories are organized as follows.
+
+===========  ===================  =====  ============================  ==========================================
+Buffer       Macro                Count  Line layout                   Accesses in every 10 clocks
+===========  ===================  =====  ============================  ==========================================
+raw lines    ``fakeram_256x128``  4      one line a macro, 10 pixels   each macro one read; the macro of the
+                                         x 12 bits a word, 205 words   oldest line also one write
+                                         at 2,048 pixels
+pass lines   ``fakeram7_256x256`` 4 a    two lines, each over a pair   each macro at most one read and one write
+                                  pass   of macros (even and odd
+                                         words), 5 pixels x 51 bits
+                                         a word
+===========  ===================  =====  ============================  ==========================================
+
+10. Clock gating and test
+=========================
+
+Only datapath registers are gated: each pass's arithmetic while the pass is
+bypassed or no stripe is in it, and the raw window's arithmetic while no
+stripe is in it. Port registers, marker checks, valid bits and counters run
+on the free clock. Every gate's enable is forced on while its domain's reset
+is asserted, and its test enable is ``scan_en``.
+
+Scan is full, with 16 chains stitched by placement, each within one clock
+domain. The scan ports stand in the RTL with ``scan_out`` tied low until the
+chains are stitched.
+
+11. Floorplan and clocking
+==========================
+
+This section is completed with the floorplan (``doc/floorplan.rst``).
+
+12. Sizing
+==========
+
+This section records the cell count of the first synthesis and the choice of
+``PASSES``.
