@@ -272,15 +272,16 @@ normalizing reciprocal table and one multiply::
     e  = 9 - m
     M  = S(k) << e                                 (512 to 1,023)
     i  = (M >> 2) & 127
-    R  = RT[i] = floor(2^20 / (512 + 4 i) + 1/2)    (1,028 to 2,048)
-    s  = 20 - e
+    R  = RT[i] = floor(2^24 / (512 + 4 i) + 1/2)    (16,448 to 32,768)
+    s  = 24 - e
     Q  = floor((N(k) x R + 2^(s-1)) / 2^s)
     Q  = clamped to -4,095 to 4,095
 
-The table is exact where ``M`` is a multiple of 4, which covers every sum of
-equal power-of-two weights. Elsewhere the quotient can exceed its operands by
-up to 0.6%, and the clamp keeps a saturated residual from wrapping or
-becoming the unknown code.
+Where ``M`` is a multiple of 4, which covers every sum of equal
+power-of-two weights, the table entry is within 1/30,000 of ``2^s / S``, so
+the mean of equal residuals is reproduced exactly. Elsewhere the dropped low
+bits of ``M`` let the quotient exceed its operands by up to 0.6%, and the
+clamp keeps a saturated residual from wrapping or becoming the unknown code.
 
 The site's own measured residual is then restored: at a colour site of
 colour ``k`` the output ``D(k)`` is the centre's input ``D(k)``. The W field
