@@ -1,0 +1,126 @@
+# ===========================================================================
+# Makefile: rmsc implementation flow from RTL through placement
+# ===========================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := place
+
+# One thread count for every tool, so that runs repeat exactly.
+THREADS       ?= 8
+BUILD         ?= build/flow
+RTL_DIR       ?= rtl
+SDC_FUNC      ?= constraints/rmsc_func.sdc
+
+include flow/settings.mk
+include tools/tools.mk
+
+REPORTS       := $(BUILD)/reports
+LOGS          := $(BUILD)/logs
+STAMPS        := $(BUILD)/stamps
+LIB_DIR       := $(BUILD)/lib
+
+RTL_FILES     := $(RTL_DIR)/rmsc_pkg.sv $(filter-out $(RTL_DIR)/rmsc_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+SYNTH_LIBS    := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(LVT_LIBS) $(SLVT_LIBS) $(DRIVER_LIBS)))
+MACRO_LIBS    := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACRO_LIB_NAMES)))
+LIBERTY_FILES := $(SYNTH_LIBS) $(MACRO_LIBS)
+
+export FLOW_OUT      = $(BUILD)
+export FLOW_REPORTS  = $(REPORTS)
+export FLOW_THREADS  = $(THREADS)
+export SDC_HELPER_DIR = /opt/signoff
+export RTL_FILES SDC_FUNC SYNTH_LIBS MACRO_LIBS LIBERTY_FILES
+
+# Scripts that each stage reads, beside its own.
+COMMON        := flow/load.tcl flow/checks.tcl flow/timing.tcl flow/constraints.tcl \
+                 flow/settings.mk tools/tools.mk tools/pnr_hooks.tcl
+FLOORPLAN_TCL := flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl flow/taps.tcl \
+                 flow/pdn.tcl flow/m7_reserve.tcl flow/scan_swap.tcl
+
+comma         := ,
+empty         :=
+space         := $(empty) $(empty)
+
+.PHONY: synth floorplan place_global place picture equivalence checks ci-flow clean FORCE
+
+synth:        $(BUILD)/1_synth.v
+floorplan:    $(BUILD)/2_floorplan.odb
+place_global: $(BUILD)/3_global_place.odb
+place:        $(BUILD)/4_place.odb
+picture:      $(REPORTS)/placed_die.png
+equivalence:  $(BUILD)/equivalence/passed
+checks:       $(BUILD)/checks.passed
+ci-flow:      synth floorplan place_global checks equivalence
+
+# ---------------------------------------------------------------- stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when it
+# changes, so a stage reruns only when the content of its inputs changed.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "$(2)"; sha256sum $(3); } | sha256sum > $(STAMPS)/$(1).new
+	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash
+endef
+
+# A stage's tool run, logged, with its wall time added to the run times.
+define run_stage
+	@mkdir -p $(REPORTS) $(LOGS)
+	@echo "== $(1)"
+	@start=$$(date +%s); $(2) 2>&1 | tee $(LOGS)/$(1).log > /dev/null || { tail -20 $(LOGS)/$(1).log; echo "== $(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/run_times.txt
+endef
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,synth,$(THREADS),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.mk tools/tools.mk)
+
+$(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v FORCE
+	$(call stamp,floorplan,$(THREADS),$< $(SDC_FUNC) $(COMMON) $(FLOORPLAN_TCL))
+
+$(STAMPS)/place_global.hash: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,place_global,$(THREADS),$< $(SDC_FUNC) $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl)
+
+$(STAMPS)/place.hash: $(BUILD)/3_global_place.odb FORCE
+	$(call stamp,place,$(THREADS),$< $(SDC_FUNC) $(COMMON) flow/detail_place.tcl)
+
+$(STAMPS)/checks.hash: $(BUILD)/3_global_place.odb FORCE
+	$(call stamp,checks,$(THREADS),$< $(SDC_FUNC) $(COMMON) flow/check_layout.tcl)
+
+$(STAMPS)/picture.hash: $(BUILD)/4_place.def FORCE
+	$(call stamp,picture,,$< flow/picture.tcl)
+
+$(STAMPS)/equivalence.hash: $(BUILD)/3_global_place.v FORCE
+	$(call stamp,equivalence,$(THREADS),$< $(RTL_FILES) $(EQUIVALENCE_FILES) flow/strip_port.py tools/tools.mk)
+
+# ---------------------------------------------------------------- libraries
+# Run-time copies of the slow-corner views, unpacked where the kit packs them.
+$(LIB_DIR)/%.lib:
+	@mkdir -p $(LIB_DIR)
+	@if [ -f $(KIT_LIB_DIR)/$*.lib.gz ]; then gunzip -c $(KIT_LIB_DIR)/$*.lib.gz > $@; else cp $(KIT_LIB_DIR)/$*.lib $@; fi
+
+# ---------------------------------------------------------------- stages
+$(BUILD)/1_synth.v: $(STAMPS)/synth.hash | $(LIBERTY_FILES)
+	$(call run_stage,synth,$(SYNTH_RUN))
+	@cat $(REPORTS)/synth_counts.txt
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(LIBERTY_FILES)
+	$(call run_stage,floorplan,$(PNR_SDC_ENV) $(PNR_RUN) flow/floorplan.tcl)
+
+$(BUILD)/3_global_place.odb $(BUILD)/3_global_place.v &: $(STAMPS)/place_global.hash | $(LIBERTY_FILES)
+	$(call run_stage,place_global,$(PNR_SDC_ENV) $(PNR_RUN) flow/global_place.tcl)
+
+$(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(STAMPS)/place.hash | $(LIBERTY_FILES)
+	$(call run_stage,place,$(PNR_SDC_ENV) $(PNR_RUN) flow/detail_place.tcl)
+
+$(BUILD)/checks.passed: $(STAMPS)/checks.hash | $(LIBERTY_FILES)
+	$(call run_stage,checks,$(PNR_SDC_ENV) $(PNR_RUN) flow/check_layout.tcl)
+	@touch $@
+
+$(REPORTS)/placed_die.png: $(STAMPS)/picture.hash
+	$(call run_stage,picture,$(PICTURE_RUN) flow/picture.tcl)
+
+# ---------------------------------------------------------------- equivalence
+include tools/equivalence.mk
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
