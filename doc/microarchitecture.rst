@@ -23,12 +23,13 @@ Instance                    Module                           Function
 ``u_window``                ``rmsc_raw_window``              raw line buffers, sequencer, 5 x 5 window
 ``u_white``                 ``rmsc_white_interp``            classifiers and W
 ``u_seed``                  ``rmsc_residual_seed``           stored pixel with the seed residual
-``u_pass[p]``               ``rmsc_pass``                    refinement pass ``p`` (generate loop)
+``g_pass[p].u_pass``        ``rmsc_pass``                    refinement pass ``p`` (generate loop)
 ``u_output``                ``rmsc_output_stage``            Bayer pixel, port register
 ``u_gate_front``            ``rmsc_clock_gate``              gate of the white and seed datapath
 ==========================  ===============================  ==================================================
 
-Leaf wrappers: ``rmsc_sram_raw`` (``fakeram_256x128``), ``rmsc_sram_pass``
+Each pass instantiates ``rmsc_pass_channel`` three times, once for each
+residual channel. Leaf wrappers: ``rmsc_sram_raw`` (``fakeram_256x128``), ``rmsc_sram_pass``
 (``fakeram7_256x256``) and ``rmsc_clock_gate`` (an ASAP7 ``ICG`` cell). The
 package ``rmsc_pkg`` holds ``PASSES``, the configuration field positions, the
 register offsets and the weight and reciprocal tables as constant functions.
@@ -109,3 +110,42 @@ flags. The output stage raises a pulse when the last pixel of a stripe
 leaves. ``rmsc_status_events`` holds each pulse for exactly two ``clk``
 cycles for the register file, and counts stripes in flight (accepted and not
 yet output) for the BUSY bit.
+
+6. Line-buffer schedules
+========================
+
+6.1 Raw lines
+-------------
+
+The four raw macros share one address bus, one write flag and one 120-bit
+write-data bus, and only their enables differ. Line ``r`` is written into the
+macro that held line ``r - 4``, after that macro's word has been read for the
+window. Inside a line, word ``j + 1`` of every macro is read at pixel 8 of
+word ``j``, and a completed word is written at its pixel 9, so each macro
+sees one read and one write in every 10 clocks. In the gap after a line the
+partial last word is written 1 clock after the line's last pixel when the
+line has one word, else 8 clocks after it, and word 0 of the next line is
+read 7 clocks after it. Virtual lines are not written, and only lines inside
+the stripe are read.
+
+At a line boundary with ``WIDTH mod 10 = 1`` and a gap of exactly 8 clocks,
+one read and one write come 9 clocks after the previous ones. No schedule
+avoids this, because such a line period of ``10 J + 9`` clocks holds
+``J + 1`` words. The macro has no minimum access spacing, so the rule of 10
+clocks is a power figure and not a functional limit.
+
+6.2 Pass lines
+--------------
+
+Each pass keeps two stored lines. Word ``w`` of a line (columns ``5 w`` to
+``5 w + 4``) lies in the even macro for even ``w`` and in the odd macro for
+odd ``w``. Word ``w >= 1`` of both stored lines is read at column ``5 w - 2``
+and captured in the next cycle. The incoming line replaces the older stored
+line, whose word ``w`` is written at column ``5 w + 5``, counting past the
+end of the line for a partial last word (at most 5 clocks after the last
+pixel). Word 0 of each stored line is held in a 255-bit register instead of
+a macro, because a pass does not know ``WIDTH``, and with only 8 idle clocks
+a read at a line's last pixel and the first read of the next line could
+otherwise come 9 clocks apart in one macro. Reads and writes never share a
+cycle, and each macro sees at most one read and one write in every 10
+columns.

@@ -421,10 +421,98 @@ chains are stitched.
 11. Floorplan and clocking
 ==========================
 
-This section is completed with the floorplan (``doc/floorplan.rst``).
+11.1 Core
+---------
+
+The core is sized from the synthesized cell area and the macro area at 50%
+utilization, with an aspect ratio of 1.4:1:
+
+=========================  ============  ==========================================
+Quantity                   Value         Derivation
+=========================  ============  ==========================================
+macro area                 38,526 um2    4 x 16.72 x 84 plus 12 x 33.25 x 84
+standard-cell area         11,121 um2    first synthesis (section 12)
+core area                  100,511 um2   (11,121 + 39,134) / 0.50, with the plan's
+                                         macro figure
+core                       378 x 270 um  1.4:1, height rounded up to 2.16 um steps
+                                         so that the macro pins meet the M4 tracks
+die                        382.3 x       core plus a 2.16 um margin on every side
+                           274.3 um
+logic band                 102 um        270 um less two macro rows of 84 um
+=========================  ============  ==========================================
+
+11.2 Macros
+-----------
+
+The macros stand in a north row and a south row along the core's edges,
+unrotated (R0 or MY), as facing pairs whose pin edges look into one vertical
+channel that opens onto the logic band. A pair holds one line store, so its
+write bus is shared and its read data are selected in the channel. From west
+to east the floor holds the input stage, the raw pairs, pass 0, pass 1,
+pass 2 and the output stage, so the pixel data flow from the west pins to the
+east pins. The channels are 13 um wide for a raw pair and 20 um for a pass
+pair, and every macro has a 2 um keep-out.
+
+===========  ==========  ==============  ======================================
+Pairs        Macros      x (um)          Rows
+===========  ==========  ==============  ======================================
+raw lines    4 x 256x128  32.2 to 78.6   one pair north, one pair south
+pass 0       4 x 256x256  82.6 to 169.1  line 0 north, line 1 south
+pass 1       4 x 256x256  173.1 to 259.6 line 0 north, line 1 south
+pass 2       4 x 256x256  263.6 to 350.1 line 0 north, line 1 south
+===========  ==========  ==============  ======================================
+
+11.3 Pins, layers and power
+---------------------------
+
+Pixel inputs are on the west edge, pixel outputs on the east edge, the
+AXI4-Lite port with ``axil_clk`` and ``axil_rst_n`` on the north edge, and
+``clk``, ``rst_n`` and the scan and test pins on the south edge. Signals
+route on M1 to M7. Every third M7 track over the whole die is blocked by a
+routing obstruction for the ISP fabric that crosses above the block. Power
+uses the M1 and M2 rails, M9 straps of 1.6 um at a 10 um pitch over the
+core, and M8 straps over the macros, with via stacks kept off the blocked
+M7 tracks. The supply pins are the M9 straps.
+
+M8 straps over the standard-cell rows were not used, because a strap there
+leaves the rails under it without a via stack where the blocked M7 tracks
+fall, so the rows are fed from M9 directly.
+
+11.4 Clocks and scan
+--------------------
+
+``clk`` reaches every flip-flop of the core and the clock pins of the 16
+macros; ``axil_clk`` reaches the register file and its reset synchronizer.
+The clock trees are built with the layout (not yet done). Scan has 16
+chains stitched by placement, 15 on ``clk`` and one on ``axil_clk``, with
+the reset synchronizers left out.
 
 12. Sizing
 ==========
 
-This section records the cell count of the first synthesis and the choice of
-``PASSES``.
+The first synthesis of the full design gave the counts below (run
+``r01``, RTL at commit 8a6b01b).
+
+==============  ========  ============
+Unit            Cells     Area (um2)
+==============  ========  ============
+input stage     863       113.9
+raw window      3,631     491.2
+white           1,719     238.1
+seed            259       45.6
+pass 0          26,170    3,367.8
+pass 1          26,139    3,364.9
+pass 2          26,119    3,358.5
+output stage    170       25.2
+register file   725       103.8
+other           156       12.4
+total           85,951    11,121.4
+==============  ========  ============
+
+A pass is about 26,000 cells against the plan's estimate of 12,000. Most of
+it is the 24 strength multiplies and 24 weight multiplies of the three
+channels. The same synthesis with four passes (run ``r01-p4``) gave
+112,287 cells and 20 macros. Three passes come nearest
+to the planned 50,000 cells, so ``PASSES`` is 3, and the block keeps the 16
+macros of the plan. The count stays under the specification's ceiling of
+100,000 cells.
