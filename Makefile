@@ -41,7 +41,7 @@ comma         := ,
 empty         :=
 space         := $(empty) $(empty)
 
-.PHONY: synth floorplan place_global place picture equivalence checks ci-flow clean FORCE
+.PHONY: synth floorplan place_global place picture equivalence checks ci-flow ci clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
@@ -119,6 +119,19 @@ $(REPORTS)/placed_die.png: $(STAMPS)/picture.hash
 
 # ---------------------------------------------------------------- equivalence
 include tools/equivalence.mk
+
+# ---------------------------------------------------------------- continuous integration
+# The sign-off groups that need only the sources, the model and check tests,
+# the flow through global placement with its equivalence proof, the early
+# sign-off and the floorplan targets on the globally placed design.
+CI_OUT        ?= build/ci
+PLACED_DEF    := $(BUILD)/3_global_place.def
+
+ci: ci-flow
+	signoff run signoff/rmsc.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	python3 -m pytest -q tests/model tests/checks
+	signoff run signoff/rmsc.toml --early $(PLACED_DEF) --out $(CI_OUT)/early
+	python3 scripts/check_targets.py $(PLACED_DEF) --settings flow/settings.mk
 
 clean:
 	rm -rf $(BUILD)

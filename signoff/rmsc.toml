@@ -1,0 +1,65 @@
+# ===========================================================================
+# rmsc.toml: sign-off configuration of the rmsc block
+# ===========================================================================
+
+include = "signoff/rmsc.limits.toml"
+design  = "design.json"
+
+# axil_clk is clk divided by 2 with aligned edges, and the SDC times the two
+# together.
+related_clocks = [["clk", "axil_clk"]]
+
+# ================================================================ layout
+
+[files]
+synth = "build/flow/1_synth.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
+
+# ================================================================ modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rmsc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rmsc_shift.sdc"]
+
+# ================================================================ macros
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# ================================================================ scan
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are swapped in after the floorplan and stitched after global placement"
+
+# ================================================================ crossings
+
+# Each reset pin is sampled by two plain flops of its own clock. test_mode
+# replaces the synchronizer output by the pin, so the entries hold only in
+# the functional mode, where case analysis keeps test_mode low.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axil_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through a two-flop synchronizer on axil_clk"
+
+# ================================================================ power
+
+[power]
+workload = "test=workload"
