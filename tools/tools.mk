@@ -25,3 +25,7 @@ EQCHECK_RUN        = $(EQCHECK) --config
 EQUIVALENCE_FILES  = tools/equivalence.mk tools/eqcheck_job.yaml
 
 PYTHON             = python3
+
+# ---------------------------------------------------------------- simulation
+# Second simulator of the testbench, beside Verilator
+export BENCH_SIMULATOR = poppy sim --threads 4
