@@ -41,7 +41,7 @@ comma         := ,
 empty         :=
 space         := $(empty) $(empty)
 
-.PHONY: synth floorplan place_global place picture equivalence checks ci-flow ci clean FORCE
+.PHONY: synth floorplan place_global place picture equivalence checks ci-flow bench ci clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
@@ -127,7 +127,11 @@ include tools/equivalence.mk
 CI_OUT        ?= build/ci
 PLACED_DEF    := $(BUILD)/3_global_place.def
 
-ci: ci-flow
+# Every bench run in Verilator and in the second simulator
+bench:
+	BENCH_BUILD=build/bench tb/run_bench.sh
+
+ci: ci-flow bench
 	signoff run signoff/rmsc.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
 	python3 -m pytest -q tests/model tests/checks
 	signoff run signoff/rmsc.toml --early $(PLACED_DEF) --out $(CI_OUT)/early
