@@ -30,8 +30,8 @@ covers it. A cover marked *not run yet* belongs to a later stage of the flow.
      - high
      - Both clocks are created from one period variable, ``axil_clk`` at
        exactly twice ``clk``, and listed as related clocks.
-     - func-mode timing of a register-file to shadow path (one ``clk``
-       period); ``signoff --early`` sdc check in CI
+     - early sign-off ``sdc`` and ``constrained`` checks in CI; func-mode
+       timing of register-file to shadow paths at one ``clk`` period
    * - R2
      - A second derivative of the centre colour needs samples 4 pixels away,
        outside the 5 x 5 window; a flat patch (W 1,400, R 800) gave W 1,600.
@@ -39,8 +39,8 @@ covers it. A cover marked *not run yet* belongs to a later stage of the flow.
      - Classifiers from W differences, the same-colour pair at distance 2
        and W second differences; W from the directional mean of white
        neighbours (specification section 4.3).
-     - model tests of a flat patch and of horizontal and vertical edges;
-       bench pixel comparison
+     - model tests ``test_flat_patch`` and the edge tests; every bench run
+       compares every pixel with the model
    * - R3
      - At a white site in pass 1 the centre residual is unknown, so the
        gradient is about 4,100, every weight rounds to zero and the residual
@@ -48,16 +48,15 @@ covers it. A cover marked *not run yet* belongs to a later stage of the flow.
      - high
      - An unknown centre takes its gradient from white alone, and the weight
        table gives a known neighbour at least 1.
-     - model test that every residual inside a stripe is known after two
-       passes; bench comparison
+     - model tests of the two-pass fill and of the unknown centre; bench
+       runs ``workload`` and ``phases``
    * - R4
      - Settings captured at the start of a stripe reach the tail of the
        previous stripe still in the passes.
      - high
      - A start-of-stripe tag travels with the data and each unit loads its
        shadow when the tag arrives; passes keep their own counters.
-     - bench run of back-to-back stripes at the minimum blanking with
-       settings changed between them
+     - bench run ``back_to_back``
    * - R5
      - Virtual lines after a stripe collide with a next stripe that starts
        too soon.
@@ -65,32 +64,31 @@ covers it. A cover marked *not run yet* belongs to a later stage of the flow.
      - Vertical blanking of at least ``6 T + 8`` idle clocks, an early start
        flagged (ERR_BLANK) and the stripe rejected; throughput stated within
        a stripe.
-     - bench error run with a start inside the blanking;
-       ``FIGURE pixels_per_clock``
+     - bench run ``errors`` (start one clock inside and exactly at the
+       limit); ``FIGURE pixels_per_clock`` of run ``workload``
    * - R6
      - Clock gates closed in reset and before the first ``tuser`` leave the
        output valid unknown after reset.
      - high
      - Only datapath registers are gated; control and port registers run on
        the free clock; every enable is forced on during reset.
-     - four-state reset simulation (*not run yet*); gate-level bench runs
-       from all ones (sign-off gatesim, *not run yet*)
+     - bench runs in the four-state simulator; own four-state reset
+       simulation and sign-off gatesim (*not run yet*)
    * - R7
      - Corners at some phases, a bypassed pass or a stripe under 4 pixels
        leave residuals unknown.
      - high
      - Minimum stripe 4 x 4 (smaller rejected with ERR_SIZE); an unknown
        residual is taken as 0 at the output.
-     - bench runs over all 16 phase pairs at the four corners and with each
-       pass bypassed; model test of the third pass at a corner
+     - bench runs ``phases`` and ``bypass``; model test of the third pass
+       at a corner
    * - R8
      - One-cycle events cross the 2:1 boundary unseen or twice.
      - high
      - Shadows in the ``clk`` domain, events held for two ``clk`` cycles,
        hardware set wins over write-1-to-clear, ``axil_rst_n`` alone leaves
        the shadows.
-     - bench runs with events at both ``clk`` phases and an ``axil_rst_n``
-       reset in mid-stripe
+     - bench runs ``events`` and ``resets``
    * - R9
      - Nothing bounds the SLVT share or the ECO's touched share.
      - medium
@@ -122,8 +120,9 @@ covers it. A cover marked *not run yet* belongs to a later stage of the flow.
      - low
      - All four edges are mirrored and mirrored taps never select a macro
        line outside the stripe.
-     - bench corner runs; gate-level runs from random memory contents
-       (*not run yet*)
+     - bench run ``phases``, which caught a stale line at the top edge
+       after a wider stripe (fixed); sign-off gatesim from random memory
+       contents (*not run yet*)
    * - S1
      - A register write early in a stripe reaches units downstream before
        the stripe's tag, so one stripe leaves with mixed settings.
@@ -131,25 +130,26 @@ covers it. A cover marked *not run yet* belongs to a later stage of the flow.
      - Settings are read from the register file once, when the input stage
        accepts the stripe; every later unit loads from the shadow of the
        unit before it.
-     - bench run writing CONTROL and STRENGTH while a stripe is in flight
+     - bench run ``back_to_back`` (writes of CONTROL and STRENGTH in
+       flight)
    * - S2
      - Reciprocal rounding turns a saturated residual of -4,095 into -4,101,
        which wraps to +4,091 or saturates to the unknown code.
      - high
      - Every computed residual is clamped to -4,095 to +4,095; only an
        all-zero weight sum gives the unknown code.
-     - model test and bench run with W 4,095 and R 0 everywhere
+     - model test and bench run ``saturation``
    * - S3
      - An asynchronous reset assertion reaches ordinary D inputs at any time
        and can corrupt the domain that is still running.
      - high
      - Both assertion and release pass through two plain flip-flops with no
        asynchronous clear; a minimum pulse of two clocks is specified.
-     - bench runs of each reset alone in mid-traffic
+     - bench run ``resets``
    * - S4
      - A mirrored colour tap at columns 1 and ``WIDTH - 2`` (rows 1 and
        ``HEIGHT - 2``) compares two colours, so the classifier picks the
        wrong direction along stripe edges.
      - medium
      - Both colour terms are taken as 0 at those columns and rows.
-     - model test and bench run on a horizontal edge in a red surface
+     - model tests and bench run ``saturation`` (edge cases)
