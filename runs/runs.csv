@@ -2,3 +2,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cell_area_um2,
 r01-p4,8a6b01b,synthesis,,,,,,,14512.7,112287,PASSES=4 sizing synthesis only
 r01,8a6b01b,global placement,-316.1,-2013.0,,,,102060,12651.0,91352,scan_out paths before repair; worst functional -67.3 in pass 2 sums
 r01,8a6b01b,placement,20.2,0.0,,,,102060,12700.8,91408,ideal clocks; SLVT 8.8%
+b01,b715ee3,bench and mutants,,,,,,,,,bench 9/9 runs; mutants 47 caught 3 survived; pixels_per_clock 0.99659; latency 10324
