@@ -122,16 +122,16 @@ include tools/equivalence.mk
 
 # ---------------------------------------------------------------- continuous integration
 # The sign-off groups that need only the sources, the model and check tests,
-# the flow through global placement with its equivalence proof, the early
-# sign-off and the floorplan targets on the globally placed design.
+# the flow through global placement with its equivalence proof, then the
+# early sign-off and the floorplan targets on the legalized placement.
 CI_OUT        ?= build/ci
-PLACED_DEF    := $(BUILD)/3_global_place.def
+PLACED_DEF    := $(BUILD)/4_place.def
 
 # Every bench run in Verilator and in the second simulator
 bench:
 	BENCH_BUILD=build/bench tb/run_bench.sh
 
-ci: ci-flow bench
+ci: ci-flow place bench
 	signoff run signoff/rmsc.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
 	python3 -m pytest -q tests/model tests/checks
 	signoff run signoff/rmsc.toml --early $(PLACED_DEF) --out $(CI_OUT)/early
