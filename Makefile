@@ -1,5 +1,5 @@
 # ===========================================================================
-# Makefile: rmsc implementation flow from RTL through placement
+# Makefile: rmsc implementation flow from RTL to GDS
 # ===========================================================================
 
 SHELL         := /bin/bash
@@ -119,6 +119,9 @@ $(REPORTS)/placed_die.png: $(STAMPS)/picture.hash
 
 # ---------------------------------------------------------------- equivalence
 include tools/equivalence.mk
+
+# ---------------------------------------------------------------- back end
+include flow/backend.mk
 
 # ---------------------------------------------------------------- continuous integration
 # The sign-off groups that need only the sources, the model and check tests,

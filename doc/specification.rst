@@ -483,7 +483,12 @@ fall, so the rows are fed from M9 directly.
 
 ``clk`` reaches every flip-flop of the core and the clock pins of the 16
 macros; ``axil_clk`` reaches the register file and its reset synchronizer.
-The clock trees are built with the layout (not yet done). Scan has 16
+Both trees are built after placement. The macros' clock pins are taken off
+before the tree is built and hung on the register tree afterwards, each with
+its own buffer, so that the macros are clocked with their registers rather
+than on an early tree of their own. A chain of buffers at the ``axil_clk``
+port brings that tree's insertion delay to that of ``clk``, because every
+crossing is timed as one ``clk`` period. Scan has 16
 chains stitched by placement, 15 on ``clk`` and one on ``axil_clk``, with
 the reset synchronizers left out.
 
