@@ -3,3 +3,6 @@ r01-p4,8a6b01b,synthesis,,,,,,,14512.7,112287,PASSES=4 sizing synthesis only
 r01,8a6b01b,global placement,-316.1,-2013.0,,,,102060,12651.0,91352,scan_out paths before repair; worst functional -67.3 in pass 2 sums
 r01,8a6b01b,placement,20.2,0.0,,,,102060,12700.8,91408,ideal clocks; SLVT 8.8%
 b01,b715ee3,bench and mutants,,,,,,,,,bench 9/9 runs; mutants 47 caught 3 survived; pixels_per_clock 0.99659; latency 10324
+r02,b715ee3,clock tree,51.8,0.0,9.9,,,102060,,,after repair at 50 ps margin; hold at FF; before repair -25.6 setup and -46.5 hold
+r02,b715ee3,global route,47.3,0.0,8.2,0,,102060,,,10.4% of tracks used
+r02,b715ee3,detailed route,46.1,0.0,8.8,0,0,102060,13124.3,96889,extracted; 0 endpoints fail at 1.000 ns (WNS +4.5); SLVT 11.0%; utilization 51.5%
