@@ -1,0 +1,43 @@
+# ===========================================================================
+# own_checks.mk: project checks beside sign-off on the built layout
+# ===========================================================================
+
+include tools/sim.mk
+
+OWN_FLOW    ?= build/flow
+OWN_OUT     ?= build/own_checks
+OWN_REPORT  ?= $(OWN_FLOW)/reports/own_checks.txt
+OWN_PYTHON  ?= python3
+
+.PHONY: own-checks
+
+# A script prints one RESULT line per figure it judges. A run that ends
+# without one, or with an exit code that its lines do not explain, is
+# entered as FAIL, so that a crash never reads as a pass.
+define own_check
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	  $(2) > $(OWN_OUT)/$(1).log 2>&1; status=$$?; \
+	  grep '^RESULT ' $(OWN_OUT)/$(1).log > $(OWN_OUT)/$(1).result; \
+	  if [ ! -s $(OWN_OUT)/$(1).result ] || { [ $$status -ne 0 ] && ! grep -q ' FAIL$$' $(OWN_OUT)/$(1).result; }; then \
+	    echo "RESULT $(1) exit=$$status - FAIL" >> $(OWN_OUT)/$(1).result; \
+	  fi; \
+	  awk '{ printf "%-28s %-30s %-6s %s\n", $$2, $$3, $$4, $$5 }' $(OWN_OUT)/$(1).result | tee -a $(OWN_REPORT).new; \
+	  echo "   $$(( $$(date +%s) - start )) s, log in $(OWN_OUT)/$(1).log"
+endef
+
+own-checks:
+	@mkdir -p $(OWN_OUT) $(dir $(OWN_REPORT))
+	@rm -f $(OWN_REPORT).new
+	$(call own_check,scan_shift,$(OWN_PYTHON) scripts/scan_shift.py $(OWN_FLOW)/6_final.v \
+	    --chains $(OWN_FLOW)/reports/scan_chains.txt --out $(OWN_OUT)/scan_shift)
+	$(call own_check,reset_unknowns,$(OWN_PYTHON) scripts/reset_unknowns.py rtl \
+	    $(OWN_FLOW)/1_synth.v $(OWN_FLOW)/6_final.v --out $(OWN_OUT)/reset)
+	$(call own_check,slvt_share,$(OWN_PYTHON) scripts/slvt_share.py $(OWN_FLOW)/6_final.def)
+	$(call own_check,utilization,$(OWN_PYTHON) scripts/utilization.py $(OWN_FLOW)/4_place.def \
+	    $(OWN_FLOW)/6_final.def)
+	$(call own_check,clock_spread,$(OWN_PYTHON) scripts/clock_spread.py $(OWN_FLOW)/reports/final_clocks.txt)
+	$(call own_check,m7_free,$(OWN_PYTHON) scripts/m7_free.py $(OWN_FLOW)/6_final.def)
+	@mv $(OWN_REPORT).new $(OWN_REPORT)
+	@echo "Own checks: $(OWN_REPORT)"
+	@! grep -q ' FAIL$$' $(OWN_REPORT)
