@@ -41,7 +41,7 @@ comma         := ,
 empty         :=
 space         := $(empty) $(empty)
 
-.PHONY: synth floorplan place_global place picture equivalence checks ci-flow bench ci clean FORCE
+.PHONY: synth floorplan place_global place picture equivalence checks ci-flow bench ci signoff clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
@@ -123,6 +123,10 @@ include tools/equivalence.mk
 # ---------------------------------------------------------------- back end
 include flow/backend.mk
 
+# ---------------------------------------------------------------- own checks
+OWN_FLOW      = $(BUILD)
+include flow/own_checks.mk
+
 # ---------------------------------------------------------------- continuous integration
 # The sign-off groups that need only the sources, the model and check tests,
 # the flow through global placement with its equivalence proof, then the
@@ -139,6 +143,15 @@ ci: ci-flow place bench
 	python3 -m pytest -q tests/model tests/checks
 	signoff run signoff/rmsc.toml --early $(PLACED_DEF) --out $(CI_OUT)/early
 	python3 scripts/check_targets.py $(PLACED_DEF) --settings flow/settings.mk
+
+# ---------------------------------------------------------------- sign-off
+# Every stage to GDS, the whole sign-off and the project's own checks. Its
+# failures are the next work, so the own checks run even when sign-off fails.
+SIGNOFF_OUT   ?= build/signoff/full
+
+signoff: final
+	signoff run signoff/rmsc.toml --out $(SIGNOFF_OUT); status=$$?; \
+	    $(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -90,9 +90,73 @@ Number  Mutant                                                Reason it changes 
                                                               the last-line flag
 ======  ====================================================  ==========================================
 
-4. Not run yet
+4. Own checks
+=============
+
+The targets that sign-off does not measure are held by six short scripts
+in ``scripts/``. Each prints one line per figure with its key, figure,
+limit and result, and ``make own-checks`` collects these lines in
+``build/flow/reports/own_checks.txt``. A script that cannot read its input
+or run its simulation reports FAIL.
+
+The scan shift runs the routed netlist in the four-state simulator with
+``scan_en`` and ``test_mode`` high and both clocks at the 100 MHz shift
+rate. Every ``scan_in`` pin gets its own pattern of 64 alternating bits and
+then pseudo-random bits, 2,028 cycles in all, which is twice the longest
+chain plus 64. The output of each chain must follow its own input after the
+chain length of the chain report, inverted once for every flop and inverter
+on the chain, because the scan flop has only ``QN``.
+
+The reset run starts every register and macro output from X, holds both
+reset pins low for 16 ``clk`` cycles with the clocks running and the other
+inputs idle, and then samples the control outputs in the middle of each of
+256 ``clk`` cycles, from the fifth cycle after the release on. The outputs
+are ``m_axis_tvalid``, ``tuser``, ``tlast`` and ``tdata``, and the
+AXI4-Lite ``awready``, ``wready``, ``bvalid``, ``bresp``, ``arready``,
+``rvalid`` and ``rresp``.
+
+The SLVT share counts logic cells, without fill, decap and tap cells and
+macros. Utilization is the area of cells, taps and macros over the box of
+the placement rows, and is bounded at 70%, above which this floor is not
+expected to route. The clock spread takes every register and macro clock
+pin of the clock report at the slow corner, and judges the spread of each
+clock and the largest arrival difference between a ``clk`` sink and an
+``axil_clk`` sink against 60 ps. The M7 check takes every third M7 track
+from the first, as the DEF defines the tracks, and looks for any wire,
+patch or via of a routed net that overlaps one.
+
+The checks gave the results below on the routed base layout.
+
+========================================  ========================  =============================  =======  ======
+Check                                     Key                       Figure                         Limit    Result
+========================================  ========================  =============================  =======  ======
+scan shift, 16 chains, 14,925 flops       scan_shift                0 chains failing               0        PASS
+reset, RTL                                reset_unknowns_rtl        0 unknown samples              0        PASS
+reset, synthesized netlist                reset_unknowns_1_synth    0 unknown samples              0        PASS
+reset, routed netlist                     reset_unknowns_6_final    0 unknown samples              0        PASS
+SLVT share, routed netlist                slvt_share                10.98% (10,648 of 96,934)      28%      PASS
+utilization, detailed placement           utilization_4_place       51.08%                         70%      PASS
+utilization, routed                       utilization_6_final       51.54%                         70%      PASS
+clock spread, slow corner                 clock_spread              51.9 ps (``clk`` against       60 ps    PASS
+                                                                    ``axil_clk``)
+reserved M7 tracks, 1,992 tracks          m7_free                   0 of 31,962 M7 shapes          0        PASS
+========================================  ========================  =============================  =======  ======
+
+At the slow corner the ``clk`` spread is 35.7 ps over 14,743 registers and
+16 macros, and the ``axil_clk`` spread is 2.0 ps over 202 registers. The
+whole set takes about 45 s. ``tests/checks/test_own_checks.py`` shows every
+script failing on a small bad input: a cut chain, two flops exchanged
+between chains, a register file whose ``rvalid`` register lost its reset, a
+netlist with 29% SLVT cells, a core at 80%, a tree with 75.7 ps of spread,
+an incomplete clock report, and a wire and a via on a reserved M7 track.
+
+The SLVT share of the 1.0 GHz revision is not measured yet, because that
+revision does not exist. The scan shift cannot see two flops that changed
+places within one chain, since the chain report gives only the first and
+last flop of each chain.
+
+5. Not run yet
 ==============
 
-Gate-level simulation of the synthesized and routed netlists, coverage
-against the sign-off bar, the scan shift simulation and the four-state reset
-simulation of the own checks have not been run for this revision.
+Gate-level simulation and coverage are run by the sign-off command and are
+recorded with its run (``runs/``).
