@@ -7,6 +7,9 @@ source flow/load.tcl
 read_db $::env(FLOW_OUT)/3_global_place.odb
 source flow/constraints.tcl
 
+# A buffer at every port that switches, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
 estimate_parasitics -placement
 repair_design
 global_connect

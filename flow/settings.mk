@@ -72,5 +72,6 @@ PNR_SDC_ENV             =  RMSC_TEST_PINS_FREE=1
 
 export PNR_DONT_USE     =  DFFHQx4* DFFLQx4* DFFASRHQN* DFFL* DHL* DLL* *_ASAP7_75t_R
 export PLACE_DENSITY    =  0.60
+export PORT_BUFFER      =  BUFx2_ASAP7_75t_L
 export PLACE_SEED       =  1
 export TIMING_PATHS     =  20
