@@ -59,6 +59,19 @@ from   = ["axil_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, released through a two-flop synchronizer on axil_clk"
 
+# ================================================================ structure
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (0b00) and SLVERR (0b10), so bit 0 of both responses is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+          "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "address bits 1:0 are ignored by the register map, and no register has a field in data bits 31:28"
+
 # ================================================================ power
 
 [power]
