@@ -132,7 +132,10 @@ write address and no write response is waiting, and WREADY likewise for
 write data. A write is performed at the ``axil_clk`` edge that accepts the
 later of its AW and W beats (or both), and BVALID rises after that edge.
 ARREADY is high while no read response is waiting, and RVALID rises after
-the edge that accepts AR. READY signals do not wait for VALID.
+the edge that accepts AR. READY signals do not wait for VALID, so the slave
+takes at most one write and one read in every two ``axil_clk`` cycles. The
+five handshake outputs are gated by the ``axil_rst_n`` synchronizer, so they
+are low while the port is in reset and live in the first cycle after it.
 
 Responses are OKAY (0b00) at every mapped offset and SLVERR (0b10) at an
 unmapped one. A write to an unmapped offset changes nothing, and a read there
@@ -161,6 +164,9 @@ write during ``axil_rst_n``                         not accepted (AWREADY and WR
 status event during ``axil_rst_n``                  lost
 two events of one kind in one ``axil_clk`` cycle    one flag set; STRIPES counts each completed stripe,
                                                     because two stripes never end within two ``clk`` cycles
+BUSY and STRIPES at a stripe's end                  BUSY clears no earlier than STRIPES counts the stripe;
+                                                    a read accepted 4 or more ``clk`` cycles after the last
+                                                    pixel sees both updated
 ==================================================  ===========================================================
 
 6. Resets

@@ -521,3 +521,11 @@ channels. The same synthesis with four passes (run ``r01-p4``) gave
 to the planned 50,000 cells, so ``PASSES`` is 3, and the block keeps the 16
 macros of the plan. The count stays under the specification's ceiling of
 100,000 cells.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit b715ee3, on which the testbench, the mutant
+check, coverage and the routed base of the sign-off were run. After it, an
+RTL change needs a reason from a report, a review finding or a failing
+test, and the commit that makes it states that reason.

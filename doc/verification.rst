@@ -155,8 +155,11 @@ revision does not exist. The scan shift cannot see two flops that changed
 places within one chain, since the chain report gives only the first and
 last flop of each chain.
 
-5. Not run yet
-==============
+5. Sign-off
+===========
 
-Gate-level simulation and coverage are run by the sign-off command and are
-recorded with its run (``runs/``).
+The block is one flat level, so the sign-off's timing is the flat timing
+of the whole block and no separate flat-timing script applies. Gate-level
+simulation of the synthesized and routed netlists from random and all-ones
+starts, coverage, equivalence and the layout checks are run by the sign-off
+command and recorded with its runs in ``runs/`` (``s01``, ``s02``).
