@@ -2,9 +2,9 @@
 .. integration.rst: notes for chip integration of rmsc
 .. ===========================================================================
 
-======================================
+=======================================
 RMSC Remosaic Engine: Integration Notes
-======================================
+=======================================
 
 1. Clocks
 =========

@@ -176,14 +176,14 @@ Each reset is sampled by a two-flop synchronizer of its own clock, so it acts
 two cycles after the pin, and must be held for at least two cycles with the
 clock running. A reset of one domain alone leaves the other running.
 
-============  ============================================  ===================================================
-Reset         Register file and AXI4-Lite port              Core and pixel ports
-============  ============================================  ===================================================
-``rst_n``     unchanged and running                         stripes in flight lost, ``m_axis_tvalid`` low,
-                                                            BUSY clear, input pixels ignored until the reset
-                                                            ends, then a stripe must start with ``tuser``
-``axil_rst_n``  registers to reset values, AWREADY, WREADY  unchanged; stripes in flight finish with their
-              and ARREADY low, BVALID and RVALID low        shadows; events during the reset are lost
-============  ============================================  ===================================================
+==============  ============================================  ===================================================
+Reset           Register file and AXI4-Lite port              Core and pixel ports
+==============  ============================================  ===================================================
+``rst_n``       unchanged and running                         stripes in flight lost, ``m_axis_tvalid`` low,
+                                                              BUSY clear, input pixels ignored until the reset
+                                                              ends, then a stripe must start with ``tuser``
+``axil_rst_n``  registers to reset values, AWREADY, WREADY    unchanged; stripes in flight finish with their
+                and ARREADY low, BVALID and RVALID low        shadows; events during the reset are lost
+==============  ============================================  ===================================================
 
 Both ports accept a transfer in the first cycle after their reset ends.

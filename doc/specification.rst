@@ -393,17 +393,17 @@ the cycle after a read and are captured in that cycle.
 
 The memories are organized as follows.
 
-===========  ===================  =====  ============================  ==========================================
-Buffer       Macro                Count  Line layout                   Accesses in every 10 clocks
-===========  ===================  =====  ============================  ==========================================
-raw lines    ``fakeram_256x128``  4      one line a macro, 10 pixels   each macro one read; the macro of the
-                                         x 12 bits a word, 205 words   oldest line also one write
-                                         at 2,048 pixels
-pass lines   ``fakeram7_256x256`` 4 a    two lines, each over a pair   each macro at most one read and one write
-                                  pass   of macros (even and odd
-                                         words), 5 pixels x 51 bits
-                                         a word
-===========  ===================  =====  ============================  ==========================================
+===========  ====================  =====  ============================  ==========================================
+Buffer       Macro                 Count  Line layout                   Accesses in every 10 clocks
+===========  ====================  =====  ============================  ==========================================
+raw lines    ``fakeram_256x128``   4      one line a macro, 10 pixels   each macro one read; the macro of the
+                                          x 12 bits a word, 205 words   oldest line also one write
+                                          at 2,048 pixels
+pass lines   ``fakeram7_256x256``  4 a    two lines, each over a pair   each macro at most one read and one write
+                                   pass   of macros (even and odd
+                                          words), 5 pixels x 51 bits
+                                          a word
+===========  ====================  =====  ============================  ==========================================
 
 10. Clock gating and test
 =========================
@@ -453,14 +453,14 @@ pass 2 and the output stage, so the pixel data flow from the west pins to the
 east pins. The channels are 13 um wide for a raw pair and 20 um for a pass
 pair, and every macro has a 2 um keep-out.
 
-===========  ==========  ==============  ======================================
-Pairs        Macros      x (um)          Rows
-===========  ==========  ==============  ======================================
-raw lines    4 x 256x128  32.2 to 78.6   one pair north, one pair south
-pass 0       4 x 256x256  82.6 to 169.1  line 0 north, line 1 south
-pass 1       4 x 256x256  173.1 to 259.6 line 0 north, line 1 south
-pass 2       4 x 256x256  263.6 to 350.1 line 0 north, line 1 south
-===========  ==========  ==============  ======================================
+===========  ===========  ===============  ======================================
+Pairs        Macros       x (um)           Rows
+===========  ===========  ===============  ======================================
+raw lines    4 x 256x128  32.2 to 78.6     one pair north, one pair south
+pass 0       4 x 256x256  82.6 to 169.1    line 0 north, line 1 south
+pass 1       4 x 256x256  173.1 to 259.6   line 0 north, line 1 south
+pass 2       4 x 256x256  263.6 to 350.1   line 0 north, line 1 south
+===========  ===========  ===============  ======================================
 
 11.3 Pins, layers and power
 ---------------------------

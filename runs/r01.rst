@@ -2,9 +2,9 @@
 .. r01.rst: first full synthesis and placement at 960 MHz
 .. ===========================================================================
 
-=====================================
+======================================
 Run r01: First Synthesis and Placement
-=====================================
+======================================
 
 The full design (RTL at commit 8a6b01b, three passes, 16 macros) was
 synthesized, floorplanned, globally placed and placed with repair at the
