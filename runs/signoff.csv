@@ -1,0 +1,18 @@
+name,figure,value
+rmsc,bench_latency_cycles,10324
+rmsc,bench_passes,3
+rmsc,bench_pixels_per_clock,0.996594
+rmsc,cell_area_um2,13265.8
+rmsc,core_area_um2,102060
+rmsc,die_area_um2,104878
+rmsc,excepted_endpoints,8
+rmsc,exceptions,8
+rmsc,hold_slack_ns,0.005213
+rmsc,latency_slack_cycles,1
+rmsc,max_delays_ns,3.125
+rmsc,period_ns,1.04167
+rmsc,power_mw,123.452
+rmsc,setup_slack_ns,0.096271
+rmsc,synth_cells,86051
+rmsc,timed_endpoints,67260
+rmsc,wire_length_um,770311

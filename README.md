@@ -8,45 +8,59 @@ and returns RGGB Bayer pixels with a fixed latency. It is implemented flat in
 ASAP7 with 16 SRAM macros, at 960 MHz for the base revision and 1.0 GHz after
 timing ECO on the routed base.
 
-![Placed layout, run r01: macro rows north and south, logic band between](runs/r01_placed.png)
+![Routed layout, run r03: 16 macros in a north and a south row, logic band between](runs/r03_routed.png)
 
 ## Targets and results
 
-The targets of the specification against the measured results. Each figure
-names the run that made it (records in [runs/](runs/)) and the commit of the
-design it was measured on.
+The targets of the specification against the measured results of the
+routed base at 960 MHz. Each figure names the run that made it (records in
+[runs/](runs/)) and the commit it was measured on. Run s02 is the whole
+sign-off of the routed layout of run r03 (RTL b715ee3, flow 9ab5666).
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock, base | 960 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | placed WNS +20.2 ps, ideal clocks | r01 | 8a6b01b |
-| Throughput | 0.996 pixels a clock or more within a stripe | 0.99659 | b01 | b715ee3 |
-| Latency, 2,048 pixels, 3 passes | 10,325 clocks at most | 10,324 | b01 | b715ee3 |
+| Core clock, base | 960 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack +96.3 ps at SS, hold +5.2 ps at FF | s02 | 9ab5666 |
+| Endpoints failing at 1.000 ns | recorded for the ECO | 0 (WNS +43.9 ps) | r03 | 9ab5666 |
+| Throughput | 0.996 pixels a clock or more within a stripe | 0.99659 | s02 | b715ee3 |
+| Latency, 2,048 pixels, 3 passes | 10,325 clocks at most | 10,324 | s02 | b715ee3 |
 | Size | about 50,000 cells, ceiling 100,000 | 85,951 cells at synthesis | r01 | 8a6b01b |
-| SLVT share | 28% of cells at most | 13.6% at synthesis, 8.8% placed | r01 | 8a6b01b |
-| Core | 1.4:1 at 50% utilization | 378 x 270 um, 50.6% at floorplan | r01 | 8a6b01b |
-| Routing layers | signals on M1 to M7, one M7 track in three reserved | 1,992 of 5,974 M7 tracks reserved | r01 | 8a6b01b |
-| Mutants | 85% of 30 and 70% of 20 in control | 47 of 50 caught | b01 | b715ee3 |
-| IR drop | 2.5% per rail at SS | not run | | |
-| Core clock, ECO | 1.0 GHz | not run | | |
-| Sign-off | SIGNOFF PASS | not run | | |
+| SLVT share | 28% of cells at most | 17.7% of the routed cells | r03 | 9ab5666 |
+| IR drop | 2.5% per rail at SS | 2.11% (13.3 mV), macros at 4 and 2 mW | s02 | 9ab5666 |
+| Core | 1.4:1 at 50% utilization | 378 x 270 um, 50.6% at floorplan, 51.7% routed | r03 | 9ab5666 |
+| Routing layers | signals on M1 to M7, one M7 track in three kept free | no signal shape on the 1,992 reserved tracks | r03 | 9ab5666 |
+| Port budgets | 420 ps in, 480 ps out, 950 ps AXI4-Lite, at both revisions | met in the sign-off's port and slack checks | s02 | 9ab5666 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | s02 | b715ee3 |
+| Mutants | 85% of 30 and 70% of 20 in control | 96.7% of all, 90% in control | s02 | b715ee3 |
+| Core clock, ECO | 1.0 GHz | not started | | |
+| Sign-off | SIGNOFF PASS at both revisions | SIGNOFF PASS at 960 MHz; the 1.0 GHz revision is not built | s02 | 9ab5666 |
 
 ## Status
 
-The block is not signed off. The figures above come from commit 8a6b01b
-(RTL, synthesis and placement) and commit b715ee3 (testbench and mutants).
+The base revision at 960 MHz is signed off: the whole sign-off of run s02
+on the routed layout of commit 9ab5666 (RTL frozen at b715ee3) ended in
+SIGNOFF PASS, with 28 checks passed in both modes at the slow, typical and
+fast corners, and the project's own checks (scan shift through all 16
+chains, four-state reset simulation of the RTL and both netlists, SLVT
+share, utilization, clock spread, reserved M7 tracks) pass on it.
+`signoff/pending` is empty.
 
-Closed: the specification, interface and review table; the reference model
-and its tests; the full RTL with three passes and 16 macros; the testbench,
-whose nine runs pass in both simulators; the sign-off's design, bench and
-mutant checks; synthesis, floorplan, power grid, scan insertion and
-placement with placed timing at 960 MHz; the equivalence proof of the
-placed netlist; the early sign-off of the constraints; and CI.
+Closed: the specification, interface and review table; the reference
+model; the RTL with three passes and 16 macros, frozen at commit b715ee3;
+the testbench, whose nine runs pass in both simulators; floorplan, power
+grid, scan, clock trees, routing, GDS and the whole sign-off at 960 MHz;
+CI, which passed on a clean clone in 15 minutes.
 
-Open: clock trees, routing, GDS and the whole sign-off in both modes
-(`signoff/pending` lists each item with its reason); the IR-drop figure,
-because M8 runs only over the macros; the 1.0 GHz ECO. The block is 86,000
-cells against the plan's 50,000, because a pass is 26,000 cells and not the
-estimated 12,000 (specification, section 12).
+Open: the 1.0 GHz revision, its ECO scripts, `signoff/rmsc_eco.toml` and its
+sign-off have not been started; the routed base has no endpoint failing at
+1.000 ns (run r03), so its rounds start from a clean base. The hand-off views
+other than the GDS, netlist and SPEF (LEF and Liberty of the block) are not
+written yet. M8 runs only over the macros, and the rows are fed from the M9
+straps (specification, section 11.3). The block is 86,000 cells against the
+plan's 50,000, because a pass is 26,000 cells and not the estimated 12,000
+(specification, section 12). DRC is judged by the sign-off on 219 of the
+die's 1,092 windows of 10 um, as it draws them. The macros are black boxes
+in DRC and LVS, and every figure that rests on their typical-only timing and
+power views is an estimate.
 
 ## Repository
 
@@ -77,6 +91,9 @@ tools named in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make place` | synthesis, floorplan, global and detailed placement into `build/flow` |
 | `make picture` | pictures of the placed layout |
+| `make final` | clock trees, routing, final timing, GDS and the routed picture |
+| `make own-checks` | the project's own checks on the routed layout |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off and the own checks |
 | `make bench` | every testbench run in both simulators |
 | `make ci` | the CI set: sign-off design, bench and mutant checks, model and check tests, the flow through global placement with its equivalence proof, the early sign-off and the floorplan target check |
 | `bash .ci/run` | installs what CI needs, then runs `make ci` |
