@@ -13,7 +13,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after a second reading of the plan. Each
 finding below is a failing case worked through the plan. The table gives its
 severity, the fix taken or the reason for none, and the test or run that
-covers it. A cover marked *not run yet* belongs to a later stage of the flow.
+covers it. A cover marked *not run yet* belongs to a later revision.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +30,9 @@ covers it. A cover marked *not run yet* belongs to a later stage of the flow.
      - high
      - Both clocks are created from one period variable, ``axil_clk`` at
        exactly twice ``clk``, and listed as related clocks.
-     - early sign-off ``sdc`` and ``constrained`` checks in CI; func-mode
-       timing of register-file to shadow paths at one ``clk`` period
+     - sign-off ``sdc`` and ``constrained`` checks (run s02, and the early
+       run in CI); register-file to shadow paths timed at one ``clk``
+       period in the ``slack`` check
    * - R2
      - A second derivative of the centre colour needs samples 4 pixels away,
        outside the 5 x 5 window; a flat patch (W 1,400, R 800) gave W 1,600.
@@ -73,7 +74,8 @@ covers it. A cover marked *not run yet* belongs to a later stage of the flow.
      - Only datapath registers are gated; control and port registers run on
        the free clock; every enable is forced on during reset.
      - bench runs in the four-state simulator; own four-state reset
-       simulation and sign-off gatesim (*not run yet*)
+       simulation of the RTL and both netlists; sign-off gatesim from
+       random and all-ones starts (run s02)
    * - R7
      - Corners at some phases, a bypassed pass or a stripe under 4 pixels
        leave residuals unknown.
@@ -94,20 +96,20 @@ covers it. A cover marked *not run yet* belongs to a later stage of the flow.
      - medium
      - The project's own script measures the SLVT share at both revisions;
        the ECO configuration bounds the touched share.
-     - SLVT share in the synthesis report; own check in ``make signoff``
-       (*not run yet*)
+     - own check ``slvt_share`` in ``make signoff`` (17.7% on the routed
+       base, run r03); the ECO's goal (*not run yet*)
    * - R10
      - IR drop judged at the typical corner reads about 2.6% at SS.
      - medium
      - The locked limits set the power corner to SS.
-     - sign-off ``ir`` check (*not run yet*)
+     - sign-off ``ir`` check at SS: 2.11% (run s02)
    * - R11
      - A base repaired to zero slack at 960 MHz leaves the ECO no headroom.
      - high
      - Stages of about 820 ps of LVT logic at SS, setup repaired to a margin,
        failing endpoints at 1.000 ns recorded.
-     - placed timing in ``runs/``; routed-base count at 1.000 ns (*not run
-       yet*)
+     - routed base repaired to a 45 ps setup margin; 0 endpoints fail at
+       1.000 ns (run r03)
    * - R12
      - The cell ceiling of 100,000 is twice the estimate.
      - none
@@ -122,7 +124,7 @@ covers it. A cover marked *not run yet* belongs to a later stage of the flow.
        line outside the stripe.
      - bench run ``phases``, which caught a stale line at the top edge
        after a wider stripe (fixed); sign-off gatesim from random memory
-       contents (*not run yet*)
+       contents (run s02)
    * - S1
      - A register write early in a stripe reaches units downstream before
        the stripe's tag, so one stripe leaves with mixed settings.
