@@ -53,3 +53,20 @@ outside the 219 of 1,092 windows that the sign-off draws, and the inside of
 the macros, which are black boxes. The rtl check rests 2,057 compare points
 of the normalizing multiplies on 20,000 random cycles, as the check allows.
 The 1.0 GHz revision was not part of this run.
+
+The worst path from the ``axil_clk`` domain to the ``clk`` domain at SS,
+read with OpenSTA from the sign-off's own database and parasitics and the
+functional constraints, launches at the ``axil_clk`` edge at 0 and is
+captured at the next ``clk`` edge at 1,041.7 ps, one ``clk`` period (R1):
+
+.. code-block:: text
+
+   Startpoint: u_regfile.x_phase_q[0]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by axil_clk)
+   Endpoint: u_input.out_data[8]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
+                    0.0    0.0   clock axil_clk (rise edge)
+                   21.4  273.6 ^ u_regfile.x_phase_q[0]$_DFFE_PP_/CLK (SDFHx3_ASAP7_75t_L)
+                        1013.6   data arrival time
+                 1041.7 1041.7   clock clk (rise edge)
+                   28.1 1297.0 ^ u_input.out_data[8]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_L)
+                        1249.4   data required time
+                         235.7   slack (MET)
