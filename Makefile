@@ -122,6 +122,7 @@ include tools/equivalence.mk
 
 # ---------------------------------------------------------------- back end
 include flow/backend.mk
+include flow/views.mk
 
 # ---------------------------------------------------------------- own checks
 OWN_FLOW      = $(BUILD)
@@ -149,7 +150,7 @@ ci: ci-flow place bench
 # failures are the next work, so the own checks run even when sign-off fails.
 SIGNOFF_OUT   ?= build/signoff/full
 
-signoff: final
+signoff: final views
 	signoff run signoff/rmsc.toml --out $(SIGNOFF_OUT); status=$$?; \
 	    $(MAKE) own-checks || status=1; exit $$status
 

@@ -52,9 +52,9 @@ CI, which passed on a clean clone in 15 minutes.
 
 Open: the 1.0 GHz revision, its ECO scripts, `signoff/rmsc_eco.toml` and its
 sign-off have not been started; the routed base has no endpoint failing at
-1.000 ns (run r03), so its rounds start from a clean base. The hand-off views
-other than the GDS, netlist and SPEF (LEF and Liberty of the block) are not
-written yet. M8 runs only over the macros, and the rows are fed from the M9
+1.000 ns (run r03), so its rounds start from a clean base. The hand-off
+Liberty views are timing models written by the layout tool from the routed
+block; they have not been checked against the block's own timing. M8 runs only over the macros, and the rows are fed from the M9
 straps (specification, section 11.3). The block is 86,000 cells against the
 plan's 50,000, because a pass is 26,000 cells and not the estimated 12,000
 (specification, section 12). DRC is judged by the sign-off on 219 of the
@@ -92,6 +92,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make place` | synthesis, floorplan, global and detailed placement into `build/flow` |
 | `make picture` | pictures of the placed layout |
 | `make final` | clock trees, routing, final timing, GDS and the routed picture |
+| `make views` | hand-off views in `build/flow/views`: LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, GDS |
 | `make own-checks` | the project's own checks on the routed layout |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off and the own checks |
 | `make bench` | every testbench run in both simulators |
