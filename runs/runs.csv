@@ -9,3 +9,4 @@ r02,b715ee3,detailed route,46.1,0.0,8.8,0,0,102060,13124.3,96889,extracted; 0 en
 s01,2dd23c3,sign-off,58.6,0.0,6.6,0,0,102060,13126.3,96934,whole sign-off on r02: every check passed its items; verdict FAIL only from stale pending rows plus electrical port_buffers (50 ports) and structure (listed bits); IR 1.83%; power 122.7 mW
 r03,9ab5666,detailed route,85.6,0.0,9.8,0,0,102060,13263.8,96923,port buffers added; 1.000 ns WNS +43.9 with 0 failing; SLVT 17.7%; clock spread 33.4 ps at SS
 s02,9ab5666,sign-off,96.3,0.0,5.2,0,0,102060,13265.8,96968,SIGNOFF PASS; IR 2.11%; power 123.5 mW; coverage 99.8/99.4%; mutants 96.7/90%
+s03,dbee208,sign-off from clean checkout,96.3,0.0,5.2,0,0,102060,13266,96968,28 checks pass with figures equal to s02; record errored: the clone predates runs/signoff.csv

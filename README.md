@@ -48,7 +48,9 @@ Closed: the specification, interface and review table; the reference
 model; the RTL with three passes and 16 macros, frozen at commit b715ee3;
 the testbench, whose nine runs pass in both simulators; floorplan, power
 grid, scan, clock trees, routing, GDS and the whole sign-off at 960 MHz;
-CI, which passed on a clean clone in 15 minutes.
+CI, which passed on a clean clone in 15 minutes; and `make signoff` from a
+clean checkout (run s03), which rebuilt the layout with every sign-off
+figure equal to run s02.
 
 Open: the 1.0 GHz revision, its ECO scripts, `signoff/rmsc_eco.toml` and its
 sign-off have not been started; the routed base has no endpoint failing at
