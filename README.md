@@ -56,13 +56,13 @@ Open: the 1.0 GHz revision, its ECO scripts, `signoff/rmsc_eco.toml` and its
 sign-off have not been started; the routed base has no endpoint failing at
 1.000 ns (run r03), so its rounds start from a clean base. The hand-off
 Liberty views are timing models written by the layout tool from the routed
-block; they have not been checked against the block's own timing. M8 runs only over the macros, and the rows are fed from the M9
-straps (specification, section 11.3). The block is 86,000 cells against the
-plan's 50,000, because a pass is 26,000 cells and not the estimated 12,000
-(specification, section 12). DRC is judged by the sign-off on 219 of the
-die's 1,092 windows of 10 um, as it draws them. The macros are black boxes
-in DRC and LVS, and every figure that rests on their typical-only timing and
-power views is an estimate.
+block; they have not been checked against the block's own timing. M8 runs only
+over the macros, and the rows are fed from the M9 straps (specification,
+section 11.3). The block is 86,000 cells against the plan's 50,000, because a
+pass is 26,000 cells and not the estimated 12,000 (specification, section 12).
+DRC is judged by the sign-off on 219 of the die's 1,092 windows of 10 um, as
+it draws them. The macros are black boxes in DRC and LVS, and every figure
+that rests on their typical-only timing and power views is an estimate.
 
 ## Repository
 
