@@ -122,6 +122,8 @@ include tools/equivalence.mk
 
 # ---------------------------------------------------------------- back end
 include flow/backend.mk
+include eco/eco.mk
+include tools/eco_equivalence.mk
 include flow/views.mk
 
 # ---------------------------------------------------------------- own checks
@@ -129,7 +131,8 @@ OWN_FLOW      = $(BUILD)
 include flow/own_checks.mk
 
 # ---------------------------------------------------------------- continuous integration
-# The sign-off groups that need only the sources, the model and check tests,
+# The sign-off groups that need only the sources (coverage among them, held
+# from RTL freeze on), the model and check tests,
 # the flow through global placement with its equivalence proof, then the
 # early sign-off and the floorplan targets on the legalized placement.
 CI_OUT        ?= build/ci
@@ -140,19 +143,26 @@ bench:
 	BENCH_BUILD=build/bench tb/run_bench.sh
 
 ci: ci-flow place bench
-	signoff run signoff/rmsc.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	python3 -m pytest -q tests/model tests/checks
 	signoff run signoff/rmsc.toml --early $(PLACED_DEF) --out $(CI_OUT)/early
 	python3 scripts/check_targets.py $(PLACED_DEF) --settings flow/settings.mk
 
 # ---------------------------------------------------------------- sign-off
-# Every stage to GDS, the whole sign-off and the project's own checks. Its
-# failures are the next work, so the own checks run even when sign-off fails.
-SIGNOFF_OUT   ?= build/signoff/full
+# Both revisions to GDS and their views, both whole sign-offs and the own
+# checks of each. Their failures are the next work, so every step runs even
+# when one before it fails.
+SIGNOFF_OUT     ?= build/signoff/full
+SIGNOFF_ECO_OUT ?= build/signoff/eco
 
-signoff: final views
-	signoff run signoff/rmsc.toml --out $(SIGNOFF_OUT); status=$$?; \
-	    $(MAKE) own-checks || status=1; exit $$status
+signoff: final eco views
+	status=0; \
+	    signoff run signoff/rmsc.toml --out $(SIGNOFF_OUT) || status=1; \
+	    signoff run signoff/rmsc_eco.toml --out $(SIGNOFF_ECO_OUT) || status=1; \
+	    $(MAKE) own-checks || status=1; \
+	    $(MAKE) own-checks OWN_FLOW=$(ECO_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/own_checks_eco \
+	        OWN_REPORT=$(ECO_OUT)/reports/own_checks.txt || status=1; \
+	    exit $$status
 
 clean:
 	rm -rf $(BUILD)
