@@ -10,3 +10,6 @@ s01,2dd23c3,sign-off,58.6,0.0,6.6,0,0,102060,13126.3,96934,whole sign-off on r02
 r03,9ab5666,detailed route,85.6,0.0,9.8,0,0,102060,13263.8,96923,port buffers added; 1.000 ns WNS +43.9 with 0 failing; SLVT 17.7%; clock spread 33.4 ps at SS
 s02,9ab5666,sign-off,96.3,0.0,5.2,0,0,102060,13265.8,96968,SIGNOFF PASS; IR 2.11%; power 123.5 mW; coverage 99.8/99.4%; mutants 96.7/90%
 s03,dbee208,sign-off from clean checkout,96.3,0.0,5.2,0,0,102060,13266,96968,28 checks pass with figures equal to s02; record errored: the clone predates runs/signoff.csv
+s04,7ecff25,sign-off,96.3,0.0,5.2,0,0,102060,13265.8,96968,SIGNOFF PASS with --record on a layout rebuilt from committed files; die area 104878 um2 under the 105000 goal; IR 2.11%; power 123.5 mW; figures equal to s02
+e00,7ecff25,sign-off timing at 1.000 ns,54.6,0.0,5.2,,,102060,,,base judged by the sign-off's timing at 1.0 GHz: no endpoint fails; worst hold is the axil_clk to clk crossing
+e01,d10a7cd,ECO round 1,43.9,0.0,9.1,,0,102060,13277.1,97074,flow's timing at 1.000 ns; 151 delay cells on 111 crossing endpoints; crossing hold at FF +14.8 to +50.4 ps; 0 resized 0 moved; equivalent to the RTL
