@@ -19,9 +19,9 @@ change. Its worst hold path at FF, +5.2 ps, runs from the register file on
 ``axil_clk`` to the input stage on ``clk``. The block times the two clocks
 as one synchronous system, so the hold slack of these crossings is all the
 arrival difference that chip integration can leave between the two clock
-pins with ``clk`` late. A window of 5 ps cannot be held by a chip-level
-tree that builds ``axil_clk`` through a divider, so the round pads the
-crossings in both directions until they take a difference of 30 ps, the
+pins with ``clk`` late. A window of 5 ps is narrow for a chip-level tree
+that builds ``axil_clk`` through a divider, so the round pads the crossings
+in both directions until they take a difference of 30 ps, the
 specification's setup uncertainty, at sign-off.
 
 2. Change
