@@ -9,6 +9,9 @@ OWN_OUT     ?= build/own_checks
 OWN_REPORT  ?= $(OWN_FLOW)/reports/own_checks.txt
 OWN_PYTHON  ?= python3
 
+# clk period of the revision in ps, empty for the constraints' own
+OWN_PERIOD  ?=
+
 .PHONY: own-checks
 
 # A script prints one RESULT line per figure it judges. A run that ends
@@ -38,6 +41,12 @@ own-checks:
 	    $(OWN_FLOW)/6_final.def)
 	$(call own_check,clock_spread,$(OWN_PYTHON) scripts/clock_spread.py $(OWN_FLOW)/reports/final_clocks.txt)
 	$(call own_check,m7_free,$(OWN_PYTHON) scripts/m7_free.py $(OWN_FLOW)/6_final.def)
+	$(call own_check,views_lef,$(OWN_PYTHON) scripts/lef_check.py $(OWN_FLOW)/views/rmsc.lef $(OWN_FLOW)/6_final.def)
+	$(call own_check,views_sdc,$(OWN_PYTHON) scripts/sdc_read_check.py \
+	    $(foreach mode,func shift,$(foreach corner,slow typical fast,$(OWN_FLOW)/views/rmsc_$(mode)_$(corner).sdc)) \
+	    --netlist $(OWN_FLOW)/views/rmsc.v --spef $(OWN_FLOW)/views/rmsc.spef --reports $(OWN_FLOW)/reports \
+	    --work $(OWN_OUT)/views_sdc $(OWN_PERIOD:%=--period-ps %) \
+	    --liberty slow "$(LIBERTY_FILES)" --liberty typical "$(TYPICAL_LIBERTY_FILES)" --liberty fast "$(FAST_LIBERTY_FILES)")
 	@mv $(OWN_REPORT).new $(OWN_REPORT)
 	@echo "Own checks: $(OWN_REPORT)"
 	@! grep -q ' FAIL$$' $(OWN_REPORT)

@@ -1,18 +1,53 @@
 # ===========================================================================
-# views.mk: hand-off views of the routed block
+# views.mk: hand-off views of the routed block, both revisions
 # ===========================================================================
-# LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and GDS.
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
+# and corner. The base revision is the layout in $(BUILD). The 1.0 GHz
+# revision is the ECO layout in $(ECO_OUT), made by another rule, and its
+# constraints are read with the clk period of $(ECO_PERIOD_PS) ps.
 
-.PHONY: views
+ECO_OUT       ?= build/eco
+VIEW_CORNERS  := slow typical fast
+VIEW_MODES    := func shift
 
-views: $(BUILD)/views/rmsc.lef
+.PHONY: views views-base views-eco
 
-$(BUILD)/views/rmsc.lef: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/views.tcl | $(CORNER_FILES)
-	@mkdir -p $(BUILD)/views
-	$(call run_stage,views_slow,BACKEND_CORNERS=slow $(PNR_RUN) flow/views.tcl)
-	$(call run_stage,views_fast,BACKEND_CORNERS=fast $(PNR_RUN) flow/views.tcl)
-	cp $(BUILD)/6_final.v $(BUILD)/views/rmsc.v
-	cp $(BUILD)/6_final.spef $(BUILD)/views/rmsc.spef
-	cp $(BUILD)/6_final.gds $(BUILD)/views/rmsc.gds
-	cp $(SDC_FUNC) $(BUILD)/views/rmsc_func.sdc
-	cp constraints/rmsc_shift.sdc $(BUILD)/views/rmsc_shift.sdc
+views:      views-base views-eco
+views-base: $(BUILD)/views/rmsc.lef
+views-eco:  $(ECO_OUT)/views/rmsc.lef
+
+# A step of one revision, logged beside its layout.
+define view_step
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "== $(2)"
+	@start=$$(date +%s); $(3) > $(1)/logs/$(2).log 2>&1 || { tail -20 $(1)/logs/$(2).log; \
+	    echo "== $(2) failed, see $(1)/logs/$(2).log"; exit 1; }; \
+	    echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(1)/reports/run_times.txt
+endef
+
+# ---------------------------------------------------------------- one revision
+# $(1) layout folder, $(2) clk period in ps, empty for the constraints' own.
+# The SDC come first, because each Liberty view is made under its corner's.
+define view_rules
+$(1)/views/rmsc.lef: handoff_env = FLOW_OUT=$(1) VIEWS_OUT=$(1)/views BACKEND_CORNERS="$(VIEW_CORNERS)" \
+                                   $(if $(2),RMSC_CLK_PERIOD_PS=$(2))
+$(1)/views/rmsc.lef: views_env = FLOW_OUT=$(1) VIEWS_OUT=$(1)/views VIEWS_WORK=$(1)/views_work
+$(1)/views/rmsc.lef: $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef $(1)/6_final.gds \
+        constraints/rmsc_func.sdc constraints/rmsc_shift.sdc flow/handoff_sdc.tcl flow/views.tcl \
+        flow/abstract_m7.py scripts/m7_free.py flow/corners.tcl | $(CORNER_FILES)
+	rm -rf $(1)/views $(1)/views_work
+	mkdir -p $(1)/views $(1)/views_work
+	$$(call view_step,$(1),handoff_sdc_func,$$(handoff_env) HANDOFF_MODE=func $$(PNR_RUN) flow/handoff_sdc.tcl)
+	$$(call view_step,$(1),handoff_sdc_shift,$$(handoff_env) HANDOFF_MODE=shift $$(PNR_RUN) flow/handoff_sdc.tcl)
+	$$(call view_step,$(1),views_slow,$$(views_env) BACKEND_CORNERS=slow $$(PNR_RUN) flow/views.tcl)
+	$$(call view_step,$(1),views_typical,$$(views_env) BACKEND_CORNERS=typical $$(PNR_RUN) flow/views.tcl)
+	$$(call view_step,$(1),views_fast,$$(views_env) BACKEND_CORNERS=fast $$(PNR_RUN) flow/views.tcl)
+	$(PYTHON) flow/abstract_m7.py $(1)/views_work/rmsc_bloated.lef $(1)/6_final.def $(1)/views/rmsc.lef.new
+	cp $(1)/6_final.v $(1)/views/rmsc.v
+	cp $(1)/6_final.spef $(1)/views/rmsc.spef
+	cp $(1)/6_final.gds $(1)/views/rmsc.gds
+	mv $(1)/views/rmsc.lef.new $(1)/views/rmsc.lef
+endef
+
+$(eval $(call view_rules,$(BUILD),))
+$(eval $(call view_rules,$(ECO_OUT),$(ECO_PERIOD_PS)))

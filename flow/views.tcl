@@ -2,28 +2,30 @@
 # views.tcl: abstract and timing view of the routed block
 # ===========================================================================
 # One session a corner: with several corners loaded, a timing model takes
-# the slow clock-to-output at every corner. The constraints are read
-# without their driving cells, which the model would count into every arc.
+# the slow clock-to-output at every corner. The functional hand-off SDC of
+# the corner is read without its driving cells, which the model would
+# count into every arc.
 
 source flow/corners.tcl
 read_db $::env(FLOW_OUT)/6_final.odb
 read_spef $::env(FLOW_OUT)/6_final.spef
 
-set constraints [open $::env(SDC_FUNC)]
+set corner [lindex $::env(BACKEND_CORNERS) 0]
+set views $::env(VIEWS_OUT)
+
+set constraints [open $views/rmsc_func_$corner.sdc]
 set sdc [read $constraints]
 close $constraints
-set view_sdc $::env(FLOW_OUT)/views/rmsc_view.sdc
+set view_sdc $::env(VIEWS_WORK)/rmsc_view_$corner.sdc
 set out [open $view_sdc w]
 puts $out [regsub -all -line {^set_driving_cell.*$} $sdc {}]
 close $out
 
-set ::clock_tree_built 1
 read_sdc $view_sdc
-set_propagated_clock [all_clocks]
+write_timing_model -library_name rmsc_$corner $views/rmsc_$corner.lib
 
-set corner [lindex $::env(BACKEND_CORNERS) 0]
-write_timing_model -library_name rmsc_$corner $::env(FLOW_OUT)/views/rmsc_$corner.lib
-
+# The abstract covers every layer in one piece here. views.mk then opens
+# the reserved M7 tracks in it.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT)/views/rmsc.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_WORK)/rmsc_bloated.lef
 }
