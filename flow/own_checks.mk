@@ -47,6 +47,11 @@ own-checks:
 	    --netlist $(OWN_FLOW)/views/rmsc.v --spef $(OWN_FLOW)/views/rmsc.spef --reports $(OWN_FLOW)/reports \
 	    --work $(OWN_OUT)/views_sdc $(OWN_PERIOD:%=--period-ps %) \
 	    --liberty slow "$(LIBERTY_FILES)" --liberty typical "$(TYPICAL_LIBERTY_FILES)" --liberty fast "$(FAST_LIBERTY_FILES)")
+	$(call own_check,views_liberty,$(OWN_PYTHON) scripts/liberty_check.py $(OWN_FLOW)/views \
+	    --netlist $(OWN_FLOW)/views/rmsc.v --spef $(OWN_FLOW)/views/rmsc.spef \
+	    --work $(OWN_OUT)/views_liberty $(OWN_PERIOD:%=--period-ps %) \
+	    --liberty slow "$(LIBERTY_FILES)" --liberty typical "$(TYPICAL_LIBERTY_FILES)" \
+	    --liberty fast "$(FAST_LIBERTY_FILES)")
 	@mv $(OWN_REPORT).new $(OWN_REPORT)
 	@echo "Own checks: $(OWN_REPORT)"
 	@! grep -q ' FAIL$$' $(OWN_REPORT)

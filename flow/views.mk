@@ -7,6 +7,7 @@
 # constraints are read with the clk period of $(ECO_PERIOD_PS) ps.
 
 ECO_OUT       ?= build/eco
+export VIEW_HOOKS = tools/view_hooks.tcl
 VIEW_CORNERS  := slow typical fast
 VIEW_MODES    := func shift
 
@@ -34,7 +35,7 @@ $(1)/views/rmsc.lef: handoff_env = FLOW_OUT=$(1) VIEWS_OUT=$(1)/views BACKEND_CO
 $(1)/views/rmsc.lef: views_env = FLOW_OUT=$(1) VIEWS_OUT=$(1)/views VIEWS_WORK=$(1)/views_work
 $(1)/views/rmsc.lef: $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef $(1)/6_final.gds \
         constraints/rmsc_func.sdc constraints/rmsc_shift.sdc flow/handoff_sdc.tcl flow/views.tcl \
-        flow/abstract_m7.py scripts/m7_free.py flow/corners.tcl | $(CORNER_FILES)
+        flow/abstract_m7.py scripts/m7_free.py flow/corners.tcl $(VIEW_HOOKS) | $(CORNER_FILES)
 	rm -rf $(1)/views $(1)/views_work
 	mkdir -p $(1)/views $(1)/views_work
 	$$(call view_step,$(1),handoff_sdc_func,$$(handoff_env) HANDOFF_MODE=func $$(PNR_RUN) flow/handoff_sdc.tcl)

@@ -21,6 +21,12 @@ set out [open $view_sdc w]
 puts $out [regsub -all -line {^set_driving_cell.*$} $sdc {}]
 close $out
 
+# The views are timed as sign-off's timer times the block
+if {[info exists ::env(VIEW_HOOKS)]} {
+    source $::env(VIEW_HOOKS)
+    flow_view_delay_model
+}
+
 read_sdc $view_sdc
 write_timing_model -library_name rmsc_$corner $views/rmsc_$corner.lib
 
