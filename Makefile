@@ -168,3 +168,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ---------------------------------------------------------------- mutant proofs
+include tools/mutants.mk

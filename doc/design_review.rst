@@ -11,9 +11,10 @@ RMSC Remosaic Engine: Design Review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after a second reading of the plan. Each
-finding below is a failing case worked through the plan. The table gives its
-severity, the fix taken or the reason for none, and the test or run that
-covers it. A cover marked *not run yet* belongs to a later revision.
+finding below is a failing case worked through the plan. Rows A1 to A5 and
+B4 are findings on the implementation after the base was signed off, worked
+the same way. The table gives its severity, the fix taken or the reason for
+none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +97,9 @@ covers it. A cover marked *not run yet* belongs to a later revision.
      - medium
      - The project's own script measures the SLVT share at both revisions;
        the ECO configuration bounds the touched share.
-     - own check ``slvt_share`` in ``make signoff`` (17.7% on the routed
-       base, run r03); the ECO's goal (*not run yet*)
+     - own check ``slvt_share`` in ``make signoff`` (17.68% of the base's
+       logic cells, run s04, and 17.66% of the revision's, run s05); the
+       ECO's goal ``touched_share`` (0.16%, run s05)
    * - R10
      - IR drop judged at the typical corner reads about 2.6% at SS.
      - medium
@@ -109,7 +111,8 @@ covers it. A cover marked *not run yet* belongs to a later revision.
      - Stages of about 820 ps of LVT logic at SS, setup repaired to a margin,
        failing endpoints at 1.000 ns recorded.
      - routed base repaired to a 45 ps setup margin; 0 endpoints fail at
-       1.000 ns (run r03)
+       1.000 ns in the flow's timing (run r03) and in the sign-off's, setup
+       +54.6 ps at SS (run e00)
    * - R12
      - The cell ceiling of 100,000 is twice the estimate.
      - none
@@ -155,3 +158,54 @@ covers it. A cover marked *not run yet* belongs to a later revision.
      - medium
      - Both colour terms are taken as 0 at those columns and rows.
      - model tests and bench run ``saturation`` (edge cases)
+   * - A1
+     - The outline is a target of the specification (1.4:1 at a starting
+       utilization of 50%) but no check held it after RTL freeze.
+     - medium
+     - The locked limits now hold it as a goal, die area at most
+       105,000 um2.
+     - sign-off ``goals`` check: 104,878 um2 (runs s04 and s05)
+   * - A2
+     - The whole sign-off from a clean checkout (run s03) never judged the
+       record, so a drift of the main figures would have passed unseen.
+     - medium
+     - The base was signed off again with ``--record`` on a layout rebuilt
+       from the committed files, and each later whole run judges the
+       record.
+     - run s04 (record written, figures equal to s02); record check of the
+       release run
+   * - A3
+     - CI ran no coverage check after RTL freeze, from when the
+       requirements ask for it.
+     - medium
+     - The coverage check joins the source-only sign-off checks of
+       ``make ci``.
+     - CI, coverage check (92 s in run s04)
+   * - A4
+     - Mutants 10, 91 and 93 survive and were called equivalent by reading
+       alone.
+     - medium
+     - No test from the specification can catch them, because none changes
+       a value defined at the ports, so each was taken to an equivalence
+       proof against the frozen RTL. All three stay undecided: 10 and 91
+       change line-buffer contents that a register-matching proof cannot
+       follow, and 93 was reduced to one property of the frozen RTL that
+       holds for 200 clocks but was not proved. The RTL is not changed.
+     - ``make mutant-proofs`` and ``make virtual-check``
+       (doc/verification.rst, section 3)
+   * - A5
+     - Run r03, whose port buffers cleared the electrical check, decided
+       the sign-off but had no record.
+     - low
+     - ``runs/r03.rst`` gives its stages and figures.
+     - run r03
+   * - B4
+     - Round 1 of the 1.0 GHz revision could change cells that no failing
+       path, limit or report calls for.
+     - medium
+     - The base was first judged by the sign-off's timing at 1.0 GHz, which
+       failed no endpoint (run e00). Round 1 changes only the hold of the
+       clock crossings, whose 5.2 ps at FF bounded the arrival difference
+       that chip integration may leave between ``clk`` and ``axil_clk``.
+     - runs e00 and e01; frozen check of run s05 (151 cells added, none
+       resized, removed or moved)

@@ -70,25 +70,130 @@ model.
 ==========
 
 The sign-off's mutant check (run ``b01``) drew 30 mutants over all modules
-and 20 in control logic. 47 were caught, one was proved equivalent, and the
-three below survived. Each is read here as changing no output, so no test can
-catch it, but the tool's proof did not finish on a design of this size.
+and 20 in control logic. 47 were caught, one was proved equivalent by the
+check itself, and three survived. None of the three changes a value that
+the specification or the interface description defines at the ports, so no
+test written from them can catch it. Each survivor was therefore taken to
+an equivalence proof of the mutated RTL against the frozen RTL at the
+block's ports, with the proof runs of ``tools/mutants.mk``. The patches in
+``tests/mutants`` make each mutant from the frozen RTL. The candidate is
+the mutant synthesized with the flow's own script, and the golden is the
+reference of the frozen RTL.
 
-======  ====================================================  ==========================================
-Number  Mutant                                                Reason it changes no output
-======  ====================================================  ==========================================
-10      front clock-gate enable stuck at 1                    the gate only saves power; the registers
-                                                              behind it are read only while the stripe
-                                                              that opened it is in the front
-91      pass 1 loads its write-word assembly register on      the slot that an idle cycle overwrites is
-        every cycle, not only on valid input                  written again by the next valid pixel
-                                                              before the word goes to a macro
-93      the white interpolation's virtual-line flag stuck     each pass consumes one virtual line as its
-        at 0                                                  look-ahead, so the three virtual lines of
-                                                              the front never reach the output stage,
-                                                              and the passes find the bottom edge from
-                                                              the last-line flag
-======  ====================================================  ==========================================
+Every whole-block run compares the two designs after a reset of both
+ports, with the registers that have no reset powered up alike in both, and
+with ``scan_en`` and ``test_mode`` held low. Each run has a budget of
+900 s on four threads. The results are listed below.
+
+======  ==============================  ==============================  ==================================
+Number  Mutant                          State that differs              Result
+======  ==============================  ==============================  ==================================
+10      front clock-gate enable stuck   white and seed datapath while   undecided: no answer within
+        at 1                            the gate would be closed, and   900 s (run ``m10``)
+                                        the pass 0 line-buffer words
+                                        written from it
+91      pass 1 loads its write-word     assembly slots past the end of  undecided: no answer within
+        assembly register on every      a line, and the pass 1 line-    900 s (run ``m91``)
+        cycle                           buffer words written from them
+93      white interpolation's virtual-  the virtual flag from the       reduced by proof to one invariant
+        line flag held at 0             white interpolation to the      of the frozen RTL (run
+                                        output stage                    ``m93_cut``), which holds for the
+                                                                        first 200 clocks (``virtual_check
+                                                                        bounded``); undecided beyond
+======  ==============================  ==============================  ==================================
+
+The three mutants stay survivors, and the bars of the mutant check are met
+without them.
+
+3.1 Mutant 10
+-------------
+
+The front gate clocks the datapath of the white interpolation and the
+residual seed. It closes once the last real row of a stripe has left the
+seed, 8 clocks after that row's last beat, so the three virtual rows behind
+it pass with that datapath held. With the gate always open those rows
+carry values computed from the raw window instead. Pass 0 writes them to
+its line buffer. They are read back only into the virtual rows that the
+passes consume, because the taps of the bottom row below the edge are
+mirrored from the rows above it.
+
+The registers and the macro write data do differ, so a proof that pairs
+registers cannot hold, and a sequential proof has to follow the values
+through the line buffers. The run (``m10``) found no relation between the
+registers of the two designs within its budget, and a second run with
+registers matched as in the flow's own proof (``m10_matching``) ended the
+same way.
+
+3.2 Mutant 91
+-------------
+
+Pass 1 collects its input in a five-slot assembly register, which is
+written to the line buffer once a word is complete. After the last pixel
+of a line the slot counter runs on to the end of the word, and the mutant
+fills those slots with the input of idle cycles, where the frozen RTL keeps
+older values. The slot that the idle cycles between lines overwrite is
+written again by the next line's first pixel, but the slots past the end of
+a line reach the line buffer. They are read back only in the clocks after
+each line's flush beat, and the window is refilled at the start of the next
+line, so no beat uses them.
+
+The line-buffer contents differ here too, so the proof has to be sequential
+through the macros. The run (``m91``) found no relation between the
+registers of the two designs within its budget.
+
+3.3 Mutant 93
+-------------
+
+The input stage issues ``2 + PASSES`` virtual lines. The raw window uses
+two of them as look-ahead and marks the other three virtual. Each pass
+takes one as the look-ahead for its bottom row, which it outputs as a real
+row, because it finds the bottom edge from the last-line flag. No virtual
+beat therefore reaches the output stage, and its test that drops virtual
+lines never acts.
+
+The whole-block run (``m93``) gave no answer within its budget, so the
+proof was split into the steps below. The property check leaves the
+register file, the macros' read data and the clock gates free in every
+clock, and takes every input sequence.
+
+=====================================  ===========================================  ==========================
+Step                                   Claim                                        Result
+=====================================  ===========================================  ==========================
+``virtual_check``, mutant RTL          the mutant never presents a valid beat       proved, 7 s
+                                       marked virtual to its output stage
+``m93_cut``                            with the output stage's virtual test         equivalent, 59 s
+                                       removed in both designs, the mutant equals
+                                       the frozen RTL
+``virtual_check``, frozen RTL          the frozen RTL never presents a valid beat   no answer within 1,800 s
+                                       marked virtual to its output stage
+``virtual_check``, frozen RTL,         the same for the first 200 clocks after      holds, 845 s
+bounded                                reset
+=====================================  ===========================================  ==========================
+
+The first two steps show that the mutant differs from the frozen RTL only
+if the frozen output stage receives a valid virtual beat. 200 clocks take
+the smallest stripe (4 x 4) to its end through all three passes. A copy of
+the RTL that issues one extra virtual line fails the bounded check at clock
+156, when its surplus virtual line leaves pass 2. The third step was not
+proved, so the mutant is recorded as undecided.
+
+Where the property holds, as in every bench run and within the bound, the
+virtual flag below the raw window reaches no output, and the logic below is
+redundant:
+
+================================  ==========  ===========================================
+Unit                              Registers   Logic
+================================  ==========  ===========================================
+raw window                        1           ``out_virtual``
+white interpolation               4           ``virtual_line``
+residual seed                     2           ``virtual_1``, ``out_virtual``
+each pass (3)                     10          ``flush_virtual``, bit 0 of ``marker[1:8]``,
+                                              ``out_virtual``, and the virtual term of
+                                              the first marker stage
+output stage                      0           the term ``!in_virtual`` of ``pixel``
+================================  ==========  ===========================================
+
+These 37 registers and their gates are kept, because the RTL is frozen.
 
 4. Own checks
 =============
