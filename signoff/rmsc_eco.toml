@@ -98,5 +98,7 @@ reason = "address bits 1:0 are ignored by the register map, and no register has 
 
 # ================================================================ power
 
+# The workload runs at the revision's clk period, which the bench takes
+# from its first period_ns argument.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=1.0"
