@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. design_review.rst: review findings on the plan and their cover
+.. design_review.rst: review findings, fixes and the tests that cover them
 .. ===========================================================================
 
 =====================================
@@ -13,8 +13,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after a second reading of the plan. Each
 finding below is a failing case worked through the plan. Rows A1 to A5 and
 B4 are findings on the implementation after the base was signed off, worked
-the same way. The table gives its severity, the fix taken or the reason for
-none, and the test or run that covers it.
+the same way. The table gives each finding's severity, the fix taken or the
+reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -26,23 +26,24 @@ none, and the test or run that covers it.
      - Fix or reason
      - Covered by
    * - R1
-     - ``axil_clk`` given as 2.0833 ns against 1.0417 ns: the edges drift
-       apart and every crossing gets 0.1 ps of setup.
+     - With ``axil_clk`` given as 2.0833 ns against 1.0417 ns, the edges
+       drift apart and every crossing gets 0.1 ps of setup.
      - high
      - Both clocks are created from one period variable, ``axil_clk`` at
        exactly twice ``clk``, and listed as related clocks.
      - sign-off ``sdc`` and ``constrained`` checks (run s02, and the early
-       run in CI); register-file to shadow paths timed at one ``clk``
-       period in the ``slack`` check
+       run in CI), and the register-file to shadow paths timed at one
+       ``clk`` period in the ``slack`` check
    * - R2
      - A second derivative of the centre colour needs samples 4 pixels away,
-       outside the 5 x 5 window; a flat patch (W 1,400, R 800) gave W 1,600.
+       outside the 5 x 5 window. On a flat patch (W 1,400, R 800) it gave
+       W 1,600.
      - high
-     - Classifiers from W differences, the same-colour pair at distance 2
-       and W second differences; W from the directional mean of white
-       neighbours (specification section 4.3).
-     - model tests ``test_flat_patch`` and the edge tests; every bench run
-       compares every pixel with the model
+     - The classifiers are formed from W differences, the same-colour pair
+       at distance 2 and W second differences, and W is the directional mean
+       of the white neighbours (specification, section 4.3).
+     - model tests ``test_flat_patch`` and the edge tests, and every bench
+       run, which compares every pixel with the model
    * - R3
      - At a white site in pass 1 the centre residual is unknown, so the
        gradient is about 4,100, every weight rounds to zero and the residual
@@ -50,98 +51,100 @@ none, and the test or run that covers it.
      - high
      - An unknown centre takes its gradient from white alone, and the weight
        table gives a known neighbour at least 1.
-     - model tests of the two-pass fill and of the unknown centre; bench
-       runs ``workload`` and ``phases``
+     - model tests of the two-pass fill and of the unknown centre, and
+       bench runs ``workload`` and ``phases``
    * - R4
      - Settings captured at the start of a stripe reach the tail of the
        previous stripe still in the passes.
      - high
      - A start-of-stripe tag travels with the data and each unit loads its
-       shadow when the tag arrives; passes keep their own counters.
+       shadow when the tag arrives, and the passes keep their own
+       counters.
      - bench run ``back_to_back``
    * - R5
      - Virtual lines after a stripe collide with a next stripe that starts
        too soon.
      - medium
-     - Vertical blanking of at least ``6 T + 8`` idle clocks, an early start
-       flagged (ERR_BLANK) and the stripe rejected; throughput stated within
-       a stripe.
+     - A vertical blanking of at least ``6 T + 8`` idle clocks is required,
+       an early start is flagged (ERR_BLANK) and the stripe rejected, and
+       throughput is stated within a stripe.
      - bench run ``errors`` (start one clock inside and exactly at the
-       limit); ``FIGURE pixels_per_clock`` of run ``workload``
+       limit), and ``FIGURE pixels_per_clock`` of run ``workload``
    * - R6
      - Clock gates closed in reset and before the first ``tuser`` leave the
        output valid unknown after reset.
      - high
-     - Only datapath registers are gated; control and port registers run on
-       the free clock; every enable is forced on during reset.
-     - bench runs in the four-state simulator; own four-state reset
-       simulation of the RTL and both netlists; sign-off gatesim from
-       random and all-ones starts (run s02)
+     - Only datapath registers are gated, control and port registers run on
+       the free clock, and every enable is forced on during reset.
+     - bench runs in the four-state simulator, the project's four-state
+       reset simulation of the RTL and both netlists, and sign-off gatesim
+       from random and all-ones starts (run s02)
    * - R7
      - Corners at some phases, a bypassed pass or a stripe under 4 pixels
        leave residuals unknown.
      - high
-     - Minimum stripe 4 x 4 (smaller rejected with ERR_SIZE); an unknown
-       residual is taken as 0 at the output.
-     - bench runs ``phases`` and ``bypass``; model test of the third pass
-       at a corner
+     - The minimum stripe is 4 x 4, a smaller one is rejected with
+       ERR_SIZE, and an unknown residual is taken as 0 at the output.
+     - bench runs ``phases`` and ``bypass``, and the model test of the third
+       pass at a corner
    * - R8
      - One-cycle events cross the 2:1 boundary unseen or twice.
      - high
-     - Shadows in the ``clk`` domain, events held for two ``clk`` cycles,
-       hardware set wins over write-1-to-clear, ``axil_rst_n`` alone leaves
-       the shadows.
+     - The shadows are in the ``clk`` domain, events are held for two
+       ``clk`` cycles, a hardware set wins over write-1-to-clear, and
+       ``axil_rst_n`` alone leaves the shadows unchanged.
      - bench runs ``events`` and ``resets``
    * - R9
      - Nothing bounds the SLVT share or the ECO's touched share.
      - medium
-     - The project's own script measures the SLVT share at both revisions;
-       the ECO configuration bounds the touched share.
+     - A project script measures the SLVT share at both revisions, and the
+       ECO configuration bounds the touched share.
      - own check ``slvt_share`` in ``make signoff`` (17.68% of the base's
-       logic cells, run s04, and 17.66% of the revision's, run s05); the
-       ECO's goal ``touched_share`` (0.16%, run s05)
+       logic cells, run s04, and 17.66% of the revision's, run s05), and
+       the ECO's goal ``touched_share`` (0.16%, run s05)
    * - R10
      - IR drop judged at the typical corner reads about 2.6% at SS.
      - medium
      - The locked limits set the power corner to SS.
-     - sign-off ``ir`` check at SS: 2.11% (run s02)
+     - sign-off ``ir`` check at SS, 2.11% (run s02)
    * - R11
      - A base repaired to zero slack at 960 MHz leaves the ECO no headroom.
      - high
-     - Stages of about 820 ps of LVT logic at SS, setup repaired to a margin,
-       failing endpoints at 1.000 ns recorded.
-     - routed base repaired to a 45 ps setup margin; 0 endpoints fail at
-       1.000 ns in the flow's timing (run r03) and in the sign-off's, setup
-       +54.6 ps at SS (run e00)
+     - Stages hold about 820 ps of LVT logic at SS, setup is repaired to a
+       margin, and the failing endpoints at 1.000 ns are recorded.
+     - routed base repaired to the routing stage's setup margin of 45 ps,
+       with 0 endpoints
+       failing at 1.000 ns in the flow's timing (run r03) and in the
+       sign-off's, where setup is +54.6 ps at SS (run e00)
    * - R12
      - The cell ceiling of 100,000 is twice the estimate.
      - none
-     - Not changed: the ceiling is twice the estimate on purpose, and the
-       size is held by the count at first synthesis and the choice of
+     - Not changed, because the ceiling is twice the estimate on purpose.
+       The size is held by the count at first synthesis and the choice of
        ``PASSES``.
-     - synthesis count (specification section 12)
+     - synthesis count (specification, section 12)
    * - R13
      - Unmirrored top and left edges read stale macro words.
      - low
      - All four edges are mirrored and mirrored taps never select a macro
        line outside the stripe.
      - bench run ``phases``, which caught a stale line at the top edge
-       after a wider stripe (fixed); sign-off gatesim from random memory
+       after a wider stripe (fixed), and sign-off gatesim from random memory
        contents (run s02)
    * - S1
      - A register write early in a stripe reaches units downstream before
        the stripe's tag, so one stripe leaves with mixed settings.
      - high
      - Settings are read from the register file once, when the input stage
-       accepts the stripe; every later unit loads from the shadow of the
-       unit before it.
+       accepts the stripe, and every later unit loads from the shadow of
+       the unit before it.
      - bench run ``back_to_back`` (writes of CONTROL and STRENGTH in
        flight)
    * - S2
      - Reciprocal rounding turns a saturated residual of -4,095 into -4,101,
        which wraps to +4,091 or saturates to the unknown code.
      - high
-     - Every computed residual is clamped to -4,095 to +4,095; only an
+     - Every computed residual is clamped to -4,095 to +4,095, and only an
        all-zero weight sum gives the unknown code.
      - model test and bench run ``saturation``
    * - S3
@@ -149,7 +152,8 @@ none, and the test or run that covers it.
        and can corrupt the domain that is still running.
      - high
      - Both assertion and release pass through two plain flip-flops with no
-       asynchronous clear; a minimum pulse of two clocks is specified.
+       asynchronous clear, and a minimum pulse of two clocks is
+       specified.
      - bench run ``resets``
    * - S4
      - A mirrored colour tap at columns 1 and ``WIDTH - 2`` (rows 1 and
@@ -162,9 +166,9 @@ none, and the test or run that covers it.
      - The outline is a target of the specification (1.4:1 at a starting
        utilization of 50%) but no check held it after RTL freeze.
      - medium
-     - The locked limits now hold it as a goal, die area at most
-       105,000 um2.
-     - sign-off ``goals`` check: 104,878 um2 (runs s04 and s05)
+     - The locked limits now hold it as a goal of at most 105,000 um2 of
+       die area.
+     - sign-off ``goals`` check, 104,878 um2 (runs s04 and s05)
    * - A2
      - The whole sign-off from a clean checkout (run s03) never judged the
        record, so a drift of the main figures would have passed unseen.
@@ -172,11 +176,11 @@ none, and the test or run that covers it.
      - The base was signed off again with ``--record`` on a layout rebuilt
        from the committed files, and each later whole run judges the
        record.
-     - run s04 (record written, figures equal to s02); record check of the
-       release run
+     - run s04 (record written, figures equal to s02), and the record
+       check of the release run
    * - A3
-     - CI ran no coverage check after RTL freeze, from when the
-       requirements ask for it.
+     - CI ran no coverage check after RTL freeze, although the requirements
+       ask for one from then on.
      - medium
      - The coverage check joins the source-only sign-off checks of
        ``make ci``.
@@ -187,17 +191,19 @@ none, and the test or run that covers it.
      - medium
      - No test from the specification can catch them, because none changes
        a value defined at the ports, so each was taken to an equivalence
-       proof against the frozen RTL. All three stay undecided: 10 and 91
-       change line-buffer contents that a register-matching proof cannot
-       follow, and 93 was reduced to one property of the frozen RTL that
-       holds for 200 clocks but was not proved. The RTL is not changed.
-     - ``make mutant-proofs`` and ``make virtual-check``
-       (doc/verification.rst, section 3)
+       proof against the frozen RTL. All three stay undecided. Mutants 10
+       and 91 change line-buffer contents that a register-matching proof
+       cannot follow, and 93 was reduced to one property of the frozen RTL
+       that holds for 200 clocks but was not proved. The RTL is not
+       changed.
+     - ``make mutant-proofs`` and ``make virtual-check`` (verification,
+       section 3)
    * - A5
      - Run r03, whose port buffers cleared the electrical check, decided
        the sign-off but had no record.
      - low
-     - ``runs/r03.rst`` gives its stages and figures.
+     - The run record *Run r03: Port Buffers, Routed at 960 MHz* gives its
+       stages and figures.
      - run r03
    * - B4
      - Round 1 of the 1.0 GHz revision could change cells that no failing
@@ -207,5 +213,5 @@ none, and the test or run that covers it.
        failed no endpoint (run e00). Round 1 changes only the hold of the
        clock crossings, whose 5.2 ps at FF bounded the arrival difference
        that chip integration may leave between ``clk`` and ``axil_clk``.
-     - runs e00 and e01; frozen check of run s05 (151 cells added, none
-       resized, removed or moved)
+     - runs e00 and e01, and the frozen check of run s05 (151 cells added,
+       none resized, removed or moved)

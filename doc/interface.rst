@@ -9,7 +9,8 @@ RMSC Remosaic Engine: Interface
 1. Ports
 ========
 
-The block has the ports below. Edges refer to the floorplan.
+The ports of ``rmsc`` are listed below, each with the die edge on which its
+pin is placed.
 
 =====================  ===  =====  ==========  =====  ==============================================
 Port                   Dir  Width  Clock       Edge   Function
@@ -97,7 +98,7 @@ Register    Bits    Field         Meaning
 ID          31:16   IDENT         0x524D
 ID          15:8    REVISION      0x01
 ID          3:0     PASSES        number of refinement passes (3)
-CONTROL     0       BYPASS        block bypass: raw pixel out, no black level
+CONTROL     0       BYPASS        block bypass, raw pixel out without black level
 CONTROL     6:4     PASS_BYPASS   bit ``4 + p`` bypasses pass ``p`` (0 to 2)
 STRIPE      11:0    WIDTH         pixels a line, 4 to 2,048
 STRIPE      17:16   X_PHASE       absolute x of the first pixel, modulo 4
@@ -135,7 +136,7 @@ ARREADY is high while no read response is waiting, and RVALID rises after
 the edge that accepts AR. READY signals do not wait for VALID, so the slave
 takes at most one write and one read in every two ``axil_clk`` cycles. The
 five handshake outputs are gated by the ``axil_rst_n`` synchronizer, so they
-are low while the port is in reset and live in the first cycle after it.
+are low while the port is in reset and active from the first cycle after it.
 
 Responses are OKAY (0b00) at every mapped offset and SLVERR (0b10) at an
 unmapped one. A write to an unmapped offset changes nothing, and a read there
@@ -152,21 +153,21 @@ Case                                                Outcome
 read accepted at the edge that performs a write     the read returns the value before the write
 to the same register
 write and read to different registers at one edge   both act, independently
-byte strobes                                        each byte lane with WSTRB high is written; a field that
-                                                    spans lanes changes only in the strobed bytes
+byte strobes                                        each byte lane with WSTRB high is written, and a field
+                                                    that spans lanes changes only in the strobed bytes
 W1C bit written with its strobe low                 unchanged
 W1C with 1 at the edge of a hardware set            the flag stays set
 W1C with 0                                          unchanged
 write to ID or to STATUS bits 15:0                  ignored, response OKAY
-write while a stripe is in progress                 performed at once in the register file; the core takes
-                                                    it at the next accepted stripe
+write while a stripe is in progress                 performed at once in the register file, and the core
+                                                    takes it at the next accepted stripe
 write during ``axil_rst_n``                         not accepted (AWREADY and WREADY low)
 status event during ``axil_rst_n``                  lost
-two events of one kind in one ``axil_clk`` cycle    one flag set; STRIPES counts each completed stripe,
+two events of one kind in one ``axil_clk`` cycle    one flag set, while STRIPES counts each completed stripe
                                                     because two stripes never end within two ``clk`` cycles
-BUSY and STRIPES at a stripe's end                  BUSY clears no earlier than STRIPES counts the stripe;
-                                                    a read accepted 4 or more ``clk`` cycles after the last
-                                                    pixel sees both updated
+BUSY and STRIPES at a stripe's end                  BUSY clears no earlier than STRIPES counts the stripe,
+                                                    and a read accepted 4 or more ``clk`` cycles after the
+                                                    last pixel sees both updated
 ==================================================  ===========================================================
 
 6. Resets
@@ -174,7 +175,8 @@ BUSY and STRIPES at a stripe's end                  BUSY clears no earlier than 
 
 Each reset is sampled by a two-flop synchronizer of its own clock, so it acts
 two cycles after the pin, and must be held for at least two cycles with the
-clock running. A reset of one domain alone leaves the other running.
+clock running. A reset of one domain alone leaves the other running. The
+effect of each reset is as follows.
 
 ==============  ============================================  ===================================================
 Reset           Register file and AXI4-Lite port              Core and pixel ports
@@ -182,8 +184,8 @@ Reset           Register file and AXI4-Lite port              Core and pixel por
 ``rst_n``       unchanged and running                         stripes in flight lost, ``m_axis_tvalid`` low,
                                                               BUSY clear, input pixels ignored until the reset
                                                               ends, then a stripe must start with ``tuser``
-``axil_rst_n``  registers to reset values, AWREADY, WREADY    unchanged; stripes in flight finish with their
-                and ARREADY low, BVALID and RVALID low        shadows; events during the reset are lost
+``axil_rst_n``  registers to reset values, AWREADY, WREADY    unchanged, stripes in flight finish with their
+                and ARREADY low, BVALID and RVALID low        shadows, and events during the reset are lost
 ==============  ============================================  ===================================================
 
 Both ports accept a transfer in the first cycle after their reset ends.

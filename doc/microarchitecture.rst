@@ -9,8 +9,8 @@ RMSC Remosaic Engine: Microarchitecture
 1. Hierarchy
 ============
 
-The RTL is one module per file in ``rtl/``. The top ``rmsc`` instantiates the
-units below and nothing else but wiring.
+The RTL is one module per file in ``rtl/``. The top module ``rmsc`` contains
+only the instances below and the wiring between them.
 
 ==========================  ===============================  ==================================================
 Instance                    Module                           Function
@@ -29,10 +29,11 @@ Instance                    Module                           Function
 ==========================  ===============================  ==================================================
 
 Each pass instantiates ``rmsc_pass_channel`` three times, once for each
-residual channel. Leaf wrappers: ``rmsc_sram_raw`` (``fakeram_256x128``), ``rmsc_sram_pass``
-(``fakeram7_256x256``) and ``rmsc_clock_gate`` (an ASAP7 ``ICG`` cell). The
-package ``rmsc_pkg`` holds ``PASSES``, the configuration field positions, the
-register offsets and the weight and reciprocal tables as constant functions.
+residual channel. The leaf wrappers are ``rmsc_sram_raw``
+(``fakeram_256x128``), ``rmsc_sram_pass`` (``fakeram7_256x256``) and
+``rmsc_clock_gate`` (an ASAP7 ``ICG`` cell). The package ``rmsc_pkg`` holds
+``PASSES``, the configuration field positions, the register offsets and the
+weight and reciprocal tables as constant functions.
 
 2. Internal pixel stream
 ========================
@@ -65,7 +66,7 @@ Every unit from the input stage on holds a shadow of the configuration
 bundle ``cfg`` and drives it to the next unit. A unit loads its shadow from
 the previous unit's ``cfg`` output at a beat with ``valid`` and ``sos``. The
 input stage loads its own from the register file when it accepts a stripe.
-The bundle is a flat vector whose fields ``rmsc_pkg`` names:
+The bundle is a flat vector, and ``rmsc_pkg`` names its fields as follows.
 
 ==================  =========================  ========================
 Field               Bits                       Source register
@@ -86,7 +87,7 @@ its shadow. No other unit needs them, because the stream's ``eol``,
 
 Each unit has a fixed delay from its input beat to its output register,
 counted in ``clk`` cycles. The delay of a windowed unit is counted from the
-input beat that completes the window.
+input beat that completes the window. The delays are as follows.
 
 ======================  =======================================================  =====
 Unit                    Output register presents pixel (x, y) ...                Clocks
@@ -105,11 +106,11 @@ place.
 5. Status events
 ================
 
-The input stage raises one-cycle pulses: stripe accepted and the four error
-flags. The output stage raises a pulse when the last pixel of a stripe
-leaves. ``rmsc_status_events`` holds each pulse for exactly two ``clk``
-cycles for the register file, and counts stripes in flight (accepted and not
-yet output) for the BUSY bit.
+The input stage raises a one-cycle pulse when it accepts a stripe and for
+each of the four error flags. The output stage raises a pulse when the last
+pixel of a stripe leaves. ``rmsc_status_events`` holds each pulse for exactly
+two ``clk`` cycles for the register file, and counts stripes in flight
+(accepted and not yet output) for the BUSY bit.
 
 6. Line-buffer schedules
 ========================
@@ -122,7 +123,8 @@ write-data bus, and only their enables differ. Line ``r`` is written into the
 macro that held line ``r - 4``, after that macro's word has been read for the
 window. Inside a line, word ``j + 1`` of every macro is read at pixel 8 of
 word ``j``, and a completed word is written at its pixel 9, so each macro
-sees one read and one write in every 10 clocks. In the gap after a line the
+sees one read in every 10 clocks, and the macro being written also one
+write. In the gap after a line the
 partial last word is written 1 clock after the line's last pixel when the
 line has one word, else 8 clocks after it, and word 0 of the next line is
 read 7 clocks after it. Virtual lines are not written, and only lines inside

@@ -58,8 +58,8 @@ The 4 x 4 tile at phase (0, 0) is therefore::
 Along a row or a column the same colour repeats every 4 pixels, so the sites
 at x - 2 and x + 2 of a colour site hold one colour.
 
-The output is RGGB Bayer on the same absolute coordinates: R where ``ya`` and
-``xa`` are both even, B where both are odd, G elsewhere.
+The output is RGGB Bayer on the same absolute coordinates, with R where
+``ya`` and ``xa`` are both even, B where both are odd and G elsewhere.
 
 2.2 Number formats
 ------------------
@@ -71,8 +71,8 @@ Quantity        Bits    Format
 ==============  ======  ===============================================
 raw pixel       12      unsigned, 0 to 4,095
 white (W)       12      unsigned, 0 to 4,095
-residual (D)    13      two's complement, -4,095 to 4,095; -4,096 is
-                        the unknown code
+residual (D)    13      two's complement, -4,095 to 4,095, with -4,096
+                        as the unknown code
 stored pixel    51      W, then the R, G and B residuals (W in bits
                         50:39, D_R in 38:26, D_G in 25:13, D_B in 12:0)
 strength        8       unsigned, 16 is unity
@@ -81,7 +81,7 @@ weight          7       unsigned, 1 to 64 for a known neighbour
 
 A residual is a colour value minus white at the same site. The unknown code
 -4,096 never results from arithmetic, because every computed residual is
-clamped to -4,095 to 4,095.
+clamped (section 4.5).
 
 2.3 Black level
 ---------------
@@ -106,15 +106,15 @@ time is ``T = WIDTH + 8`` clocks in the sustained case, and 2,048 pixels take
 The block counts pixels. A line ends at its ``WIDTH``-th pixel, and
 ``s_axis_tlast`` is only checked against that count.
 
-After the last line a stripe needs vertical blanking: at least ``6 T + 8``
-clocks with ``s_axis_tvalid`` low between the last pixel of one stripe and
-the first pixel of the next (8 idle clocks after the last line, then six
-whole line times). The input stage uses the first ``2 + PASSES`` of these
-line times to issue virtual lines (section 4.1).
+After its last line a stripe needs a vertical blanking of at least
+``6 T + 8`` clocks with ``s_axis_tvalid`` low between the last pixel of one
+stripe and the first pixel of the next. This is 8 idle clocks after the last
+line followed by six whole line times. The input stage uses the first
+``2 + PASSES`` of these line times to issue virtual lines (section 4.1).
 
 ``WIDTH`` is 4 to 2,048 and ``HEIGHT`` is at least 4, so that every colour is
 present at every phase. Throughput within a stripe is ``WIDTH`` pixels in
-``T`` clocks. With the blanking, a stripe of 972 lines or more carries
+``T`` clocks. With the blanking, a stripe of 973 lines or more carries
 0.99 Gpixel/s at 1.0 GHz.
 
 3.2 Output
@@ -136,7 +136,8 @@ cadence of ``T`` clocks it is exactly::
 
     L = 2 T + 14 + PASSES x (T + 10)
 
-The terms follow from the window geometry and the pipeline:
+The terms follow from the window geometry and the pipeline, as listed
+below.
 
 =============================  ===============  ================  =========
 Section                        Geometric delay  Pipeline clocks   Total
@@ -148,7 +149,7 @@ output stage                   0                2                 2
 =============================  ===============  ================  =========
 
 At ``WIDTH`` = 2,048 and three passes, L = 10,324 clocks, one clock inside
-the specification's limit of two line times plus 15 clocks plus one line and
+the required limit of two line times plus 15 clocks plus one line and
 ten clocks a pass (10,325).
 
 When the source leaves more than 8 idle clocks between lines, the geometric
@@ -283,7 +284,7 @@ the mean of equal residuals is reproduced exactly. Elsewhere the dropped low
 bits of ``M`` let the quotient exceed its operands by up to 0.6%, and the
 clamp keeps a saturated residual from wrapping or becoming the unknown code.
 
-The site's own measured residual is then restored: at a colour site of
+The site's own measured residual is then restored. At a colour site of
 colour ``k`` the output ``D(k)`` is the centre's input ``D(k)``. The W field
 passes unchanged. A bypassed pass forwards its centre pixel unchanged through
 its own line buffer and pipeline, so the latency is the same. Every pass is
@@ -321,7 +322,7 @@ testbench compares every output pixel with the model's vectors in
 6.1 Registers
 -------------
 
-The registers are listed in the interface description (``doc/interface.rst``).
+The registers are listed in *RMSC Remosaic Engine: Interface*, section 3.
 The core reads them only through shadows.
 
 6.2 Shadows
@@ -334,7 +335,8 @@ output stage, that unit copies the settings it needs from the shadow of the
 unit before it, never from the register file. A write therefore takes effect
 for the next accepted stripe, every unit of a stripe works with the same
 settings, and a stripe's last pixels keep their own settings while the next
-stripe enters. A reset of ``axil_clk`` alone leaves the shadows untouched.
+stripe enters. A reset of the ``axil_clk`` domain alone leaves the shadows
+untouched.
 
 7. Errors
 =========
@@ -344,9 +346,9 @@ The input stage flags each error below in STATUS and goes on as stated.
 ============  ==================================================  ==========================================
 Flag          Cause                                               Action
 ============  ==================================================  ==========================================
-ERR_LINE      ``s_axis_tlast`` missing on a line's last pixel,    counting goes on; pixels in the gap are
-              present on another pixel, or a pixel within 8       dropped; the stripe's data is not defined
-              clocks after a line's last pixel
+ERR_LINE      ``s_axis_tlast`` missing on a line's last pixel,    counting goes on, pixels in the gap are
+              present on another pixel, or a pixel within 8       dropped and the stripe's data is not
+              clocks after a line's last pixel                    defined
 ERR_START     ``s_axis_tuser`` on a pixel other than a stripe's   the pixel is taken as ordinary data, or
               first, or a pixel without it while no stripe is     dropped where no stripe is open
               open
@@ -376,7 +378,7 @@ synchronously, two cycles after the pin. A reset pulse must last at least
 two cycles of its own clock, with the clock running. In ``test_mode`` the
 synchronizer output is replaced by the pin.
 
-A reset of ``rst_n`` alone clears the core: stripes in flight are lost,
+A reset of ``rst_n`` alone clears the core. Stripes in flight are lost,
 ``m_axis_tvalid`` falls, the stripe-in-progress bit clears and the next
 stripe must start with ``s_axis_tuser``. The register file keeps its
 contents. A reset of ``axil_rst_n`` alone returns the registers to their
@@ -396,8 +398,8 @@ The memories are organized as follows.
 ===========  ====================  =====  ============================  ==========================================
 Buffer       Macro                 Count  Line layout                   Accesses in every 10 clocks
 ===========  ====================  =====  ============================  ==========================================
-raw lines    ``fakeram_256x128``   4      one line a macro, 10 pixels   each macro one read; the macro of the
-                                          x 12 bits a word, 205 words   oldest line also one write
+raw lines    ``fakeram_256x128``   4      one line a macro, 10 pixels   each macro one read, and the macro of
+                                          x 12 bits a word, 205 words   the oldest line also one write
                                           at 2,048 pixels
 pass lines   ``fakeram7_256x256``  4 a    two lines, each over a pair   each macro at most one read and one write
                                    pass   of macros (even and odd
@@ -409,13 +411,13 @@ pass lines   ``fakeram7_256x256``  4 a    two lines, each over a pair   each mac
 =========================
 
 Only datapath registers are gated: each pass's arithmetic while the pass is
-bypassed or no stripe is in it, and the raw window's arithmetic while no
-stripe is in it. Port registers, marker checks, valid bits and counters run
+bypassed or no stripe is in it, and the arithmetic of the white
+interpolation and the residual seed while no stripe is in them. Port registers, marker checks, valid bits and counters run
 on the free clock. Every gate's enable is forced on while its domain's reset
 is asserted, and its test enable is ``scan_en``.
 
-Scan is full, with 16 chains stitched by placement, each within one clock
-domain. The scan ports stand in the RTL with ``scan_out`` tied low until the
+Scan is full, and every chain stays within one clock domain (section 11.4).
+The scan ports are present in the RTL, with ``scan_out`` tied low until the
 chains are stitched.
 
 11. Floorplan and clocking
@@ -425,12 +427,12 @@ chains are stitched.
 ---------
 
 The core is sized from the synthesized cell area and the macro area at 50%
-utilization, with an aspect ratio of 1.4:1:
+utilization, with an aspect ratio of 1.4:1, as derived below.
 
 =========================  ============  ==========================================
 Quantity                   Value         Derivation
 =========================  ============  ==========================================
-macro area                 38,526 um2    4 x 16.72 x 84 plus 12 x 33.25 x 84
+macro area                 39,134 um2    4 x 16.72 x 84 plus 12 x 33.25 x 84
 standard-cell area         11,121 um2    first synthesis (section 12)
 core area                  100,511 um2   (11,121 + 39,134) / 0.50, with the plan's
                                          macro figure
@@ -444,14 +446,14 @@ logic band                 102 um        270 um less two macro rows of 84 um
 11.2 Macros
 -----------
 
-The macros stand in a north row and a south row along the core's edges,
-unrotated (R0 or MY), as facing pairs whose pin edges look into one vertical
-channel that opens onto the logic band. A pair holds one line store, so its
-write bus is shared and its read data are selected in the channel. From west
-to east the floor holds the input stage, the raw pairs, pass 0, pass 1,
-pass 2 and the output stage, so the pixel data flow from the west pins to the
-east pins. The channels are 13 um wide for a raw pair and 20 um for a pass
-pair, and every macro has a 2 um keep-out.
+The macros are placed in a north row and a south row along the core's
+edges, unrotated (R0 or MY), as facing pairs whose pin edges face one
+vertical channel that opens onto the logic band. A pair holds one line
+store, so its write bus is shared and its read data are selected in the
+channel. From west to east the floorplan holds the input stage, the raw
+pairs, pass 0, pass 1, pass 2 and the output stage, so the pixel data flow
+from the west pins to the east pins. The channels are 13 um wide for a raw pair and 20 um for a pass
+pair, and every macro has a 2 um keep-out. The pairs are placed as follows.
 
 ===========  ===========  ===============  ======================================
 Pairs        Macros       x (um)           Rows
@@ -468,8 +470,8 @@ pass 2       4 x 256x256  263.6 to 350.1   line 0 north, line 1 south
 Pixel inputs are on the west edge, pixel outputs on the east edge, the
 AXI4-Lite port with ``axil_clk`` and ``axil_rst_n`` on the north edge, and
 ``clk``, ``rst_n`` and the scan and test pins on the south edge. Signals
-route on M1 to M7. Every third M7 track over the whole die is blocked by a
-routing obstruction for the ISP fabric that crosses above the block. Power
+are routed on M1 to M7. Every third M7 track over the whole die is blocked
+by a routing obstruction for the ISP fabric that crosses above the block. Power
 uses the M1 and M2 rails, M9 straps of 1.6 um at a 10 um pitch over the
 core, and M8 straps over the macros, with via stacks kept off the blocked
 M7 tracks. The supply pins are the M9 straps.
@@ -482,15 +484,17 @@ fall, so the rows are fed from M9 directly.
 --------------------
 
 ``clk`` reaches every flip-flop of the core and the clock pins of the 16
-macros; ``axil_clk`` reaches the register file and its reset synchronizer.
+macros, and ``axil_clk`` reaches the register file and its reset
+synchronizer.
 Both trees are built after placement. The macros' clock pins are taken off
 before the tree is built and hung on the register tree afterwards, each with
 its own buffer, so that the macros are clocked with their registers rather
 than on an early tree of their own. A chain of buffers at the ``axil_clk``
 port brings that tree's insertion delay to that of ``clk``, because every
-crossing is timed as one ``clk`` period. Scan has 16
-chains stitched by placement, 15 on ``clk`` and one on ``axil_clk``, with
-the reset synchronizers left out.
+crossing is timed as one ``clk`` period.
+
+Scan has 16 chains stitched by placement, 15 on ``clk`` and one on
+``axil_clk``, with the reset synchronizers left out.
 
 12. Sizing
 ==========
@@ -517,10 +521,9 @@ total           85,951    11,121.4
 A pass is about 26,000 cells against the plan's estimate of 12,000. Most of
 it is the 24 strength multiplies and 24 weight multiplies of the three
 channels. The same synthesis with four passes (run ``r01-p4``) gave
-112,287 cells and 20 macros. Three passes come nearest
-to the planned 50,000 cells, so ``PASSES`` is 3, and the block keeps the 16
-macros of the plan. The count stays under the specification's ceiling of
-100,000 cells.
+112,287 cells and 20 macros. Three passes come nearest to the planned
+50,000 cells, so ``PASSES`` is 3, and the block keeps the 16 macros of the
+plan. The count stays under the required ceiling of 100,000 cells.
 
 13. RTL freeze
 ==============
