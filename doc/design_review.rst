@@ -100,7 +100,7 @@ reason for none, and the test or run that covers it.
      - A project script measures the SLVT share at both revisions, and the
        ECO configuration bounds the touched share.
      - own check ``slvt_share`` in ``make signoff`` (17.68% of the base's
-       logic cells, run s04, and 17.66% of the revision's, run s05), and
+       logic cells, run s04, and 17.65% of the revision's, run s05), and
        the ECO's goal ``touched_share`` (0.16%, run s05)
    * - R10
      - IR drop judged at the typical corner reads about 2.6% at SS.

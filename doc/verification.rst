@@ -198,11 +198,11 @@ These 37 registers and their gates are kept, because the RTL is frozen.
 4. Own checks
 =============
 
-The targets that sign-off does not measure are held by six short scripts
-in ``scripts/``. Each prints one line per figure with its key, figure,
-limit and result, and ``make own-checks`` collects these lines in
-``build/flow/reports/own_checks.txt``. A script that cannot read its input
-or run its simulation reports FAIL.
+The targets that sign-off does not measure are held by short scripts in
+``scripts/``. Each prints one line per figure with its key, figure, limit
+and result, and ``make own-checks`` collects these lines in a report of
+the layout's folder. A script that cannot read its input or run its
+simulation reports FAIL.
 
 The scan shift runs the routed netlist in the four-state simulator with
 ``scan_en`` and ``test_mode`` high and both clocks at the 100 MHz shift
@@ -220,45 +220,73 @@ are ``m_axis_tvalid``, ``tuser``, ``tlast`` and ``tdata``, and the
 AXI4-Lite ``awready``, ``wready``, ``bvalid``, ``bresp``, ``arready``,
 ``rvalid`` and ``rresp``.
 
-The SLVT share counts logic cells, without fill, decap and tap cells and
-macros. Utilization is the area of cells, taps and macros over the box of
-the placement rows, and is bounded at 70%, above which this floor is not
-expected to route. The clock spread takes every register and macro clock
-pin of the clock report at the slow corner, and judges the spread of each
-clock and the largest arrival difference between a ``clk`` sink and an
-``axil_clk`` sink against 60 ps. The M7 check takes every third M7 track
-from the first, as the DEF defines the tracks, and looks for any wire,
-patch or via of a routed net that overlaps one.
+The SLVT share counts logic cells, that is every placed cell but fill,
+decap and tap cells and macros, which is the sign-off's ``placed_cells``.
+The flow's own stage reports count only cells of the LEF class CORE, which
+leaves out the tie cells, so their cell count is lower by 45 and their
+share differs in the second decimal. Utilization is the area of cells,
+taps and macros over the box of the placement rows, and is bounded at 70%,
+above which this floor is not expected to route. The clock spread takes
+every register and macro clock pin of the clock report at the slow corner,
+and judges the spread of each clock and the largest arrival difference
+between a ``clk`` sink and an ``axil_clk`` sink against 60 ps. The M7
+check takes every third M7 track from the first, as the DEF defines the
+tracks, and looks for any wire, patch or via of a routed net that overlaps
+one. The three view checks (``views_lef``, ``views_sdc`` and
+``views_liberty``) are described in the integration notes, section 8.4.
 
-The checks gave the results below on the routed base layout.
+The checks were run on the layouts of the whole sign-offs of both
+revisions, the base of run s04 and the 1.0 GHz revision of run s05, with
+the scripts of commit d8eb207. Both layouts were built from the committed
+files, the base at commit 7ecff25 and the revision by ``make eco`` at
+commit d10a7cd. The results follow.
 
-========================================  ========================  =============================  =======  ======
-Check                                     Key                       Figure                         Limit    Result
-========================================  ========================  =============================  =======  ======
-scan shift, 16 chains, 14,925 flops       scan_shift                0 chains failing               0        PASS
-reset, RTL                                reset_unknowns_rtl        0 unknown samples              0        PASS
-reset, synthesized netlist                reset_unknowns_1_synth    0 unknown samples              0        PASS
-reset, routed netlist                     reset_unknowns_6_final    0 unknown samples              0        PASS
-SLVT share, routed netlist                slvt_share                10.98% (10,648 of 96,934)      28%      PASS
-utilization, detailed placement           utilization_4_place       51.08%                         70%      PASS
-utilization, routed                       utilization_6_final       51.54%                         70%      PASS
-clock spread, slow corner                 clock_spread              51.9 ps (``clk`` against       60 ps    PASS
-                                                                    ``axil_clk``)
-reserved M7 tracks, 1,992 tracks          m7_free                   0 of 31,962 M7 shapes          0        PASS
-========================================  ========================  =============================  =======  ======
+========================================  ========================  ===========================  ===========================  =======
+Check                                     Key                       Base, run s04                1.0 GHz, run s05             Limit
+========================================  ========================  ===========================  ===========================  =======
+scan shift, 16 chains, 14,925 flops       scan_shift                0 chains failing             0 chains failing             0
+reset, RTL                                reset_unknowns_rtl        0 unknown samples            0 unknown samples            0
+reset, synthesized netlist                reset_unknowns_1_synth    0 unknown samples            0 unknown samples            0
+reset, routed netlist                     reset_unknowns_6_final    0 unknown samples            0 unknown samples            0
+SLVT share, routed logic cells            slvt_share                17.68% (17,144 of 96,968)    17.65% (17,144 of 97,119)    28%
+utilization, detailed placement           utilization_4_place       51.14%                       51.14%                       70%
+utilization, routed                       utilization_6_final       51.68%                       51.69%                       70%
+clock spread, slow corner                 clock_spread              33.4 ps                      33.4 ps                      60 ps
+reserved M7 tracks, 1,992 tracks          m7_free                   0 of 33,222 M7 shapes        0 of 33,222 M7 shapes        0
+LEF, reserved tracks open                 lef_m7_open               0 obstructions on a track    0 obstructions on a track    0
+LEF, block M7 covered                     lef_m7_covered            0 shapes uncovered           0 shapes uncovered           0
+LEF, pins on edge and layer               lef_pins                  0 of 174 misplaced           0 of 174 misplaced           0
+SDC read, 6 files                         sdc_read_*                0 messages                   0 messages                   0
+SDC against the project's SDC             sdc_slack_*               0.41 ps worst gap            0.22 ps worst gap            1.0 ps
+Liberty arcs, 3 corners                   liberty_*                 0.26 ps worst gap            0.25 ps worst gap            0.5 ps
+Liberty setup and late arcs               liberty_late_*            0.99 ps worst gap            0.99 ps worst gap            1.5 ps
+========================================  ========================  ===========================  ===========================  =======
 
-At the slow corner the ``clk`` spread is 35.7 ps over 14,743 registers and
-16 macros, and the ``axil_clk`` spread is 2.0 ps over 202 registers. The
-whole set takes about 45 s. ``tests/checks/test_own_checks.py`` shows every
-script failing on a small bad input: a cut chain, two flops exchanged
+Every check passed on both layouts. The detailed placement is the base's
+in both, because the ECO round works on the routed base. In each revision
+the ``clk`` spread is 33.4 ps over the registers and macros, the
+``axil_clk`` spread 2.1 ps, and the largest difference between a ``clk``
+and an ``axil_clk`` sink 29.4 ps. The ECO round added 151 cells, all LVT,
+so the SLVT count stayed at 17,144 while the share fell. The whole set takes
+about 30 minutes on a shared machine, most of it in the twelve timer
+sessions of ``views_sdc``.
+
+An earlier form of this table gave an SLVT share of 10.98% of 96,934 cells.
+That figure was measured on the layout of run r02, before the port buffers
+of run r03, whose repair swapped more cells to SLVT, and it did not belong
+to the signed-off layout.
+
+``tests/checks/test_own_checks.py`` and ``tests/checks/test_views.py`` show
+every script failing on a small bad input: a cut chain, two flops exchanged
 between chains, a register file whose ``rvalid`` register lost its reset, a
 netlist with 29% SLVT cells, a core at 80%, a tree with 75.7 ps of spread,
-an incomplete clock report, and a wire and a via on a reserved M7 track.
+an incomplete clock report, a wire and a via on a reserved M7 track, a
+closed reserved track, uncovered block metal and a pin on the wrong edge
+or layer in a LEF, a misspelled port in an SDC, and an edited table or a
+missing arc in a Liberty view.
 
-The SLVT share of the 1.0 GHz revision is not measured yet, because that
-revision does not exist. The scan shift cannot see two flops that changed
-places within one chain, since the chain report gives only the first and
-last flop of each chain.
+The scan shift cannot see two flops that changed places within one chain,
+since the chain report gives only the first and last flop of each chain.
 
 5. Sign-off
 ===========
@@ -267,4 +295,5 @@ The block is one flat level, so the sign-off's timing is the flat timing
 of the whole block and no separate flat-timing script applies. Gate-level
 simulation of the synthesized and routed netlists from random and all-ones
 starts, coverage, equivalence and the layout checks are run by the sign-off
-command and recorded with its runs in ``runs/`` (``s01``, ``s02``).
+command and recorded with its runs in ``runs/``: ``s04`` for the base,
+``s05`` for the 1.0 GHz revision, and the release run for both.
