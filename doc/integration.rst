@@ -6,25 +6,132 @@
 RMSC Remosaic Engine: Integration Notes
 =======================================
 
+``rmsc`` is integrated as one flat hard block with 16 SRAM macros inside.
+It is handed off in two revisions with the same outline, pins, clock trees
+and function. The 1.0 GHz revision is the base layout after one timing ECO
+round (run e01), which added delay cells on the clock-domain crossings.
+The two revisions run at the clock rates below.
+
+==================  ===========  ==============  ===============
+Revision            ``clk``      ``axil_clk``    Sign-off run
+==================  ===========  ==============  ===============
+Base                960 MHz      480 MHz         s04
+1.0 GHz             1.0 GHz      500 MHz         s05
+==================  ===========  ==============  ===============
+
+The sign-off figures below are taken at the slow corner (SS, 0.63 V,
+100 C) for setup and power, and at the fast corner (FF, 0.77 V, 0 C) for
+hold.
+
 1. Clocks
 =========
 
-``clk`` runs at 960 MHz in the base revision and at 1.0 GHz after the timing
-ECO. ``axil_clk`` must be ``clk`` divided by 2 with its rising edges aligned
-to those of ``clk`` at the block's pins. The block times every path between
-the two clocks as a synchronous path of one ``clk`` period, so the two clock
-trees must be balanced at the chip level as they are inside the block.
+``axil_clk`` must be ``clk`` divided by 2, with its rising edges aligned to
+those of ``clk`` at the block's pins. The block times every path between
+the two clocks as a synchronous path of one ``clk`` period, and its own
+trees are balanced for that (specification, section 11.4). The chip must
+keep the arrival difference of the two clocks at the pins within the
+limits of section 1.1.
+
+1.1 Arrival difference at the pins
+----------------------------------
+
+With ``clk`` late by *d* at its pin, the hold slack of the paths from
+``axil_clk`` to ``clk`` and the setup slack of the paths from ``clk`` to
+``axil_clk`` shrink by *d*. With ``axil_clk`` late, the hold slack of the
+paths from ``clk`` to ``axil_clk`` and the setup slack of the paths from
+``axil_clk`` to ``clk`` shrink instead. The allowed difference in each
+direction is therefore the smaller of its two worst slacks. These slacks
+already hold the 30 ps setup and 8 ps hold uncertainty of the constraints,
+so the difference comes on top of that margin.
+
+The worst crossing slacks of each revision are listed below, in ps. The
+sign-off lists only the worst path of each endpoint. For the hold from
+``axil_clk`` to ``clk`` that path is the crossing itself, and at FF in run
+s04 it is the block's worst hold path, so the sign-off's figures are given.
+At most endpoints of the other three kinds a path within one clock domain
+is worse and hides the crossing. Those figures come from an OpenSTA
+session with the hand-off views of section 8 (source "views"), which carry
+the layout tool's extraction. On crossing paths that both timers report,
+the two differ by up to 13.4 ps either way, so the "views" figures are
+estimates to that extent.
+
+===============================  ========  ========  ========  ========  ========
+Worst slack (ps)                 Base      Base      1.0 GHz   1.0 GHz   Source
+                                 SS        FF        SS        FF
+===============================  ========  ========  ========  ========  ========
+hold, ``axil_clk`` to ``clk``    +60.5     +5.2      +129.6    +40.5     s04, s05
+setup, ``clk`` to ``axil_clk``   +472.1    +707.2    +430.4    +665.5    views
+hold, ``clk`` to ``axil_clk``    +65.2     +41.8     +98.6     +59.6     views
+setup, ``axil_clk`` to ``clk``   +205.5    +595.8    +137.0    +540.9    views
+===============================  ========  ========  ========  ========  ========
+
+The allowed arrival difference at the pins follows from these figures.
+Hold at the fast corner sets both limits.
+
+==================================  ==========  ==========
+Clock pin that arrives late         Base        1.0 GHz
+==================================  ==========  ==========
+``clk``, by at most                 5.2 ps      40.5 ps
+``axil_clk``, by at most            41.8 ps     59.6 ps
+==================================  ==========  ==========
+
+The limit of 5.2 ps with ``clk`` late is what ECO round 1 (run e01) widened for the
+1.0 GHz revision, because a chip-level tree that builds ``axil_clk``
+through a divider is hard to hold that close. The shift mode times the
+crossings from ``axil_clk`` to ``clk`` with the same hold slack, so the
+``clk`` limit holds in scan shift as well.
+
+1.2 Clock pins
+--------------
+
+The clock pins present the load below, taken from the hand-off Liberty
+views of both revisions. The two revisions have the same clock trees, so
+their pin loads are equal.
+
+==================  ==========  ==========  ==========
+Pin capacitance     slow        typical     fast
+==================  ==========  ==========  ==========
+``clk``             4.04 fF     4.22 fF     4.50 fF
+``axil_clk``        0.94 fF     0.97 fF     1.02 fF
+==================  ==========  ==========  ==========
+
+The insertion delay below is the sign-off's clock arrival from the pin
+to the block's registers in functional mode. The ECO round left the trees
+as they were, and runs s04 and s05 give the same figures.
+
+==================  ==========  ==========  ==========  ===============
+Insertion delay     SS          TT          FF          Runs
+==================  ==========  ==========  ==========  ===============
+``clk``             270.7 ps    208.7 ps    174.2 ps    s04, s05
+``axil_clk``        257.1 ps    190.2 ps    151.0 ps    s04, s05
+==================  ==========  ==========  ==========  ===============
 
 In scan shift both clocks are driven by the tester at 100 MHz with
-``scan_en`` and ``test_mode`` high.
+``scan_en`` and ``test_mode`` high (section 5).
 
 2. Resets
 =========
 
 ``rst_n`` and ``axil_rst_n`` may be asserted and released at any time. Each
-is sampled by a two-flop synchronizer of its own clock and must be held low
-for at least two cycles of that clock with the clock running. Either can be
-applied alone. Interface section 6 gives what each does.
+is sampled by a two-flop synchronizer of its own clock and acts two cycles
+after the pin. A reset pulse must last at least two cycles of its pin's
+clock, with that clock running, which gives the minimum widths below.
+
+==================  ============  ==========  ==========
+Minimum pulse       Clock         Base        1.0 GHz
+==================  ============  ==========  ==========
+``rst_n``           ``clk``       2.08 ns     2.00 ns
+``axil_rst_n``      ``axil_clk``  4.17 ns     4.00 ns
+==================  ============  ==========  ==========
+
+Either reset can be applied alone, and the other domain keeps running. A
+reset of ``rst_n`` alone clears the core and the pixel ports and leaves the
+register file as it is. A reset of ``axil_rst_n`` alone returns the
+registers to their reset values and the AXI4-Lite port to idle, while the
+core finishes its stripes. RMSC Remosaic Engine: Interface, section 6,
+gives the full behaviour of each. In ``test_mode`` the synchronizers are
+bypassed and each pin acts directly.
 
 3. Stream sources and sinks
 ===========================
@@ -36,11 +143,15 @@ clock, because there is no backpressure. The latency of specification
 section 3.3 is fixed, and the autofocus statistics path must be matched to
 it.
 
-4. Port timing
-==============
+4. Ports
+========
 
-Every port is registered next to its pin. The budgets below are counted
-from the mean clock arrival at the block's registers, and they hold at both
+4.1 Port timing
+---------------
+
+The pixel ports are registered next to their pins. The budgets below are
+the share of the clock period left to the chip outside the block, counted
+from the mean clock arrival at the block's registers. They hold at both
 revisions.
 
 =====================  ==============  ==============
@@ -51,17 +162,293 @@ Ports                  Input (ps)      Output (ps)
 ``s_axil_*``           950             950
 =====================  ==============  ==============
 
-5. Power
+With the chip taking its whole budget, the block leaves the worst port
+slacks below, in ps, at SS for setup and at FF for hold.
+
+=====================  ==========  ==========  ==========  ==========
+Ports                  Base        Base        1.0 GHz     1.0 GHz
+                       setup       hold        setup       hold
+=====================  ==========  ==========  ==========  ==========
+``s_axis_*`` in        +353.2      +17.4       +311.2      +17.2
+``m_axis_*`` out       +311.4      +71.9       +270.0      +72.1
+``s_axil_*`` in        +659.0      +11.5       +575.7      +11.5
+``s_axil_*`` out       +875.7      +53.3       +792.4      +53.3
+Run                    s04         s04         s05         s05
+=====================  ==========  ==========  ==========  ==========
+
+4.2 Pin map
+-----------
+
+The pins are those of the abstract (section 8.1) and are the same at both
+revisions. Each is a rectangle of 0.024 x 0.084 um that touches the die
+edge, on M4 on the west and east edges and on M5 on the north and south
+edges. Positions are pin centres, measured along the edge from the die's
+lower left corner (x on the north and south edges, y on the west and east
+edges). Where a bus is given as one row, its bits lie within the span, not
+always in order, and the abstract gives the position of each bit.
+
+The west edge carries the pixel input.
+
+==========================  =====  ==============  ==============
+Pins                        Layer  From (um)       To (um)
+==========================  =====  ==============  ==============
+``s_axis_tvalid``           M4     185.628
+``s_axis_tlast``            M4     186.012
+``s_axis_tdata[11:0]``      M4     186.492         187.740
+``s_axis_tuser``            M4     190.140
+==========================  =====  ==============  ==============
+
+The east edge carries the pixel output.
+
+==========================  =====  ==============  ==============
+Pins                        Layer  From (um)       To (um)
+==========================  =====  ==============  ==============
+``m_axis_tdata[11:0]``      M4     148.476         150.300
+``m_axis_tuser``            M4     164.988
+``m_axis_tvalid``           M4     165.084
+``m_axis_tlast``            M4     165.852
+==========================  =====  ==============  ==============
+
+The north edge carries the AXI4-Lite port. Apart from the bits listed on
+rows of their own, its 97 signal pins from ``s_axil_wstrb[3]`` to
+``s_axil_wdata[9]``, ``axil_rst_n`` among them, are interleaved within one
+span. The bits on rows of their own are those that the register map never
+reads (address bits 1:0 and data bits 31:28) or always drives low (bit 0
+of both responses), and the pin placement put them apart.
+
+==================================  =====  ==============  ==============
+Pins                                Layer  From (um)       To (um)
+==================================  =====  ==============  ==============
+``s_axil_wdata[31:28]``             M5     5.052           5.340
+``axil_clk``                        M5     121.404
+``s_axil_*``, ``axil_rst_n``        M5     121.500         130.716
+``s_axil_rresp[0]``                 M5     194.844
+``s_axil_bresp[0]``                 M5     195.132
+``s_axil_awaddr[1:0]``              M5     376.956         377.052
+``s_axil_araddr[1:0]``              M5     377.148         377.244
+==================================  =====  ==============  ==============
+
+The south edge carries the core clock and reset and the test pins.
+
+==================================  =====  ==============  ==============
+Pins                                Layer  From (um)       To (um)
+==================================  =====  ==============  ==============
+``scan_in[0]``                      M5     5.052
+``scan_in[15:10]``                  M5     5.148           5.628
+``scan_in[3:1]``                    M5     5.724           5.916
+``rst_n``                           M5     127.260
+``test_mode``                       M5     127.740
+``scan_en``                         M5     180.636
+``scan_out[15:0]``                  M5     187.644         192.252
+``clk``                             M5     193.308
+``scan_in[9:4]``                    M5     376.188         377.244
+==================================  =====  ==============  ==============
+
+5. Scan
+=======
+
+The block has 16 scan chains, stitched by placement, each within one clock
+domain. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. For shift,
+``scan_en`` and ``test_mode`` are held high and both clocks run at
+100 MHz, so the longest chain loads in 982 cycles (9.82 us). The scan flop
+has only an inverting output, so a chain's output is the inverse of its
+input wherever the flops and inverters on it are odd in number.
+
+The chains of the base layout are listed below. The lengths are from the
+layout's chain report, and the inversions from the scan-shift check among
+the own checks of run s04. Round e01 left the chains as they were, and the
+scan-shift check of the 1.0 GHz layout gives the same lengths and
+inversions.
+
+======  ================  =================  =============  ======  =========
+Chain   Input             Output             Clock          Flops   Inverted
+======  ================  =================  =============  ======  =========
+0       ``scan_in[0]``    ``scan_out[0]``    ``clk``        982     no
+1       ``scan_in[1]``    ``scan_out[1]``    ``clk``        982     no
+2       ``scan_in[2]``    ``scan_out[2]``    ``clk``        981     yes
+3       ``scan_in[3]``    ``scan_out[3]``    ``clk``        982     no
+4       ``scan_in[4]``    ``scan_out[4]``    ``clk``        982     no
+5       ``scan_in[5]``    ``scan_out[5]``    ``clk``        981     yes
+6       ``scan_in[6]``    ``scan_out[6]``    ``clk``        982     no
+7       ``scan_in[7]``    ``scan_out[7]``    ``clk``        982     no
+8       ``scan_in[8]``    ``scan_out[8]``    ``clk``        981     yes
+9       ``scan_in[9]``    ``scan_out[9]``    ``clk``        982     no
+10      ``scan_in[10]``   ``scan_out[10]``   ``clk``        981     yes
+11      ``scan_in[11]``   ``scan_out[11]``   ``clk``        982     no
+12      ``scan_in[12]``   ``scan_out[12]``   ``clk``        982     no
+13      ``scan_in[13]``   ``scan_out[13]``   ``axil_clk``   200     no
+14      ``scan_in[14]``   ``scan_out[14]``   ``clk``        981     yes
+15      ``scan_in[15]``   ``scan_out[15]``   ``clk``        982     no
+======  ================  =================  =============  ======  =========
+
+The chains hold 14,925 flops. The reset synchronizers are not on a chain.
+
+6. Power
 ========
 
-The supply pins are the M9 straps of the block's mesh. The static IR drop
-inside the block is held to 2.5% of the supply at the slow corner, with the
-macros taken at 4 mW (256 x 256) and 2 mW (256 x 128). The chip-level grid
-must leave that share to the block, because the drops of the levels add.
+6.1 Supply pins
+---------------
 
-6. Routing above the block
+The supply pins are the block's M9 straps: 38 on ``VDD`` and 37 on
+``VSS``, each 1.6 um wide and running the core height from y = 2.151 um to
+272.169 um. The straps of each net are 9.984 um apart, and the two nets
+alternate, so a ``VDD`` strap lies every 9.984 um from x = 7.184 um and a
+``VSS`` strap every 9.984 um from x = 12.176 um (strap centres). The IR
+drop of section 6.2 takes every strap as fed, so the chip's grid must
+connect to each of them.
+
+6.2 Power and IR drop
+---------------------
+
+Power is measured by the sign-off on the simulated workload at SS in
+functional mode, at the revision's own clock. The macros' power comes from
+their typical-only timing views, with 4 mW for each 256 x 256 macro and
+2 mW for each 256 x 128 macro added on top, so the macro figures are
+estimates (section 8.5). The figures of both revisions follow.
+
+=========================  =================  =================
+Figure                     Base (s04)         1.0 GHz (s05)
+=========================  =================  =================
+power at the workload      123.5 mW           126.1 mW
+of which macros            99.6 mW (81%)      101.3 mW (80%)
+IR drop, ``VDD``           2.11% (13.3 mV)    2.20% (13.9 mV)
+IR drop, ``VSS``           1.99% (12.6 mV)    2.08% (13.1 mV)
+=========================  =================  =================
+
+The 1.0 GHz figures come from the power and IR checks of run s05, run
+again with the workload at 1,000 ps, because run s05 itself ran the
+workload at the base's period (run record s05). The static IR drop is the
+block's own, with each net fed at its M9 pins as an ideal supply, and is held to 2.5% of the supply on each rail at SS. The
+chip-level grid must leave that share to the block, because the drops of
+the levels add.
+
+M8 runs over the macros only. An M8 strap over the standard-cell rows
+would leave the rails under it without a via stack where the reserved M7
+tracks fall, so the rows are fed from M9 directly (specification, section
+11.3).
+
+7. Routing above the block
 ==========================
 
-Signals use M1 to M7. Every third M7 track over the whole block is kept free
-for the ISP fabric that crosses above it, and M8 and M9 carry only the power
-mesh.
+Signals use M1 to M7, and M8 and M9 carry only the power mesh. Every third
+M7 track, from the first, is kept free over the whole die height for the
+ISP fabric that crosses above the block. The block's DEF places the
+vertical M7 tracks at x = 0.016 um with a pitch of 0.064 um, so the free
+tracks lie at x = 0.016 + 0.192 *k* um for *k* = 0 to 1,991, 1,992 tracks
+in all. No wire, patch or via of the block lies on them (own checks of run
+s04).
+
+8. Hand-off views
+=================
+
+Each revision of the block is handed off as one folder of views, made from
+its routed layout by ``make views`` (``views-base`` for the 960 MHz base,
+``views-eco`` for the 1.0 GHz revision). The views of a revision and the
+way each is made are as follows.
+
+=============================  ========================================  ===============
+File                           Made from                                 Corner
+=============================  ========================================  ===============
+``rmsc.gds``                   routed layout with cells and macros       none
+                               merged, copied
+``rmsc.lef``                   abstract written by the layout tool,      none
+                               with the free M7 tracks opened (8.1)
+``rmsc_slow.lib``              timing model written by the layout tool   slow (SS)
+                               (8.2)
+``rmsc_typical.lib``           as above                                  typical (TT)
+``rmsc_fast.lib``              as above                                  fast (FF)
+``rmsc.v``                     routed netlist, copied                    none
+``rmsc.spef``                  parasitics extracted by the layout        one set for all
+                               tool, copied
+``rmsc_func_<corner>.sdc``     functional constraints with the           each corner
+                               layout's clock arrivals (8.3)
+``rmsc_shift_<corner>.sdc``    scan shift constraints, made likewise     each corner
+=============================  ========================================  ===============
+
+8.1 Abstract
+------------
+
+The abstract is written by the layout tool with each used layer covered by
+one obstruction over the whole block. M7 is then cut into strips that cover
+every M7 track except the free ones of section 7. A strip ends one M7
+spacing (0.032 um) from the edge of a minimum-width wire on a free track,
+so the chip router can use each free track over the whole height of the
+block. The pins are those of section 4.2.
+
+8.2 Timing models
+-----------------
+
+Each Liberty view is written in a session that holds only its own corner,
+under that corner's functional SDC without its driving cells, with the
+extracted parasitics of the layout. The gate inputs of a cell are timed one
+by one, as OpenSTA times them. Setup and hold checks at the input pins
+include the on-chip variation derates of the constraints. The
+clock-to-output arcs exclude them, because a timer derates the delays of a
+cell but not its checks. Each clock-to-output arc is given as a late table
+and an early table (the group with an ``sdf_cond``). Tables run from zero
+clock slew and from the pin's own load.
+
+The layout tool writes the setup arcs and the late clock-to-output arcs up
+to 1.02 ps above what its own timer gives for the same paths, never below.
+The cause is not known. These arcs are therefore pessimistic by up to
+1.5 ps against the block's timing, and every other arc agrees with it to
+0.5 ps.
+
+8.3 Constraints
+---------------
+
+The SDC files stand alone. They name no register of the netlist and need
+no script beside them. In the project's constraints the port budgets of
+section 4.1 count from the mean clock arrival at the block's registers. In
+the hand-off files that arrival is added into each port delay, the late
+arrival into every ``-max`` value and the early arrival into every
+``-min`` value. The arrival changes with the corner, so each corner has a
+file of its own, and each file lists the arrivals it holds in its header.
+The clocks are set as propagated. The 1.0 GHz files are made with the
+``clk`` period of 1000 ps and ``axil_clk`` at 2000 ps.
+
+8.4 Checks of the views
+-----------------------
+
+Three checks of ``make own-checks`` compare the views with the layout.
+
+==================  ====================================================  =========
+Check               Pass condition                                        Limit
+==================  ====================================================  =========
+``views_sdc``       each SDC read in a fresh ``sta`` session with the     1.0 ps
+                    netlist, the corner's cell libraries and the SPEF
+                    gives no warning or error, and its worst setup and
+                    hold slack match the flow's routed timing
+``views_liberty``   each hold arc and early clock-to-output arc of a      0.5 ps
+                    view matches the routed block timed in ``sta`` under
+                    the same constraints and parasitics, and each setup
+                    and late clock-to-output arc lies at most 1.5 ps
+                    above it and 0.5 ps below it
+``views_lef``       no M7 obstruction reaches a free track, every M7      0
+                    shape of the layout lies under an obstruction, and
+                    every pin is on its edge and layer
+==================  ====================================================  =========
+
+8.5 Estimates
+-------------
+
+The SRAM macros have typical timing and power views only, and the same
+view serves every corner. Every figure that rests on a path into or out of
+a macro, and every macro power figure, is therefore an estimate. This
+covers the macro paths in the Liberty views of every corner, the macro
+share of power in section 6.2 and the IR drop that follows from it. The
+macros are black boxes in DRC and LVS.
+
+9. Known limits
+===============
+
+The shift SDC holds ``scan_en`` at 1 by case analysis. In a plain OpenSTA
+session that holds ``SE`` at 1 on the five integrated clock gates as well,
+and OpenSTA then disables the arc of each gate that has no condition and
+carries the rising clock edge. The shift paths into the 7,651 flops behind
+the gates and into 10 scan outputs are then not timed. With the base views
+at the slow corner, ``check_setup`` reports 12,962 unconstrained endpoints.
+The sign-off times these paths. A chip that times the shift mode in
+OpenSTA should set the case analysis on the ``SE`` pins of the 14,925 scan
+flops instead of on ``scan_en``. The same session then reports no
+unconstrained endpoint.

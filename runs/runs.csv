@@ -13,3 +13,5 @@ s03,dbee208,sign-off from clean checkout,96.3,0.0,5.2,0,0,102060,13266,96968,28 
 s04,7ecff25,sign-off,96.3,0.0,5.2,0,0,102060,13265.8,96968,SIGNOFF PASS with --record on a layout rebuilt from committed files; die area 104878 um2 under the 105000 goal; IR 2.11%; power 123.5 mW; figures equal to s02
 e00,7ecff25,sign-off timing at 1.000 ns,54.6,0.0,5.2,,,102060,,,base judged by the sign-off's timing at 1.0 GHz: no endpoint fails; worst hold is the axil_clk to clk crossing
 e01,d10a7cd,ECO round 1,43.9,0.0,9.1,,0,102060,13277.1,97074,flow's timing at 1.000 ns; 151 delay cells on 111 crossing endpoints; crossing hold at FF +14.8 to +50.4 ps; 0 resized 0 moved; equivalent to the RTL
+s05,d10a7cd,sign-off,54.6,0.0,7.5,0,0,102060,13279.1,97119,whole sign-off of the 1.0 GHz revision with --record: 27 checks pass; power failed (workload at 1.042 ns) and IR errored; touched share 0.16%
+s05p,9cfc2c5,sign-off power and IR,,,,,,,,,power and IR of the s05 layout run again with the workload at 1.0 ns: both pass; 126.1 mW; IR 2.20%

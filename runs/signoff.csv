@@ -16,3 +16,21 @@ rmsc,setup_slack_ns,0.096271
 rmsc,synth_cells,86051
 rmsc,timed_endpoints,67260
 rmsc,wire_length_um,770311
+rmsc_eco,bench_latency_cycles,10324
+rmsc_eco,bench_passes,3
+rmsc_eco,bench_pixels_per_clock,0.996594
+rmsc_eco,cell_area_um2,13279.1
+rmsc_eco,core_area_um2,102060
+rmsc_eco,die_area_um2,104878
+rmsc_eco,excepted_endpoints,8
+rmsc_eco,exceptions,8
+rmsc_eco,hold_slack_ns,0.007486
+rmsc_eco,latency_slack_cycles,1
+rmsc_eco,max_delays_ns,3
+rmsc_eco,period_ns,1
+rmsc_eco,power_mw,126.121
+rmsc_eco,setup_slack_ns,0.054604
+rmsc_eco,synth_cells,86051
+rmsc_eco,timed_endpoints,67260
+rmsc_eco,touched_share,0.00155479
+rmsc_eco,wire_length_um,770444
