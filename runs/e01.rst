@@ -64,3 +64,9 @@ the equivalence checker in 14 s (EQUIVALENT, exit 0), and that netlist to
 the frozen RTL in 90 s, which together prove the round against the RTL. A
 copy of the round's netlist with one AND2 cell made an OR2 ended in
 NOT-EQUIVALENT (exit 1).
+
+126 of the 151 new cells lie in one square of 50 um, from x = 100 um to
+150 um and y = 200 um to 250 um. The routed layout of the revision is
+shown below.
+
+.. image:: e01_routed.png
