@@ -256,7 +256,7 @@ input wherever the flops and inverters on it are odd in number.
 
 The chains of the base layout are listed below. The lengths are from the
 layout's chain report, and the inversions from the scan-shift check among
-the own checks of run s04. Round e01 left the chains as they were, and the
+the own checks of run s04. ECO round 1 (run e01) left the chains as they were, and the
 scan-shift check of the 1.0 GHz layout gives the same lengths and
 inversions.
 
@@ -418,7 +418,8 @@ Check               Pass condition                                        Limit
 ``views_sdc``       each SDC read in a fresh ``sta`` session with the     1.0 ps
                     netlist, the corner's cell libraries and the SPEF
                     gives no warning or error, and its worst setup and
-                    hold slack match the flow's routed timing
+                    hold slack match ``sta`` under the project's own
+                    constraints
 ``views_liberty``   each hold arc and early clock-to-output arc of a      0.5 ps
                     view matches the routed block timed in ``sta`` under
                     the same constraints and parasitics, and each setup
