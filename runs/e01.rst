@@ -56,6 +56,21 @@ delay cells (91 HB4xp67, 42 HB1xp67, 15 HB3xp67 and 3 HB2xp67, all LVT). No
 cell was resized or moved, and 297 nets were routed again. The round took
 124 s at 8 threads.
 
+The round was judged by the sign-off's checks in run s05, with the figures
+below.
+
+=======================================  ==============================
+Figure (sign-off, run s05)               Round 1
+=======================================  ==============================
+setup WNS / TNS at SS, func              +54.6 ps / 0
+hold WNS at FF, func                     +7.5 ps
+hold at FF, ``axil_clk`` to ``clk``      +40.5 ps (base +5.2 ps)
+cells added / removed                    151 / 0
+cells resized / moved                    0 / 0
+touched share of the placed cells        0.16% (goal at most 4%)
+SLVT share of logic cells (own check)    17.65% (17,144 of 97,119)
+=======================================  ==============================
+
 3. Equivalence
 ==============
 
