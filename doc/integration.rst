@@ -42,11 +42,10 @@ With ``clk`` late by *d* at its pin, the hold slack of the paths from
 paths from ``clk`` to ``axil_clk`` and the setup slack of the paths from
 ``axil_clk`` to ``clk`` shrink instead. The allowed difference in each
 direction is therefore the smaller of its two worst slacks. These slacks
-already hold the 30 ps setup and 8 ps hold uncertainty of the constraints,
-so the difference comes on top of that margin.
+already include the 30 ps setup and 8 ps hold uncertainty of the
+constraints, so the difference comes on top of that margin.
 
-The worst crossing slacks of each revision are listed below, in ps. The
-sign-off lists only the worst path of each endpoint. For the hold from
+The sign-off lists only the worst path of each endpoint. For the hold from
 ``axil_clk`` to ``clk`` that path is the crossing itself, and at FF in run
 s04 it is the block's worst hold path, so the sign-off's figures are given.
 At most endpoints of the other three kinds a path within one clock domain
@@ -54,7 +53,8 @@ is worse and hides the crossing. Those figures come from an OpenSTA
 session with the hand-off views of section 8 (source "views"), which carry
 the layout tool's extraction. On crossing paths that both timers report,
 the two differ by up to 13.4 ps either way, so the "views" figures are
-estimates to that extent.
+estimates to that extent. The worst crossing slacks of each revision are
+listed below, in ps.
 
 ===============================  ========  ========  ========  ========  ========
 Worst slack (ps)                 Base      Base      1.0 GHz   1.0 GHz   Source
@@ -66,8 +66,8 @@ hold, ``clk`` to ``axil_clk``    +65.2     +41.8     +98.6     +59.6     views
 setup, ``axil_clk`` to ``clk``   +205.5    +595.8    +137.0    +540.9    views
 ===============================  ========  ========  ========  ========  ========
 
-The allowed arrival difference at the pins follows from these figures.
-Hold at the fast corner sets both limits.
+Hold at the fast corner sets both limits. The allowed arrival difference
+at the pins that follows from these figures is given below.
 
 ==================================  ==========  ==========
 Clock pin that arrives late         Base        1.0 GHz
@@ -76,8 +76,8 @@ Clock pin that arrives late         Base        1.0 GHz
 ``axil_clk``, by at most            41.8 ps     59.6 ps
 ==================================  ==========  ==========
 
-The limit of 5.2 ps with ``clk`` late is what ECO round 1 (run e01) widened for the
-1.0 GHz revision, because a chip-level tree that builds ``axil_clk``
+ECO round 1 (run e01) widened the limit of 5.2 ps with ``clk`` late for
+the 1.0 GHz revision, because a chip-level tree that builds ``axil_clk``
 through a divider is hard to hold that close. The shift mode times the
 crossings from ``axil_clk`` to ``clk`` with the same hold slack, so the
 ``clk`` limit holds in scan shift as well.
@@ -96,9 +96,9 @@ Pin capacitance     slow        typical     fast
 ``axil_clk``        0.94 fF     0.97 fF     1.02 fF
 ==================  ==========  ==========  ==========
 
-The insertion delay below is the sign-off's clock arrival from the pin
-to the block's registers in functional mode. The ECO round left the trees
-as they were, and runs s04 and s05 give the same figures.
+The ECO round left the trees as they were, and runs s04 and s05 give the
+same figures. The insertion delay below is the sign-off's clock arrival
+from the pin to the block's registers in functional mode.
 
 ==================  ==========  ==========  ==========  ===============
 Insertion delay     SS          TT          FF          Runs
@@ -129,19 +129,19 @@ Either reset can be applied alone, and the other domain keeps running. A
 reset of ``rst_n`` alone clears the core and the pixel ports and leaves the
 register file as it is. A reset of ``axil_rst_n`` alone returns the
 registers to their reset values and the AXI4-Lite port to idle, while the
-core finishes its stripes. RMSC Remosaic Engine: Interface, section 6,
-gives the full behaviour of each. In ``test_mode`` the synchronizers are
+core finishes its stripes. The full behaviour of each is given in the
+interface description, section 6. In ``test_mode`` the synchronizers are
 bypassed and each pin acts directly.
 
 3. Stream sources and sinks
 ===========================
 
-The source must keep to the stripe rules of specification section 3: lines
-of consecutive pixels, at least 8 idle clocks between lines and at least
-``6 T + 8`` idle clocks between stripes. The sink must take one pixel per
-clock, because there is no backpressure. The latency of specification
-section 3.3 is fixed, and the autofocus statistics path must be matched to
-it.
+The source must keep to the stripe rules of the specification (section 3).
+Lines are made of consecutive pixels, with at least 8 idle clocks between
+lines and at least ``6 T + 8`` idle clocks between stripes. The sink must
+take one pixel per clock, because there is no backpressure. The latency is
+fixed (specification, section 3.3), and the autofocus statistics path must
+be matched to it.
 
 4. Ports
 ========
@@ -149,10 +149,10 @@ it.
 4.1 Port timing
 ---------------
 
-The pixel ports are registered next to their pins. The budgets below are
-the share of the clock period left to the chip outside the block, counted
-from the mean clock arrival at the block's registers. They hold at both
-revisions.
+The pixel ports are registered next to their pins. A port budget is the
+share of the clock period left to the chip outside the block, counted from
+the mean clock arrival at the block's registers. The budgets below hold at
+both revisions.
 
 =====================  ==============  ==============
 Ports                  Input (ps)      Output (ps)
@@ -209,12 +209,12 @@ Pins                        Layer  From (um)       To (um)
 ``m_axis_tlast``            M4     165.852
 ==========================  =====  ==============  ==============
 
-The north edge carries the AXI4-Lite port. Apart from the bits listed on
-rows of their own, its 97 signal pins from ``s_axil_wstrb[3]`` to
-``s_axil_wdata[9]``, ``axil_rst_n`` among them, are interleaved within one
-span. The bits on rows of their own are those that the register map never
-reads (address bits 1:0 and data bits 31:28) or always drives low (bit 0
-of both responses), and the pin placement put them apart.
+Pin placement set apart the bits of the AXI4-Lite port that the register
+map never reads (address bits 1:0 and data bits 31:28) or always drives low
+(bit 0 of both responses). The other 97 signal pins of the port, from
+``s_axil_wstrb[3]`` to ``s_axil_wdata[9]`` and with ``axil_rst_n`` among
+them, are interleaved within one span. The north edge carries the
+AXI4-Lite port as listed below.
 
 ==================================  =====  ==============  ==============
 Pins                                Layer  From (um)       To (um)
@@ -254,11 +254,11 @@ domain. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. For shift,
 has only an inverting output, so a chain's output is the inverse of its
 input wherever the flops and inverters on it are odd in number.
 
-The chains of the base layout are listed below. The lengths are from the
-layout's chain report, and the inversions from the scan-shift check among
-the own checks of run s04. ECO round 1 (run e01) left the chains as they were, and the
-scan-shift check of the 1.0 GHz layout gives the same lengths and
-inversions.
+The lengths are from the layout's chain report, and the inversions from
+the scan-shift check among the own checks of run s04. ECO round 1 (run e01)
+left the chains as they were, and the scan-shift check of the 1.0 GHz
+layout gives the same lengths and inversions. The chains of the base layout
+are listed below.
 
 ======  ================  =================  =============  ======  =========
 Chain   Input             Output             Clock          Flops   Inverted
@@ -289,13 +289,20 @@ The chains hold 14,925 flops. The reset synchronizers are not on a chain.
 6.1 Supply pins
 ---------------
 
-The supply pins are the block's M9 straps: 38 on ``VDD`` and 37 on
-``VSS``, each 1.6 um wide and running the core height from y = 2.151 um to
-272.169 um. The straps of each net are 9.984 um apart, and the two nets
-alternate, so a ``VDD`` strap lies every 9.984 um from x = 7.184 um and a
-``VSS`` strap every 9.984 um from x = 12.176 um (strap centres). The IR
-drop of section 6.2 takes every strap as fed, so the chip's grid must
-connect to each of them.
+The supply pins are the block's M9 straps. Every strap runs the core
+height from y = 2.151 um to 272.169 um, and the straps of the two nets
+alternate. The straps of each net are listed below, with x given at the
+strap centre.
+
+=========  ======  =============  ==========  ==========
+Net        Straps  First x        Pitch       Width
+=========  ======  =============  ==========  ==========
+``VDD``    38      7.184 um       9.984 um    1.6 um
+``VSS``    37      12.176 um      9.984 um    1.6 um
+=========  ======  =============  ==========  ==========
+
+The IR drop of section 6.2 takes every strap as fed, so the chip's grid
+must connect to each of them.
 
 6.2 Power and IR drop
 ---------------------
@@ -318,9 +325,9 @@ IR drop, ``VSS``           1.99% (12.6 mV)    2.08% (13.1 mV)
 The 1.0 GHz figures come from the power and IR checks of run s05, run
 again with the workload at 1,000 ps, because run s05 itself ran the
 workload at the base's period (run record s05). The static IR drop is the
-block's own, with each net fed at its M9 pins as an ideal supply, and is held to 2.5% of the supply on each rail at SS. The
-chip-level grid must leave that share to the block, because the drops of
-the levels add.
+block's own, with each net fed at its M9 pins as an ideal supply. It is
+held to 2.5% of the supply on each rail at SS. The chip-level grid must
+leave that share to the block, because the drops of the levels add.
 
 M8 runs over the macros only. An M8 strap over the standard-cell rows
 would leave the rails under it without a via stack where the reserved M7

@@ -11,20 +11,21 @@ RMSC Remosaic Engine: Verification
 
 The self-checking testbench ``tb/rmsc_tb.sv`` was written from the
 specification and the interface description, without reference to the RTL's
-internals. It drives both ports, compares every output pixel, ``tuser`` and
-``tlast`` with the reference model's vectors in ``tests/cases``, checks that
-``m_axis`` is 0 while ``m_axis_tvalid`` is low, that lines leave on
-consecutive clocks, and that the latency of every pixel equals the
-specification's formula. It runs in Verilator, as the sign-off runs it, and
-in a four-state simulator (``make bench``).
+internals. It drives both ports and compares every output pixel, ``tuser``
+and ``tlast`` with the reference model's vectors in ``tests/cases``. It also
+checks that ``m_axis`` is 0 while ``m_axis_tvalid`` is low, that lines leave
+on consecutive clocks, and that the latency of every pixel equals the
+formula of the specification. The testbench runs in Verilator, as the
+sign-off runs it, and in a four-state simulator (``make bench``).
 
 The runs are listed below.
 
 ================  ================================================================
 Run               Contents
 ================  ================================================================
-workload          2,048-pixel lines with eight idle clocks; prints the figures
-                  ``pixels_per_clock``, ``latency_cycles`` and ``passes``
+workload          2,048-pixel lines with eight idle clocks, printing the
+                  figures ``pixels_per_clock``, ``latency_cycles`` and
+                  ``passes``
 resets            each reset alone in mid-traffic, with an access in the first
                   cycle after it ends
 registers         reset values, fields, byte strobes, unmapped and read-only
@@ -47,38 +48,47 @@ saturation        W 4,095 and R 0 everywhere, with every pass on and with the
 ================  ================================================================
 
 All 18 runs (nine in each simulator) pass on the RTL at commit b715ee3. The
-Verilator build takes about 18 s on four jobs, and the nine Verilator runs
-take about 1 s together. The workload run gives ``pixels_per_clock``
-0.99659, ``latency_cycles`` 10,324 and ``passes`` 3 (run ``b01``).
+Verilator build takes about 18 s with four jobs, and the nine Verilator runs
+take about 1 s together. The workload run gives the figures below (run
+``b01``).
 
-The ``phases`` run found one fault: an 8-pixel stripe after a wider stripe
+====================  ==========
+Figure                Value
+====================  ==========
+``pixels_per_clock``  0.99659
+``latency_cycles``    10,324
+``passes``            3
+====================  ==========
+
+The ``phases`` run found one fault. An 8-pixel stripe after a wider stripe
 lost its first line in the raw line buffer, because the last beat of the
-line issued a read that outranked the line's only write. It was fixed in the
-raw window (commit b715ee3).
+line issued a read that took priority over the line's only write. The fault
+was fixed in the raw window (commit b715ee3).
 
 2. Model tests
 ==============
 
-``tests/model/test_model.py`` holds the model to the review items: a flat
-patch and edges in both directions (R2), the two-pass fill and the unknown
-centre (R3), the third pass at a corner and the pass bypass (R7), the mirror
-rule (R13), the saturated residual (case S2) and the stripe-edge classifier
-(case S4). Each test was seen to fail on a deliberately broken copy of the
-model.
+``tests/model/test_model.py`` checks the model against the review items.
+It covers a flat patch and edges in both directions (R2), the two-pass fill
+and the unknown centre (R3), the third pass at a corner and the pass bypass
+(R7), the mirror rule (R13), the saturated residual (case S2) and the
+stripe-edge classifier (case S4). Each test was seen to fail on a
+deliberately broken copy of the model.
 
 3. Mutants
 ==========
 
 The sign-off's mutant check (run ``b01``) drew 30 mutants over all modules
-and 20 in control logic. 47 were caught, one was proved equivalent by the
-check itself, and three survived. None of the three changes a value that
+and 20 in control logic. One was proved equivalent by the check itself and
+replaced by a further draw, so 51 were run. Of these, 47 were caught and
+three survived. None of the three changes a value that
 the specification or the interface description defines at the ports, so no
 test written from them can catch it. Each survivor was therefore taken to
 an equivalence proof of the mutated RTL against the frozen RTL at the
 block's ports, with the proof runs of ``tools/mutants.mk``. The patches in
 ``tests/mutants`` make each mutant from the frozen RTL. The candidate is
-the mutant synthesized with the flow's own script, and the golden is the
-reference of the frozen RTL.
+the mutant synthesized with the flow's synthesis script, and the golden is
+the reference of the frozen RTL.
 
 Every whole-block run compares the two designs after a reset of both
 ports, with the registers that have no reset powered up alike in both, and
@@ -88,11 +98,11 @@ with ``scan_en`` and ``test_mode`` held low. Each run has a budget of
 ======  ==============================  ==============================  ==================================
 Number  Mutant                          State that differs              Result
 ======  ==============================  ==============================  ==================================
-10      front clock-gate enable stuck   white and seed datapath while   undecided: no answer within
+10      front clock-gate enable stuck   white and seed datapath while   undecided, no answer within
         at 1                            the gate would be closed, and   900 s (run ``m10``)
                                         the pass 0 line-buffer words
                                         written from it
-91      pass 1 loads its write-word     assembly slots past the end of  undecided: no answer within
+91      pass 1 loads its write-word     assembly slots past the end of  undecided, no answer within
         assembly register on every      a line, and the pass 1 line-    900 s (run ``m91``)
         cycle                           buffer words written from them
 93      white interpolation's virtual-  the virtual flag from the       reduced by proof to one invariant
@@ -102,8 +112,8 @@ Number  Mutant                          State that differs              Result
                                                                         bounded``); undecided beyond
 ======  ==============================  ==============================  ==================================
 
-The three mutants stay survivors, and the bars of the mutant check are met
-without them.
+The three mutants stay survivors, and the limits of the mutant check are
+met without them.
 
 3.1 Mutant 10
 -------------
@@ -151,10 +161,10 @@ row, because it finds the bottom edge from the last-line flag. No virtual
 beat therefore reaches the output stage, and its test that drops virtual
 lines never acts.
 
-The whole-block run (``m93``) gave no answer within its budget, so the
-proof was split into the steps below. The property check leaves the
-register file, the macros' read data and the clock gates free in every
-clock, and takes every input sequence.
+The whole-block run (``m93``) gave no answer within its budget. The
+property check leaves the register file, the macros' read data and the clock
+gates free in every clock, and takes every input sequence. The proof was
+split into the steps below.
 
 =====================================  ===========================================  ==========================
 Step                                   Claim                                        Result
@@ -171,15 +181,16 @@ bounded                                reset
 =====================================  ===========================================  ==========================
 
 The first two steps show that the mutant differs from the frozen RTL only
-if the frozen output stage receives a valid virtual beat. 200 clocks take
-the smallest stripe (4 x 4) to its end through all three passes. A copy of
+if the frozen output stage receives a valid virtual beat. A bound of 200
+clocks takes the smallest stripe (4 x 4) to its end through all three
+passes. A copy of
 the RTL that issues one extra virtual line fails the bounded check at clock
 156, when its surplus virtual line leaves pass 2. The third step was not
 proved, so the mutant is recorded as undecided.
 
 Where the property holds, as in every bench run and within the bound, the
-virtual flag below the raw window reaches no output, and the logic below is
-redundant:
+virtual flag downstream of the raw window reaches no output. The logic
+listed below is then redundant.
 
 ================================  ==========  ===========================================
 Unit                              Registers   Logic
@@ -198,21 +209,21 @@ These 37 registers and their gates are kept, because the RTL is frozen.
 4. Own checks
 =============
 
-The targets that sign-off does not measure are held by short scripts in
-``scripts/``. Each prints one line per figure with its key, figure, limit
-and result, and ``make own-checks`` collects these lines in a report of
-the layout's folder. A script that cannot read its input or run its
+The targets that the sign-off does not measure are checked by short scripts
+in ``scripts/``. Each prints one line per figure with its key, figure, limit
+and result, and ``make own-checks`` collects these lines in a report in the
+layout's build folder. A script that cannot read its input or run its
 simulation reports FAIL.
 
-The scan shift runs the routed netlist in the four-state simulator with
-``scan_en`` and ``test_mode`` high and both clocks at the 100 MHz shift
+The scan-shift check runs the routed netlist in the four-state simulator
+with ``scan_en`` and ``test_mode`` high and both clocks at the 100 MHz shift
 rate. Every ``scan_in`` pin gets its own pattern of 64 alternating bits and
 then pseudo-random bits, 2,028 cycles in all, which is twice the longest
 chain plus 64. The output of each chain must follow its own input after the
 chain length of the chain report, inverted once for every flop and inverter
 on the chain, because the scan flop has only ``QN``.
 
-The reset run starts every register and macro output from X, holds both
+The reset check starts every register and macro output from X, holds both
 reset pins low for 16 ``clk`` cycles with the clocks running and the other
 inputs idle, and then samples the control outputs in the middle of each of
 256 ``clk`` cycles, from the fifth cycle after the release on. The outputs
@@ -220,20 +231,20 @@ are ``m_axis_tvalid``, ``tuser``, ``tlast`` and ``tdata``, and the
 AXI4-Lite ``awready``, ``wready``, ``bvalid``, ``bresp``, ``arready``,
 ``rvalid`` and ``rresp``.
 
-The SLVT share counts logic cells, that is every placed cell but fill,
-decap and tap cells and macros, which is the sign-off's ``placed_cells``.
-The flow's own stage reports count only cells of the LEF class CORE, which
-leaves out the tie cells, so their cell count is lower by 45 and their
-share differs in the second decimal. Utilization is the area of cells,
-taps and macros over the box of the placement rows, and is bounded at 70%,
-above which this floor is not expected to route. The clock spread takes
+The SLVT share counts logic cells, that is every placed cell but fill, decap
+and tap cells and macros, which is the sign-off's ``placed_cells``. The
+flow's own stage reports count only cells of the LEF class CORE, which
+leaves out the tie cells, so their cell count is lower by 45 and their share
+differs in the second decimal. Utilization is the area of cells, taps and
+macros over the bounding box of the placement rows. It is bounded at 70%,
+above which this floorplan is not expected to route. The clock spread takes
 every register and macro clock pin of the clock report at the slow corner,
 and judges the spread of each clock and the largest arrival difference
-between a ``clk`` sink and an ``axil_clk`` sink against 60 ps. The M7
-check takes every third M7 track from the first, as the DEF defines the
-tracks, and looks for any wire, patch or via of a routed net that overlaps
-one. The three view checks (``views_lef``, ``views_sdc`` and
-``views_liberty``) are described in the integration notes, section 8.4.
+between a ``clk`` sink and an ``axil_clk`` sink against 60 ps. The M7 check
+takes every third M7 track from the first, as the DEF defines the tracks,
+and looks for any wire, patch or via of a routed net that overlaps one. The
+three view checks (``views_lef``, ``views_sdc`` and ``views_liberty``) are
+described in the integration notes, section 8.4.
 
 The checks were run on the layouts of the whole sign-offs of both
 revisions, the base of run s04 and the 1.0 GHz revision of run s05, with
@@ -285,8 +296,9 @@ closed reserved track, uncovered block metal and a pin on the wrong edge
 or layer in a LEF, a misspelled port in an SDC, and an edited table or a
 missing arc in a Liberty view.
 
-The scan shift cannot see two flops that changed places within one chain,
-since the chain report gives only the first and last flop of each chain.
+The scan-shift check cannot detect two flops that changed places within
+one chain, because the chain report gives only the first and last flop of
+each chain.
 
 5. Sign-off
 ===========
@@ -295,5 +307,5 @@ The block is one flat level, so the sign-off's timing is the flat timing
 of the whole block and no separate flat-timing script applies. Gate-level
 simulation of the synthesized and routed netlists from random and all-ones
 starts, coverage, equivalence and the layout checks are run by the sign-off
-command and recorded with its runs in ``runs/``: ``s04`` for the base,
-``s05`` for the 1.0 GHz revision, and the release run for both.
+command. They are recorded with its runs in ``runs/``, which are ``s04`` for
+the base, ``s05`` for the 1.0 GHz revision, and the release run for both.

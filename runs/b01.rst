@@ -26,6 +26,8 @@ line's last beat, and every run passes.
            note: survivor 93 (control): rtl/rmsc_white_interp.sv:51: ... virtual_line
    figures: bench_passes=3 bench_pixels_per_clock=0.99659 bench_latency_cycles=10324
 
+The bench and mutant results before and after the fix are compared below.
+
 ================================  ============  ============
 Figure                            Before fix    After fix
 ================================  ============  ============
@@ -33,6 +35,6 @@ bench runs passing (Verilator)    8 of 9        9 of 9
 mutants caught                    not run       47 of 50
 ================================  ============  ============
 
-The three survivors are read as changing no output (doc/verification.rst,
-section 3). Coverage, gate-level simulation and every layout check were not
+The three survivors were first read as changing no output. Their later
+proofs against the frozen RTL stayed undecided (verification, section 3). Coverage, gate-level simulation and every layout check were not
 part of this run.

@@ -2,9 +2,9 @@
 .. e00.rst: the routed base timed by sign-off at 1.0 GHz
 .. ===========================================================================
 
-=============================================
+===============================================
 Run e00: Routed Base Timed by Sign-off at 1 GHz
-=============================================
+===============================================
 
 Before the first ECO round, the routed base of run r03 was given to the
 sign-off's timing checks under the 1.0 GHz revision's configuration, with
@@ -29,6 +29,8 @@ at any corner.
    ERROR frozen       0 of 1 items passed
            error run: frozen.start is the final layout itself
 
+The worst functional-mode slacks at each corner are listed below.
+
 =======================  ==========  ==========  ==========
 Figure, func mode        SS          TT          FF
 =======================  ==========  ==========  ==========
@@ -43,8 +45,8 @@ the input stage's last-row register on ``clk``. Clock skew was 25.0 ps,
 port skew 15.7 ps and clock slew 34.0 ps.
 
 The frozen check did not run, because its start and the layout judged were
-the same layout. A revision that changes nothing can therefore not have its
-touched share judged by that check.
+the same layout. The touched share of a revision that changes nothing
+therefore cannot be judged by that check.
 
 The flow's own timing of the same layout at 1,000 ps read setup +43.9 ps
 at SS and hold +9.8 ps at FF. On the crossings from ``axil_clk`` to ``clk``

@@ -6,9 +6,9 @@
 Run e01: ECO Round 1, Hold Window of the Crossings
 ===================================================
 
-Round 1 starts from a copy of the routed base of run r03 (RTL b715ee3,
-flow 9ab5666) and was run by ``make eco`` with ``eco/round1.tcl`` on commit
-d10a7cd. It is the only round of the 1.0 GHz revision.
+ECO round 1 starts from a copy of the routed base of run r03 (RTL b715ee3,
+flow 9ab5666). It was run by ``make eco`` with ``eco/round1.tcl`` on commit
+d10a7cd, and it is the only round of the 1.0 GHz revision.
 
 1. Cause
 ========
@@ -80,7 +80,10 @@ the frozen RTL in 90 s, which together prove the round against the RTL. A
 copy of the round's netlist with one AND2 cell made an OR2 ended in
 NOT-EQUIVALENT (exit 1).
 
-126 of the 151 new cells lie in one square of 50 um, from x = 100 um to
+4. Layout
+=========
+
+Of the 151 new cells, 126 lie in one square of 50 um, from x = 100 um to
 150 um and y = 200 um to 250 um. The routed layout of the revision is
 shown below.
 

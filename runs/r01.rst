@@ -7,10 +7,10 @@ Run r01: First Synthesis and Placement
 ======================================
 
 The full design (RTL at commit 8a6b01b, three passes, 16 macros) was
-synthesized, floorplanned, globally placed and placed with repair at the
-960 MHz functional constraints, slow corner, 5% derates and 30 ps setup
-uncertainty, with scan flops and clock gates in. Clocks are ideal, and
-parasitics are estimated from placement.
+synthesized, floorplanned, globally placed and placed with repair under
+the 960 MHz functional constraints at the slow corner, with 5% derates and
+30 ps setup uncertainty, and with scan flops and clock gates included.
+Clocks are ideal, and parasitics are estimated from placement.
 
 Synthesis gave 85,951 cells and 11,121 um2 of standard cells, with 13.6% of
 the cells in SLVT. A second synthesis with four passes (``r01-p4``) gave
@@ -30,6 +30,7 @@ were placed:
 The worst functional paths were the eight-input sums of the weighted
 residuals in each pass (stage 5), 40 to 67 ps short. Placement repair
 buffered the scan outputs and resized the sum trees, with no RTL change.
+The figures of both placement steps are compared below.
 
 =====================  ================  ============
 Figure                 Global placement  Placement
@@ -42,7 +43,8 @@ SLVT share             7.9%              8.8%
 =====================  ================  ============
 
 The placed WNS meets the target of about -52 ps with 72 ps to spare. It
-holds no clock tree, hold repair or routing, so it is not a sign-off figure.
+includes no clock tree, hold repair or routing, so it is not a sign-off
+figure.
 The equivalence proof of the global-placement netlist against the RTL
 passed. The shift mode, hold, IR drop and routing were not run.
 

@@ -7,17 +7,18 @@ Run r03: Port Buffers, Routed at 960 MHz
 ========================================
 
 The first whole sign-off (run s01) found 50 ports that reach logic with no
-buffer between, among them both resets and most AXI4-Lite inputs
-(``electrical: port_buffers``). Detailed placement now puts a BUFx2 on every
-input and output that switches, ahead of design repair (commit 9ab5666). The
-floorplan, placement, clock trees and routing were then run again from the
-synthesized netlist of commit b715ee3, with the scripts of commit 9ab5666.
-This layout is the one that run s02 signed off, and the 1.0 GHz revision
-starts from it.
+buffer between, among them both resets and most AXI4-Lite inputs (item
+``port_buffers`` of the electrical check). Detailed placement now puts a
+BUFx2 on every input and output that switches, ahead of design repair
+(commit 9ab5666). The floorplan, placement, clock trees and routing were
+then run again from the synthesized netlist of commit b715ee3, with the
+scripts of commit 9ab5666. This layout is the one that run s02 signed off,
+and the 1.0 GHz revision starts from it.
 
-Setup is at SS and hold at FF, with the functional constraints read behind
-the trees. The flow's stages time with the test pins free, and the final
-timing reads the SDC as sign-off does.
+Setup is at SS and hold at FF, with the functional constraints read after
+clock-tree synthesis. The flow's stages time with the test pins free, and
+the final timing reads the SDC as the sign-off does. The worst slacks (ps)
+and the routing overflow of each stage are listed below.
 
 =========================  ==========  ==========  ===========  ==========
 Stage                      SS setup    SS hold     FF hold      Overflow
@@ -29,8 +30,8 @@ detailed route, extracted  +85.8       +20.6       -6.3         0
 final, extracted           +85.6       +25.4       +9.8         0
 =========================  ==========  ==========  ===========  ==========
 
-Detailed routing left eight hold misses at FF (TNS -34.5 ps), which the
-repair on extracted wires mended before the final stage. The final
+Detailed routing left eight hold violations at FF (TNS -34.5 ps), which
+the repair on extracted wires fixed before the final stage. The final
 database holds 96,923 cells (without taps, fill and macros), a cell area of
 13,263.8 um2, 51.68% utilization and 17.69% of those cells in SLVT. The
 router reported no marker, and no signal metal lies on or next to one of

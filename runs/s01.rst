@@ -9,7 +9,7 @@ Run s01: First Whole Sign-off
 ``signoff run signoff/rmsc.toml`` was run on the routed base of run r02
 (RTL b715ee3, flow 2dd23c3) in both modes at the slow, typical and fast
 corners. It took 37 minutes. The verdict was FAIL, but every check except
-two passed all of its own items: the rest failed only because their rows
+two passed all of its own items. The rest failed only because their rows
 in ``signoff/pending`` had been written before the layout existed and
 nothing failed under them any more.
 
@@ -32,9 +32,9 @@ inputs follow from the register map, so they are listed under ``[[allow]]``
 with that reason. The 50 ports without a buffer were the resets and most
 AXI4-Lite inputs, which met their first gate directly, so detailed
 placement now puts a buffer on every switching port (commit 9ab5666), and
-the flow was run again as r03.
+the flow was run again as run r03.
 
-The main figures of this run:
+The main figures of this run are listed below.
 
 ================================  ===========
 Figure                            s01

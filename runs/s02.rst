@@ -31,7 +31,8 @@ run r03 (RTL b715ee3, flow 9ab5666), with ``signoff/pending`` empty. It took
    SIGNOFF PASS rmsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Against run s01, the port buffers removed the 50 electrical findings, and
-the listed constant and unread bits cleared the structure check.
+the listed constant and unread bits cleared the structure check. The main
+figures of both runs are compared below.
 
 ================================  ===========  ===========
 Figure                            s01          s02
@@ -48,9 +49,9 @@ DRC markers / router markers      0 / 0        0 / 0
 ================================  ===========  ===========
 
 The IR drop rose with the new placement but stays under the 2.5% limit.
-Not judged here: the antenna check (the kit has no antenna rules), DRC
-outside the 219 of 1,092 windows that the sign-off draws, and the inside of
-the macros, which are black boxes. The rtl check rests 2,057 compare points
+The antenna check (the kit has no antenna rules), DRC outside the 219 of
+1,092 windows that the sign-off draws, and the inside of the macros, which
+are black boxes, were not judged here. The rtl check rests 2,057 compare points
 of the normalizing multiplies on 20,000 random cycles, as the check allows.
 The 1.0 GHz revision was not part of this run.
 

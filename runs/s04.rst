@@ -31,7 +31,7 @@ same figures as run s02, so ``runs/signoff.csv`` was rewritten unchanged.
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS rmsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The main figures are these:
+The main figures are listed below.
 
 ===============================  ==================================
 Figure                           Value
@@ -56,4 +56,4 @@ routed layout rebuilt. The equiv check, which compares the synthesized
 netlist with the routed one, proved every point.
 
 The project's own checks passed on the same layout, in
-``build/own_checks_s04`` (doc/verification.rst, section 4).
+``build/own_checks_s04`` (verification, section 4).

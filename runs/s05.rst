@@ -13,9 +13,10 @@ constraints with ``clk`` at 1,000 ps and ``axil_clk`` at 2,000 ps, and
 freezes the logic, the clock tree, the ports, the pins, their order and the
 outline against the base's routed DEF. The run took 59 minutes.
 
-Every check passed but power, which then left IR drop without a power to
-work from. The bench's workload ran ``clk`` at the base's period, because
-the bench takes its period from the design description's first clock.
+Every check passed except power, and the IR drop check then had no power
+figure to work from. The bench's workload ran ``clk`` at the base's period,
+because the bench takes its period from the design description's first
+clock.
 
 .. code-block:: text
 
@@ -62,6 +63,6 @@ DRC and router markers           0 / 0                       0 / 0
 
 The worst hold path at FF now ends at a write-data pin of a pass 1 macro,
 at +7.5 ps. The crossing from ``axil_clk`` to ``clk`` reads +40.5 ps at
-FF, against +5.2 ps in the base. The rtl check rests on random cycles for the
-same 2,049 compare points as in the base. The whole revision is judged in
-one run by the release run.
+FF, against +5.2 ps in the base. The rtl check rests on random cycles for
+the same 2,049 compare points as in the base. The release run judges the
+whole revision in one run.
