@@ -11,12 +11,12 @@ RMSC Remosaic Engine: Release 1.0
 
 Release 1.0 hands the ``rmsc`` block to chip integration in two revisions,
 the base at 960 MHz and the 1.0 GHz revision made from it by one timing ECO
-round. The release run (run @RUN@) was made by ``make signoff`` in a fresh
-clone of commit @RUNCOMMIT@ with an empty build folder. It built both
+round. The release run (run s06) was made by ``make signoff`` in a fresh
+clone of commit 8cdfd1a with an empty build folder. It built both
 revisions from the committed files to GDS and views, ran both whole
-sign-offs and the project's own checks of each, and took @WALL@. Release
-1.0 is commit @RELCOMMIT@, which adds only the records and documents of
-that run to commit @RUNCOMMIT@.
+sign-offs and the project's own checks of each, and took 106 minutes. Release
+1.0 is the commit that adds this document. It changes only documents and
+run records against commit 8cdfd1a, and the README names it.
 
 2. Contents
 ===========
@@ -52,7 +52,31 @@ how each view is made.
 
 The figures of both revisions in the release run are listed below.
 
-@RESULTS@
+=================================  ======================  ======================
+Figure                             Base, 960 MHz           1.0 GHz revision
+=================================  ======================  ======================
+sign-off verdict, run s06          SIGNOFF PASS, 29        SIGNOFF PASS, 30
+                                   checks                  checks
+setup slack, func, SS              +96.3 ps                +54.6 ps
+hold slack, func, FF               +5.2 ps                 +7.5 ps
+cells added, removed, resized,     \-                      151, 0, 0, 0 (0.16%)
+moved
+placed cells                       96,968                  97,119
+SLVT share of logic cells          17.68%                  17.65%
+die area (goal 105,000 um2)        104,878 um2             104,878 um2
+power at the workload, SS          123.5 mW                126.1 mW
+IR drop, SS (limit 2.5%)           2.11%                   2.20%
+throughput, pixels a clock         0.99659                 0.99659
+latency, clocks                    10,324                  10,324
+coverage, lines and branches       99.8%, 99.4%            99.8%, 99.4%
+mutants, all and control           96.7%, 90%              96.7%, 90%
+DRC and router markers             0, 0                    0, 0
+own checks                         all pass                all pass
+=================================  ======================  ======================
+
+The sign-off figures are those of run s06, which equal those recorded by
+runs s04 and s05. The SLVT share and the own checks are those of runs s04
+and s05 and of run s06. ECO round 1 is described in run record e01.
 
 4. Not run or not judged
 ========================
