@@ -58,8 +58,8 @@ record check passing: 29 checks for the base at 960 MHz and 30 for the
 removed, resized or moved. The project's own checks (scan shift through
 all 16 chains, four-state reset of the RTL and both netlists, SLVT share,
 utilization, clock spread, reserved M7 tracks, and the LEF, SDC and
-Liberty views) pass on both layouts. Release 1.0 is described in
-[doc/release.rst](doc/release.rst).
+Liberty views) pass on both layouts. Release 1.0 is commit 1e44364, and
+[doc/release.rst](doc/release.rst) describes it.
 
 Closed: the specification, interface and review table; the reference
 model; the RTL with three passes and 16 macros, frozen at commit b715ee3;
