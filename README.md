@@ -31,8 +31,8 @@ both revisions again. s06 gave the same figures as s04 and s05.
 | Outline | 1.4:1 at 50% utilization, die at most 105,000 um2 | 378 x 270 um core, die 104,878 um2, 51.7% | s04 | same outline, 51.7% | s05 | 7ecff25, d10a7cd |
 | SLVT share | 28% of cells at most | 17.68% of logic cells | own checks on s04 | 17.65% | own checks on s05 | d8eb207 |
 | ECO touched share | 4% of instances at most, all rounds | | | 0.16% (151 cells added) | s05 | d10a7cd |
-| IR drop | 2.5% per rail at SS | 2.11% (13.3 mV) | s04, s06 | 2.20% (13.9 mV) | s05, s06 | 7ecff25, 9cfc2c5, 8cdfd1a |
-| Power at the workload, SS | reported | 123.5 mW | s04, s06 | 126.1 mW | s05, s06 | 7ecff25, 9cfc2c5, 8cdfd1a |
+| IR drop | 2.5% per rail at SS | 2.11% (13.3 mV) | s04, s06 | 2.20% (13.9 mV) | s05p, s06 | 7ecff25, 9cfc2c5, 8cdfd1a |
+| Power at the workload, SS | reported | 123.5 mW | s04, s06 | 126.1 mW | s05p, s06 | 7ecff25, 9cfc2c5, 8cdfd1a |
 | Routing layers | signals on M1 to M7, one M7 track in three kept free | no signal shape on the 1,992 reserved tracks | own checks on s04 | same | own checks on s05 | d8eb207 |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | s04, s06 | same RTL and bench | s05 | b715ee3 |
 | Mutants | 26 of 30 and 14 of 20 in control | 96.7% of all, 90% in control | s04, s06 | same | s05 | b715ee3 |
