@@ -17,3 +17,4 @@ s05,d10a7cd,sign-off,54.6,0.0,7.5,0,0,102060,13279.1,97119,whole sign-off of the
 s05p,9cfc2c5,sign-off power and IR,,,,,,,,,power and IR of the s05 layout run again with the workload at 1.0 ns: both pass; 126.1 mW; IR 2.20%
 s06,8cdfd1a,release run from clean checkout: base,96.3,0.0,5.2,0,0,102060,13265.8,96968,make signoff in a fresh clone: SIGNOFF PASS for rmsc with 29 checks and the record check; DEF identical to s04; own checks 30 of 30 pass; whole run 106 minutes
 s06-eco,8cdfd1a,release run from clean checkout: 1.0 GHz revision,54.6,0.0,7.5,0,0,102060,13279.1,97119,SIGNOFF PASS for rmsc_eco with 30 checks and the record check; DEF identical to s05; 151 cells added; own checks 30 of 30 pass
+s07,5b6004a,sign-off,54.6,0.0,7.5,0,0,102060,13279.1,97119,whole sign-off of the 1.0 GHz revision with --record after the workload fix: SIGNOFF PASS with 29 checks; power 126.1 mW; IR 2.20%; figures unchanged

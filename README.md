@@ -18,7 +18,9 @@ revisions follow. Each figure names the run that made it (records in
 whole sign-off of the base (RTL b715ee3, layout scripts of 9ab5666), run s05
 that of the 1.0 GHz revision, whose only ECO round is run e01, and run s06
 is `make signoff` from a clean checkout of commit 8cdfd1a, which signed off
-both revisions again. s06 gave the same figures as s04 and s05.
+both revisions again. s06 gave the same figures as s04 and s05. Run s07
+signed off the 1.0 GHz revision again with `--record`, after run s05 had
+failed only its power check on the workload's period.
 
 | Target | Specification | Base, 960 MHz | Run | 1.0 GHz revision | Run | Commit |
 |---|---|---|---|---|---|---|
@@ -36,7 +38,7 @@ both revisions again. s06 gave the same figures as s04 and s05.
 | Routing layers | signals on M1 to M7, one M7 track in three kept free | no signal shape on the 1,992 reserved tracks | own checks on s04 | same | own checks on s05 | d8eb207 |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | s04, s06 | same RTL and bench | s05 | b715ee3 |
 | Mutants | 26 of 30 and 14 of 20 in control | 96.7% of all, 90% in control | s04, s06 | same | s05 | b715ee3 |
-| Sign-off | SIGNOFF PASS at both revisions, same limits | SIGNOFF PASS, 29 checks with the record | s06 | SIGNOFF PASS, 30 checks with the record and the frozen check | s06 | 8cdfd1a |
+| Sign-off | SIGNOFF PASS at both revisions, same limits | SIGNOFF PASS, 29 checks with the record | s06 | SIGNOFF PASS, 30 checks with the record and the frozen check; 29 with `--record` | s06, s07 | 8cdfd1a, 5b6004a |
 
 The ECO round is given in the table below. The figures of the base at
 1.0 GHz and of round 1 are the sign-off's, and the touched count is its
