@@ -75,7 +75,8 @@ own checks                         all pass                all pass
 =================================  ======================  ======================
 
 The sign-off figures are those of run s06, which equal those recorded by
-runs s04 and s05. The SLVT share and the own checks are those of runs s04
+runs s04 and s05. Run s07, after this release, signed off the 1.0 GHz
+revision again in one whole run with ``--record`` and the same figures. The SLVT share and the own checks are those of runs s04
 and s05 and of run s06. ECO round 1 is described in run record e01.
 
 4. Not run or not judged

@@ -10,7 +10,7 @@ Run s05 judged the 1.0 GHz revision in one whole run with ``--record`` but
 failed power, whose workload ran at the base's period. After the fix of the
 workload (commit 9cfc2c5), ``signoff run signoff/rmsc_eco.toml --record``
 was run again on the same layout, the one that runs s05 and s06 signed
-off, at commit 5b6004a. It took 35 minutes and ended in SIGNOFF PASS with
+off, at commit 5b6004a. It took 38 minutes and ended in SIGNOFF PASS with
 29 checks, and it wrote ``runs/signoff.csv`` again with every figure
 unchanged.
 
