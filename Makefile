@@ -12,7 +12,9 @@ BUILD         ?= build/flow
 RTL_DIR       ?= rtl
 SDC_FUNC      ?= constraints/rmsc_func.sdc
 
-include flow/settings.mk
+# A derivative reads its own settings file, which includes the base's.
+SETTINGS      ?= flow/settings.mk
+include $(SETTINGS)
 include tools/tools.mk
 
 REPORTS       := $(BUILD)/reports
@@ -33,8 +35,9 @@ export RTL_FILES SDC_FUNC SYNTH_LIBS MACRO_LIBS LIBERTY_FILES
 
 # Scripts that each stage reads, beside its own.
 COMMON        := flow/load.tcl flow/checks.tcl flow/timing.tcl flow/constraints.tcl \
-                 flow/settings.mk tools/tools.mk tools/pnr_hooks.tcl
-FLOORPLAN_TCL := flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl flow/taps.tcl \
+                 $(sort flow/settings.mk $(SETTINGS)) tools/tools.mk tools/pnr_hooks.tcl
+FLOORPLAN_RUN ?= flow/floorplan.tcl
+FLOORPLAN_TCL ?= flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl flow/taps.tcl \
                  flow/pdn.tcl flow/m7_reserve.tcl flow/scan_swap.tcl
 
 comma         := ,
@@ -97,12 +100,24 @@ $(LIB_DIR)/%.lib:
 	@if [ -f $(KIT_LIB_DIR)/$*.lib.gz ]; then gunzip -c $(KIT_LIB_DIR)/$*.lib.gz > $@; else cp $(KIT_LIB_DIR)/$*.lib $@; fi
 
 # ---------------------------------------------------------------- stages
+# A derivative that keeps the base's netlist takes a copy of it, with the
+# synthesis stages that the equivalence proof reads.
+ifeq ($(SYNTH_FROM),)
 $(BUILD)/1_synth.v: $(STAMPS)/synth.hash | $(LIBERTY_FILES)
 	$(call run_stage,synth,$(SYNTH_RUN))
 	@cat $(REPORTS)/synth_counts.txt
+else
+$(BUILD)/1_synth.v: $(SYNTH_FROM)
+	@mkdir -p $(REPORTS)
+	rm -rf $(BUILD)/synth_stages
+	cp -r $(dir $(SYNTH_FROM))synth_stages $(BUILD)/synth_stages
+	cp $(SYNTH_FROM:.v=.registers.tsv) $(BUILD)/1_synth.registers.tsv
+	cp $(dir $(SYNTH_FROM))reports/synth_counts.txt $(REPORTS)/synth_counts.txt
+	cp $(SYNTH_FROM) $@
+endif
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(LIBERTY_FILES)
-	$(call run_stage,floorplan,$(PNR_SDC_ENV) $(PNR_RUN) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(PNR_SDC_ENV) $(PNR_RUN) $(FLOORPLAN_RUN))
 
 $(BUILD)/3_global_place.odb $(BUILD)/3_global_place.v &: $(STAMPS)/place_global.hash | $(LIBERTY_FILES)
 	$(call run_stage,place_global,$(PNR_SDC_ENV) $(PNR_RUN) flow/global_place.tcl)
@@ -127,6 +142,7 @@ include tools/eco_equivalence.mk
 include flow/views.mk
 include grade/grade.mk
 include tools/grade_equivalence.mk
+include compact/compact.mk
 
 # ---------------------------------------------------------------- own checks
 OWN_FLOW      = $(BUILD)
