@@ -12,6 +12,13 @@ OWN_PYTHON  ?= python3
 # clk period of the revision in ps, empty for the constraints' own
 OWN_PERIOD  ?=
 
+# Released pin order table that a derivative keeps (compact/pin_order.txt),
+# empty for the revisions that set the order themselves
+OWN_PIN_ORDER ?=
+
+# Utilization that the revision's floorplan starts at, for the report
+OWN_FLOORPLAN_PCT ?=
+
 .PHONY: own-checks
 
 # A script prints one RESULT line per figure it judges. A run that ends
@@ -38,9 +45,11 @@ own-checks:
 	    $(OWN_FLOW)/1_synth.v $(OWN_FLOW)/6_final.v --out $(OWN_OUT)/reset)
 	$(call own_check,slvt_share,$(OWN_PYTHON) scripts/slvt_share.py $(OWN_FLOW)/6_final.def)
 	$(call own_check,utilization,$(OWN_PYTHON) scripts/utilization.py $(OWN_FLOW)/4_place.def \
-	    $(OWN_FLOW)/6_final.def)
+	    $(OWN_FLOW)/6_final.def $(OWN_FLOORPLAN_PCT:%=--floorplan-pct %))
 	$(call own_check,clock_spread,$(OWN_PYTHON) scripts/clock_spread.py $(OWN_FLOW)/reports/final_clocks.txt)
 	$(call own_check,m7_free,$(OWN_PYTHON) scripts/m7_free.py $(OWN_FLOW)/6_final.def)
+	$(if $(OWN_PIN_ORDER),$(call own_check,pin_order,$(OWN_PYTHON) scripts/pin_order_check.py \
+	    $(OWN_FLOW)/6_final.def $(OWN_PIN_ORDER)))
 	$(call own_check,views_lef,$(OWN_PYTHON) scripts/lef_check.py $(OWN_FLOW)/views/rmsc.lef $(OWN_FLOW)/6_final.def)
 	$(call own_check,views_sdc,$(OWN_PYTHON) scripts/sdc_read_check.py \
 	    $(foreach mode,func shift,$(foreach corner,slow typical fast,$(OWN_FLOW)/views/rmsc_$(mode)_$(corner).sdc)) \

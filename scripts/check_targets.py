@@ -11,12 +11,15 @@ import re
 import sys
 from collections import defaultdict
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
 # ================================================================ targets
 
 ASPECT                = 1.4
 ASPECT_TOLERANCE      = 0.02        # relative
 UTILIZATION           = 50.0        # percent, at floorplan
 UTILIZATION_TOLERANCE = 2.0         # percentage points
+DIE_ASPECT_TOLERANCE  = 0.01        # relative, where the settings give DIE_AREA_MAX
 KEEPOUT_MIN_UM        = 1.0         # where the settings give no MACRO_HALO
 ALLOWED_ORIENTS       = {"R0", "MY"}
 TOP_SIGNAL_LAYER      = "M7"
@@ -46,6 +49,82 @@ PIN_SIDES = [
 
 class Unreadable(Exception):
     pass
+
+
+# ================================================================ settings
+
+class Settings:
+    """The make assignments of a settings file and of the files it includes."""
+
+    ASSIGNMENT = re.compile(r"^\s*(?:(?:export|override)\s+)*([A-Za-z_][\w.-]*)\s*(:::=|::=|:=|\?=|\+=|!=|=)\s*(.*?)\s*$")
+    CONDITIONALS = ("ifeq", "ifneq", "ifdef", "ifndef")
+
+    def __init__(self, path):
+        self.path = path
+        self.text = ""           # comments stripped, includes expanded in place
+        self.values = {}         # name: (value or None, assigned under a conditional)
+        self.read(path, [])
+
+    def read(self, path, parents):
+        real = os.path.realpath(path)
+        if real in parents:
+            raise Unreadable(f"{path} includes itself")
+        try:
+            with open(path, errors="replace") as handle:
+                text = handle.read()
+        except OSError as error:
+            raise Unreadable(f"{path}: {error}")
+        depth = 0
+        for line in re.sub(r"\\\n", " ", text).splitlines():
+            line = re.sub(r"#.*", "", line)
+            words = line.split()
+            if words[:1] and words[0] in ("include", "-include", "sinclude"):
+                for name in words[1:]:
+                    if "$" in name:
+                        raise Unreadable(f"{path}: cannot follow 'include {name}'")
+                    # Make runs from the repository root, so includes are relative to it.
+                    included = os.path.join(ROOT, name)
+                    if words[0] == "include" or os.path.exists(included):
+                        self.read(included, parents + [real])
+                continue
+            if words[:1] and words[0] in self.CONDITIONALS:
+                depth += 1
+            elif words[:1] == ["endif"]:
+                depth = max(0, depth - 1)
+            self.text += line + "\n"
+            found = self.ASSIGNMENT.match(line)
+            if not found:
+                continue
+            name, operator, value = found.groups()
+            if operator == "?=" and name in self.values:
+                continue
+            if operator == "+=" and name in self.values:
+                earlier = self.values[name][0]
+                value = None if earlier is None else f"{earlier} {value}".strip()
+            elif operator == "!=":
+                value = None
+            self.values[name] = (value, depth > 0)
+
+    def number(self, name, default):
+        if name not in self.values:
+            return default
+        value, conditional = self.values[name]
+        if conditional:
+            raise Unreadable(f"{os.path.basename(self.path)} sets {name} under a conditional")
+        for _ in range(10):
+            if value is None or "$" not in value:
+                break
+            value = re.sub(r"\$[({](\w+)[)}]",
+                           lambda reference: self.values.get(reference.group(1), ("", False))[0] or "", value)
+        try:
+            return float(value.strip('"'))
+        except (AttributeError, ValueError):
+            raise Unreadable(f"{os.path.basename(self.path)} sets {name} to {self.values[name][0]!r}, not a number")
+
+
+def settings_text(path):
+    """The settings with their includes in place, for lef_check.py to search."""
+    return Settings(path).text
 
 
 # ================================================================ LEF
@@ -398,7 +477,20 @@ def check_aspect(design, library):
     return passed, f"core {width:.2f} x {height:.2f} um, {ratio:.3f}:1 (target {ASPECT}:1 within {ASPECT_TOLERANCE:.0%})"
 
 
-def check_utilization(floorplan, library):
+def check_die_area(design, limit):
+    width, height = design.um(design.die[2] - design.die[0]), design.um(design.die[3] - design.die[1])
+    area = width * height
+    return area <= limit, f"die {width:.3f} x {height:.3f} um, {area:.0f} um2 (at most {limit:g} um2)"
+
+
+def check_die_aspect(design):
+    width, height = design.um(design.die[2] - design.die[0]), design.um(design.die[3] - design.die[1])
+    ratio = width / height
+    passed = abs(ratio / ASPECT - 1) <= DIE_ASPECT_TOLERANCE
+    return passed, f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1 (target {ASPECT}:1 within {DIE_ASPECT_TOLERANCE:.0%})"
+
+
+def check_utilization(floorplan, library, target):
     core, _ = core_of(floorplan, library)
     core_area = floorplan.um(core[2] - core[0]) * floorplan.um(core[3] - core[1])
     missing = sorted({c.master for c in floorplan.components.values() if c.master not in library.masters})
@@ -409,9 +501,9 @@ def check_utilization(floorplan, library):
     macros = sum(library.masters[c.master].width * library.masters[c.master].height
                  for c in floorplan.components.values() if library.masters[c.master].is_block)
     percent = 100 * (cells + macros) / core_area
-    passed = abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE
+    passed = abs(percent - target) <= UTILIZATION_TOLERANCE
     return passed, (f"{percent:.1f}% ({cells:.0f} um2 cells + {macros:.0f} um2 macros over {core_area:.0f} um2) "
-                    f"in {os.path.basename(floorplan.path)} (target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f} points)")
+                    f"in {os.path.basename(floorplan.path)} (target {target:g} +- {UTILIZATION_TOLERANCE:.0f} points)")
 
 
 def macros_of(design, library):
@@ -576,25 +668,14 @@ def layer_rank(library, layer):
     return order.index(layer) if layer in order else None
 
 
-def settings_text(path):
-    try:
-        with open(path, errors="replace") as handle:
-            return re.sub(r"#.*", "", handle.read())
-    except OSError as error:
-        raise Unreadable(f"{path}: {error}")
-
-
-def settings_halo(path):
-    """The flow's macro halo in um, which the layout must keep at least."""
-    found = re.findall(r"\bMACRO_HALO\b\s*[:?+]?=\s*\"?([\d.]+)", settings_text(path)) if path else []
-    return float(found[-1]) if found else KEEPOUT_MIN_UM
-
-
-def settings_top_layer(path):
-    text = settings_text(path)
-    found = re.findall(r"\bMAX_ROUTING_LAYER\b\s*(?:[:?+]?=|\s)\s*\"?(\w+)", text, re.I)
-    found += re.findall(r"\bSIGNAL_LAYERS\b\s*[:?+]?=\s*\"?\w+-(\w+)", text)
-    found += re.findall(r"set_routing_layers\b[^\n]*?-signal\s+\{?\w+-(\w+)", text)
+def settings_top_layer(settings):
+    """The top signal layer that each form of the setting states last."""
+    patterns = [(r"\bMAX_ROUTING_LAYER\b\s*(?:[:?+]?=|\s)\s*\"?(\w+)", re.I),
+                (r"\bSIGNAL_LAYERS\b\s*[:?+]?=\s*\"?\w+-(\w+)", 0),
+                (r"set_routing_layers\b[^\n]*?-signal\s+\{?\w+-(\w+)", 0)]
+    found = []
+    for pattern, flags in patterns:
+        found += re.findall(pattern, settings.text, flags)[-1:]
     return found
 
 
@@ -604,10 +685,11 @@ def check_top_layer(design, library, settings):
     faults = []
     if settings:
         stated = settings_top_layer(settings)
+        name = os.path.basename(settings.path)
         if not stated:
-            faults.append(f"{os.path.basename(settings)} states no top signal layer")
-        faults += [f"{os.path.basename(settings)} routes signals up to {layer}" for layer in stated if above(layer)]
-        basis = f"{os.path.basename(settings)}: {', '.join(stated) or 'none'}"
+            faults.append(f"{name} states no top signal layer")
+        faults += [f"{name} routes signals up to {layer}" for layer in stated if above(layer)]
+        basis = f"{name}: {', '.join(stated) or 'none'}"
     else:
         tracked = sorted({layer for *_, layers in design.tracks for layer in layers if above(layer)})
         faults += [f"tracks on {layer}" for layer in tracked]
@@ -812,7 +894,7 @@ def main(argv=None):
     parser.add_argument("def_file", metavar="DEF", help="placed DEF (after global placement)")
     parser.add_argument("--floorplan", help="DEF at floorplan, for the utilization (default: 2_floorplan.def beside DEF)")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the ASAP7 platform's)")
-    parser.add_argument("--settings", help="the flow's settings, for the top routing layer")
+    parser.add_argument("--settings", help="the flow's settings, for the utilization, halo, die and top routing layer")
     parser.add_argument("--unstitched", action="store_true", help="the DEF is from before scan stitching")
     args = parser.parse_args(argv)
 
@@ -829,14 +911,36 @@ def main(argv=None):
         print(f"{'input':<14} {error}  FAIL")
         return 2
 
-    checks = [
-        ("aspect", lambda: check_aspect(design, library)),
-        ("utilization", lambda: check_utilization(Design(floorplan_path), library)),
+    # An unreadable settings file fails only the checks that read it.
+    settings, settings_error = None, None
+    if args.settings:
+        try:
+            settings = Settings(args.settings)
+        except Unreadable as error:
+            settings_error = error
+
+    def given():
+        if settings_error is not None:
+            raise settings_error
+        return settings
+
+    def setting(name, default):
+        return given().number(name, default) if given() else default
+
+    checks = [("aspect", lambda: check_aspect(design, library))]
+    if settings and "DIE_AREA_MAX" in settings.values:
+        checks += [
+            ("die_area", lambda: check_die_area(design, setting("DIE_AREA_MAX", None))),
+            ("die_aspect", lambda: check_die_aspect(design)),
+        ]
+    checks += [
+        ("utilization", lambda: check_utilization(Design(floorplan_path), library,
+                                                  setting("CORE_UTILIZATION", UTILIZATION))),
         ("orientation", lambda: check_orientation(design, library)),
-        ("macro_place", lambda: check_macro_place(design, library, settings_halo(args.settings))),
+        ("macro_place", lambda: check_macro_place(design, library, setting("MACRO_HALO", KEEPOUT_MIN_UM))),
         ("facing_pairs", lambda: check_facing_pairs(design, library)),
         ("pin_sides", lambda: check_pin_sides(design)),
-        ("top_layer", lambda: check_top_layer(design, library, args.settings)),
+        ("top_layer", lambda: check_top_layer(design, library, given())),
         ("m7_reserve", lambda: check_reserve(design, library)),
         ("scan_chains", lambda: check_scan(design, library, args.unstitched)),
     ]

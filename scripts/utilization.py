@@ -9,9 +9,10 @@ import re
 import sys
 from pathlib import Path
 
-# The floorplan starts at 50%. Above 70% the project no longer expects
+# The base floorplan starts at 50%. Above 70% the project no longer expects
 # the router to close on this floor, so that is the bound judged here.
 ROUTABLE_PCT = 70.0
+FLOORPLAN_PCT = 50.0
 FILL = re.compile(r"^(FILLER|DECAP)")
 LEF_FOLDER = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 
@@ -94,7 +95,11 @@ def main():
     parser.add_argument("defs", nargs="+", help="placed or routed DEF files")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the kit's)")
     parser.add_argument("--key", default="utilization", help="key of the result lines")
+    parser.add_argument("--floorplan-pct", type=float, default=FLOORPLAN_PCT,
+                        help=f"utilization that the floorplan starts at, for the report (default {FLOORPLAN_PCT:g})")
     arguments = parser.parse_args()
+    if not 0 < arguments.floorplan_pct <= 100:
+        parser.error(f"--floorplan-pct {arguments.floorplan_pct:g} is not a percentage")
     lefs = arguments.lef or sorted(str(path) for path in LEF_FOLDER.glob("*.lef"))
 
     failed = 0
@@ -120,7 +125,7 @@ def main():
         verdict = "PASS" if share <= ROUTABLE_PCT else "FAIL"
         failed += verdict == "FAIL"
         print(f"utilization: {share:.2f}% of the core (cells, taps and macros), "
-              f"routability bound {ROUTABLE_PCT:g}%, floorplan start 50%")
+              f"routability bound {ROUTABLE_PCT:g}%, floorplan start {arguments.floorplan_pct:g}%")
         print(f"RESULT {key} utilization_pct={share:.2f} {ROUTABLE_PCT:g} {verdict}")
     return 1 if failed else 0
 

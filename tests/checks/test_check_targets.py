@@ -3,13 +3,15 @@
 # ===========================================================================
 
 import copy
+import os
 import subprocess
 import sys
 from pathlib import Path
 
 import pytest
 
-SCRIPT = Path(__file__).resolve().parents[2] / "scripts" / "check_targets.py"
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "scripts" / "check_targets.py"
 UNITS = 1000
 
 # ================================================================ library
@@ -208,7 +210,7 @@ def lef(tmp_path_factory):
     return path
 
 
-def run(tmp_path, lef, design, floorplan=None, extra=()):
+def run(tmp_path, lef, design, floorplan=None, extra=(), cwd=None):
     placed = tmp_path / "4_place.def"
     placed.write_text(design.text())
     args = [sys.executable, str(SCRIPT), str(placed), "--lef", str(lef)]
@@ -216,7 +218,7 @@ def run(tmp_path, lef, design, floorplan=None, extra=()):
         args += ["--floorplan", str(floorplan)]
     else:
         (tmp_path / "2_floorplan.def").write_text(design.text())
-    result = subprocess.run(args + list(extra), capture_output=True, text=True, timeout=60)
+    result = subprocess.run(args + list(extra), capture_output=True, text=True, timeout=60, cwd=cwd)
     lines = {line.split()[0]: line for line in result.stdout.splitlines() if line.strip()}
     return result.returncode, lines, result.stdout
 
@@ -387,6 +389,74 @@ def test_unstitched_only_before_stitching(tmp_path, lef):
     assert code == 0 and "not judged" in lines["scan_chains"], output
     code, lines, output = run(tmp_path, lef, broken(unstitch))
     assert code == 1 and lines["scan_chains"].endswith("FAIL"), output
+
+
+# ================================================================ derivative settings
+
+def derivative(tmp_path, base, own):
+    """Settings that include a base file by its path from the repository root, and the arguments to read them."""
+    (tmp_path / "base.mk").write_text(base)
+    path = tmp_path / "derivative.mk"
+    path.write_text(own.format(include=f"include {os.path.relpath(tmp_path / 'base.mk', ROOT)}"))
+    return ["--settings", str(path)]
+
+
+BASE = "export SIGNAL_LAYERS    = M1-M7\nexport CORE_UTILIZATION = {}\n"
+
+
+@pytest.mark.parametrize("base,own,target,verdict", [
+    (50, "{include}\n", 50, "PASS"),
+    (50, "{include}\nexport CORE_UTILIZATION = 67\n", 67, "FAIL"),
+    (67, "{include}\nexport CORE_UTILIZATION = 50\n", 50, "PASS"),
+    (50, "export CORE_UTILIZATION = 67\n{include}\n", 50, "PASS"),
+    (50, "{include}\nexport CORE_UTILIZATION ?= 67\n", 50, "PASS"),
+    (67, "{include}\n", 67, "FAIL"),
+], ids=["base", "overridden", "overridden back", "included later", "weak", "base off target"])
+def test_included_settings_set_the_utilization(tmp_path, lef, base, own, target, verdict):
+    # From the test folder, so that an include read from the working folder would be missed
+    code, lines, output = run(tmp_path, lef, Mini(), extra=derivative(tmp_path, BASE.format(base), own), cwd=tmp_path)
+    assert f"(target {target} +- 2 points)" in lines["utilization"], output
+    assert lines["utilization"].endswith(verdict) and code == (0 if verdict == "PASS" else 1), output
+    assert lines["top_layer"].endswith("PASS") and "die_area" not in lines, output
+
+
+def test_missing_include_fails(tmp_path, lef):
+    settings = tmp_path / "derivative.mk"
+    settings.write_text("include no/such/settings.mk\nexport CORE_UTILIZATION = 50\n")
+    code, lines, output = run(tmp_path, lef, Mini(), extra=["--settings", str(settings)])
+    assert code == 2 and "cannot judge" in lines["utilization"] and lines["utilization"].endswith("FAIL"), output
+
+
+def test_conditional_utilization_fails(tmp_path, lef):
+    settings = tmp_path / "derivative.mk"
+    settings.write_text("export SIGNAL_LAYERS = M1-M7\nifdef COMPACT\nexport CORE_UTILIZATION = 67\nendif\n")
+    code, lines, output = run(tmp_path, lef, Mini(), extra=["--settings", str(settings)])
+    assert code == 2 and lines["utilization"].endswith("FAIL"), output
+
+
+def die(width, height):
+    def change(design):
+        design.die = (0, 0, width, height)
+    return change
+
+
+@pytest.mark.parametrize("size,limit,failed", [
+    ((154, 110), 17000, []),
+    ((154, 110), 16900, ["die_area"]),
+    ((152, 110), 17000, ["die_aspect"]),
+    ((150, 110), 20000, ["die_aspect"]),
+], ids=["inside", "over the area", "aspect 1.382", "aspect 1.364"])
+def test_die_bound(tmp_path, lef, size, limit, failed):
+    own = f"{{include}}\nexport DIE_AREA_MAX = {limit}\n"
+    extra = derivative(tmp_path, BASE.format(50) + "export DIE_AREA_MAX = 99999\n", own)
+    code, lines, output = run(tmp_path, lef, broken(die(*size)), extra=extra)
+    assert len(lines) == 11 and f"(at most {limit} um2)" in lines["die_area"], output
+    assert failing(lines) == failed and code == (1 if failed else 0), output
+
+
+def test_die_not_judged_without_a_bound(tmp_path, lef):
+    code, lines, output = run(tmp_path, lef, Mini(), extra=derivative(tmp_path, BASE.format(50), "{include}\n"))
+    assert code == 0 and len(lines) == 9 and "die_aspect" not in lines, output
 
 
 # ================================================================ unreadable inputs
