@@ -160,35 +160,51 @@ PLACED_DEF    := $(BUILD)/4_place.def
 bench:
 	BENCH_BUILD=build/bench tb/run_bench.sh
 
-ci: ci-flow place bench
+ci: ci-flow place bench compact-place
 	signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	python3 -m pytest -q tests/model tests/checks
 	signoff run signoff/rmsc.toml --early $(PLACED_DEF) --out $(CI_OUT)/early
 	python3 scripts/check_targets.py $(PLACED_DEF) --settings flow/settings.mk
+	signoff run signoff/rmsc_compact.toml --early $(COMPACT_OUT)/4_place.def --out $(CI_OUT)/compact_early
+	python3 scripts/check_targets.py $(COMPACT_OUT)/4_place.def --settings compact/settings.mk
 
 # ---------------------------------------------------------------- sign-off
-# The three revisions to GDS and their views, their whole sign-offs and the
+# The four revisions to GDS and their views, their whole sign-offs and the
 # own checks of each. Their failures are the next work, so every step runs
-# even when one before it fails. The routed DEFs of the base and of the
-# 1.0 GHz revision must equal those of release 1.0.
-SIGNOFF_OUT       ?= build/signoff/full
-SIGNOFF_ECO_OUT   ?= build/signoff/eco
-SIGNOFF_GRADE_OUT ?= build/signoff/grade
-RELEASE_SUMS      := runs/release_1.0.sha256
+# even when one before it fails. Each sign-off runs its own tools side by
+# side, so two revisions are signed off at a time. The routed DEFs of the
+# three released revisions must equal those of release 1.1.
+SIGNOFF_OUT         ?= build/signoff/full
+SIGNOFF_ECO_OUT     ?= build/signoff/eco
+SIGNOFF_GRADE_OUT   ?= build/signoff/grade
+SIGNOFF_COMPACT_OUT ?= build/signoff/compact_full
+SIGNOFF_LOGS        ?= build/signoff/logs
+RELEASE_SUMS        := runs/release_1.1.sha256
 
-signoff: final eco grade views
+# signoff_pair(first config, first folder, second config, second folder)
+define signoff_pair
+	signoff run $(1) --out $(2) > $(SIGNOFF_LOGS)/$(notdir $(2)).txt 2>&1 & first=$$!; \
+	    signoff run $(3) --out $(4) > $(SIGNOFF_LOGS)/$(notdir $(4)).txt 2>&1 & second=$$!; \
+	    wait $$first || status=1; wait $$second || status=1; \
+	    cat $(SIGNOFF_LOGS)/$(notdir $(2)).txt $(SIGNOFF_LOGS)/$(notdir $(4)).txt
+endef
+
+signoff: final eco grade compact views
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	    signoff run signoff/rmsc.toml --out $(SIGNOFF_OUT) || status=1; \
-	    signoff run signoff/rmsc_eco.toml --out $(SIGNOFF_ECO_OUT) || status=1; \
-	    signoff run signoff/rmsc_1100.toml --out $(SIGNOFF_GRADE_OUT) || status=1; \
+	    $(call signoff_pair,signoff/rmsc.toml,$(SIGNOFF_OUT),signoff/rmsc_compact.toml,$(SIGNOFF_COMPACT_OUT)); \
+	    $(call signoff_pair,signoff/rmsc_eco.toml,$(SIGNOFF_ECO_OUT),signoff/rmsc_1100.toml,$(SIGNOFF_GRADE_OUT)); \
 	    $(MAKE) own-checks || status=1; \
 	    $(MAKE) own-checks OWN_FLOW=$(ECO_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/own_checks_eco \
 	        OWN_REPORT=$(ECO_OUT)/reports/own_checks.txt || status=1; \
 	    $(MAKE) own-checks OWN_FLOW=$(GRADE_OUT) OWN_PERIOD=$(GRADE_PERIOD_PS) OWN_OUT=build/own_checks_grade \
 	        OWN_REPORT=$(GRADE_OUT)/reports/own_checks.txt || status=1; \
-	    echo "Routed DEFs of the three revisions:"; \
-	    sha256sum $(BUILD)/6_final.def $(ECO_OUT)/6_final.def $(GRADE_OUT)/6_final.def; \
-	    echo "Against release 1.0:"; \
+	    $(MAKE) own-checks OWN_FLOW=$(COMPACT_OUT) OWN_PERIOD=1000 OWN_OUT=build/own_checks_compact \
+	        OWN_REPORT=$(COMPACT_OUT)/reports/own_checks.txt OWN_PIN_ORDER=compact/pin_order.txt \
+	        OWN_FLOORPLAN_PCT=67 || status=1; \
+	    echo "Routed DEFs of the four revisions:"; \
+	    sha256sum $(BUILD)/6_final.def $(ECO_OUT)/6_final.def $(GRADE_OUT)/6_final.def $(COMPACT_OUT)/6_final.def; \
+	    echo "Against release 1.1:"; \
 	    sha256sum -c $(RELEASE_SUMS) || status=1; \
 	    exit $$status
 

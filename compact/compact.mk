@@ -36,3 +36,6 @@ compact: $(BUILD)/1_synth.v
 
 compact-views: $(BUILD)/1_synth.v
 	+$(COMPACT_MAKE) views-base
+
+# ---------------------------------------------------------------- views
+views: compact-views
