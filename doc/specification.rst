@@ -532,3 +532,128 @@ The RTL is frozen at commit b715ee3, on which the testbench, the mutant
 check, coverage and the routed base of the sign-off were run. After it, an
 RTL change needs a reason from a report, a review finding or a failing
 test, and the commit that makes it states that reason.
+
+14. Compact derivative
+======================
+
+The compact derivative ``rmsc_compact`` is the frozen RTL of section 13, with
+the same function, 16 macros, pin edges and limits, in the smaller slot of
+the ISP's next floorplan: a 1.4:1 die of at most 80,000 um2 for each
+instance, with ``clk`` at 1,000 ps and ``axil_clk`` at 2,000 ps. It uses the
+base's synthesized netlist. The outline, floorplan, power grid, placement,
+clock trees and routing are its own, and the settings that differ from the
+base are in ``compact/settings.mk``.
+
+14.1 Outline
+------------
+
+The core is sized as in section 11.1, from the synthesized cell area and the
+macro area, at 67% utilization.
+
+=========================  ============  ==========================================
+Quantity                   Value         Derivation
+=========================  ============  ==========================================
+macro area                 39,134 um2    as in section 11.1
+standard-cell area         11,126 um2    synthesized netlist of the frozen RTL
+core area needed           75,015 um2    (11,126 + 39,134) / 0.67
+core                       326.592 x     1.4:1, height rounded up to 2.16 um steps
+                           233.280 um    (108 steps), width to whole sites
+core area                  76,187 um2    65.97% utilization reached
+die                        330.912 x     core plus a 2.16 um margin on every side,
+                           237.600 um    78,625 um2 at 1.393:1
+logic band                 65.28 um      233.28 um less two macro rows of 84 um
+=========================  ============  ==========================================
+
+The next height step (235.44 um) would give a die of 333.936 x 239.760 um, or
+80,064 um2, which is over the slot, so the core above is the largest that
+fits and 67% lands on it. With the placed cell area of the base (about
+13,280 um2) the placed utilization is 68.8%.
+
+14.2 Macros and channels
+------------------------
+
+The macros keep the arrangement of section 11.2: a north row and a south
+row of facing pairs, unrotated (R0 or MY), with the raw lines, pass 0,
+pass 1 and pass 2 from west to east and a 2 um keep-out round every macro.
+A row holds 232.94 um of macros (2 x 16.72 plus 6 x 33.25) and three gaps
+of 4 um between pairs, which leaves 81.65 um of the core's width for the
+channels and the ends. The base's channels (13 and 20 um) would leave
+8.65 um at the ends, where no logic goes because the pixel pins stand in the
+band (section 14.3). That width goes to the channels instead, whose M5
+carries the write and read buses of the pairs. Each channel is a whole
+number of sites as set (15.12 and 22.14 um), and each macro is snapped to
+the site grid, so the channels come out as below.
+
+===========  ===========  ===============  ======================================
+Pairs        Channel      x (um)           Rows
+===========  ===========  ===============  ======================================
+raw lines    15.14 um     2.2 to 50.8      one pair north, one pair south
+pass 0       22.10 um     54.8 to 143.4    line 0 north, line 1 south
+pass 1       22.15 um     147.4 to 236.1   line 0 north, line 1 south
+pass 2       22.15 um     240.1 to 328.7   line 0 north, line 1 south
+===========  ===========  ===============  ======================================
+
+The macros and the tap cells are fixed in the floorplan's database, so no
+later stage or timing round can move them.
+
+14.3 Pins
+---------
+
+Every port keeps its edge and the order along that edge of the routed base
+(release 1.1), which ``compact/pin_order.txt`` records. On the north and
+south edges each pin keeps its share of the edge's length, on an M5 track
+and at least two tracks from its neighbour. On the west and east edges the
+macro rows leave only the band open, so the 15 pixel pins of each edge stand
+in the middle of the band, 0.96 um (20 M4 tracks) apart, from y 112.092 to
+125.532 um. The input and output stages are left to placement, which puts
+them at the band's west and east ends next to their pins.
+
+14.4 Power grid
+---------------
+
+The grid is that of section 11.3: M1 and M2 rails, M9 straps of 1.6 um at a
+9.984 um pitch (VDD to VSS 4.992 um) over the core, and M8 straps over the
+macros. The strap pitch was judged from the IR map of the base at 960 MHz
+(2.11% worst drop), split by where the pins lie.
+
+==========================  ===========  ===========  ===========
+Rows                        Pins         Worst (mV)   99.9% (mV)
+==========================  ===========  ===========  ===========
+logic band                  227,603      3.79         2.87
+beside the macros           90,349       13.31        7.56
+==========================  ===========  ===========  ===========
+
+In the band, where the strap pitch sets the rail length between stacks, the
+worst drop is 0.6% of VDD. The worst drop of the block is in the channels,
+on short row pieces between two macros whose rails reach few via stacks, and
+it is set by where the stacks land in the channel rather than by the pitch.
+The derivative's band is filled about 1.6 times as densely as the base's
+(47.8% of its free area at placement against 29.8%), which would take the
+band's worst drop to about 6 mV (1.0%) at the same pitch. The base's pitch
+was therefore kept, and the drop was judged on the first routed layout
+(section 14.6).
+
+14.5 Clocks, placement and routing
+----------------------------------
+
+The clock trees, placement density, timing repair margins and routing
+layers are those of the base, with the derivative's clock period. Scan has
+16 chains stitched by the new placement, as in section 11.4.
+
+14.6 Results
+------------
+
+The derivative was laid out in one attempt (run ``c01``) and signed off in
+run ``s10`` with the figures below.
+
+==============================  ================================
+Figure                          Compact derivative
+==============================  ================================
+die                             330.912 x 237.600 um, 78,625 um2
+utilization                     68.9% of the core, routed
+setup WNS at SS, 1,000 ps       +63.4 ps
+hold WNS at FF                  +8.2 ps
+IR drop, ``VDD`` / ``VSS``      1.69% / 1.79%
+power at the workload, SS       125.7 mW
+SLVT share                      14.93% of the logic cells
+==============================  ================================

@@ -34,6 +34,23 @@ rmsc_1100,synth_cells,86051
 rmsc_1100,timed_endpoints,67260
 rmsc_1100,touched_share,0.00380976
 rmsc_1100,wire_length_um,770517
+rmsc_compact,bench_latency_cycles,10324
+rmsc_compact,bench_passes,3
+rmsc_compact,bench_pixels_per_clock,0.996594
+rmsc_compact,cell_area_um2,13155.8
+rmsc_compact,core_area_um2,76187.4
+rmsc_compact,die_area_um2,78624.7
+rmsc_compact,excepted_endpoints,8
+rmsc_compact,exceptions,8
+rmsc_compact,hold_slack_ns,0.008167
+rmsc_compact,latency_slack_cycles,1
+rmsc_compact,max_delays_ns,3
+rmsc_compact,period_ns,1
+rmsc_compact,power_mw,125.728
+rmsc_compact,setup_slack_ns,0.063355
+rmsc_compact,synth_cells,86051
+rmsc_compact,timed_endpoints,67262
+rmsc_compact,wire_length_um,725325
 rmsc_eco,bench_latency_cycles,10324
 rmsc_eco,bench_passes,3
 rmsc_eco,bench_pixels_per_clock,0.996594
