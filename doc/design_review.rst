@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after a second reading of the plan.
 Each finding below is a failing case worked through the plan. Rows A1 to A5
 and B4 are findings on the implementation after the base was signed off, and
-rows G1 to G5 findings of the 1.1 GHz grade, worked the same way. The table
+rows G1 to G6 findings of the 1.1 GHz grade and rows C1 to C7 findings of
+the compact derivative, worked the same way. The table
 gives each finding's severity, the fix taken or the reason for none, and the
 test or run that covers it.
 
@@ -275,3 +276,67 @@ test or run that covers it.
        tap rule (placement check of run s08, own tap check of run g01). A
        later round should lock cells by master and keep the taps fixed.
      - frozen and placement checks of run s08
+   * - C1
+     - At 67% the core of the derivative comes to 326.592 x 233.280 um, and
+       the next height step of 2.16 um would give a die of 80,064 um2, over
+       the slot. The placed cells then fill 68.9% of the core, against the
+       70% that the project's utilization check allows.
+     - medium
+     - The largest core that fits the slot is taken, and 67% lands on it
+       (specification, section 14.1). No cell may be added to the layout
+       without a new look at the routing room.
+     - goals check of run s10 (die 78,625 um2) and the utilization own
+       check of run c01
+   * - C2
+     - The base's channel widths would leave 8.65 um at the ends of the
+       macro rows, where no logic goes once the pixel pins stand in the
+       band, while the pass channels carry the macros' buses on M5.
+     - medium
+     - The width goes to the channels (15.14 um for the raw lines, 22.10 to
+       22.15 um for the passes). The first pattern routes still overflowed
+       35,585 tracks, mostly M5 in the channels, and the router's extra
+       iterations cleared them.
+     - global route of run c01 (no overflow), routing check of run s10
+   * - C3
+     - On the west and east edges the macro rows cover all but the band,
+       so the released pixel pin positions fall beside the macros.
+     - medium
+     - Each pin keeps its edge and released order (``compact/pin_order.txt``),
+       and the 15 pixel pins of each edge stand in the middle of the band,
+       0.96 um apart.
+     - pin order own check of run c01 and the ``lef_pins`` view check
+   * - C4
+     - With cells packed about 1.6 times as densely in the band and the rows
+       fed from M9 alone, the base's strap pitch could take the static drop
+       over 2.5%.
+     - medium
+     - The base's IR map puts its worst drop beside the macros (13.31 mV)
+       and not in the band (3.79 mV), so the pitch was kept. The first
+       routed layout gives 1.69% on ``VDD`` and 1.79% on ``VSS``, with the
+       band at 4.08 mV.
+     - ir check of run s10, split by ``scripts/ir_map.py``
+   * - C5
+     - Review row G6 found taps set back to placed by an ECO round, so a
+       later change could move them.
+     - low
+     - The derivative's floorplan fixes its 7,038 tap and end cap cells and
+       its macros in the database.
+     - placement check of run s10
+   * - C6
+     - The congestion maps of an attempt come from the open tool's global
+       route of the DEF, which derates M5 more than the router does (1.76
+       against 2.32 million tracks), so a map can show a channel fuller than
+       the router finds it.
+     - low
+     - The attempt is judged on the router's own overflow and layer usage,
+       and the maps show where the load lies.
+     - run c01
+   * - C7
+     - Release 1.1 named commit 514461b, while its clean-checkout run was
+       made on commit cf9981c, whose grade scripts differ in comments and
+       report precision.
+     - low
+     - Release 1.2 is the commit on which its clean-checkout run of
+       ``make signoff`` was made, and the later commits change only the
+       documents and run records.
+     - release description (RMSC Remosaic Engine: Release), release 1.2

@@ -8,13 +8,14 @@ and returns RGGB Bayer pixels with a fixed latency. It is implemented flat in
 ASAP7 with 16 SRAM macros, at 960 MHz for the base revision, at 1.0 GHz
 for a second revision made by a timing ECO on the routed base, and at
 1.1 GHz for a speed grade made by one more ECO round on the 1.0 GHz
-revision.
+revision. A compact derivative lays out the same RTL at 1.0 GHz anew in a
+die of 78,625 um2, 25% smaller, for the ISP's next floorplan.
 
 ![Routed layout of the base, run r03: 16 macros in a north and a south row, logic band between](runs/r03_routed.png)
 
 ## Targets and results
 
-The targets of the specification against the measured results of the three
+The targets of the specification against the measured results of the four
 revisions follow. Each figure names the run that made it (records in
 [runs/](runs/)), and the table below it gives each run's commit. Run s04 is
 the recorded whole sign-off of the base (RTL b715ee3, layout scripts of
@@ -26,36 +27,38 @@ as s04 and s05, and run s09 is `make signoff` from a clean checkout of
 release 1.1, which signed off all three revisions again with the same
 figures as s04, s05 and s08. Run s07 signed off the 1.0 GHz revision again with
 `--record`, after run s05 had failed only its power check on the
-workload's period.
+workload's period. Run s10 is the recorded whole sign-off of the compact
+derivative, laid out in its one attempt, run c01.
 
-| Target | Specification | Base, 960 MHz | 1.0 GHz revision | 1.1 GHz grade |
-|---|---|---|---|---|
-| Core clock | 960 MHz, then 1.0 GHz, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty. The grade at 1.1 GHz (909 ps) | setup +96.3 ps at SS (s04, s06) | setup +54.6 ps at SS (s05, s06) | setup +9.2 ps at SS (s08) |
-| Hold | 8 ps uncertainty, at FF | +5.2 ps (s04, s06) | +7.5 ps (s05, s06) | +7.5 ps (s08) |
-| Port budgets | 420 ps in, 480 ps out, 950 ps AXI4-Lite, in ps at every revision | met, worst port setup +311.4 ps (s04) | met, +270.0 ps (s05) | met, +178.7 ps (s08) |
-| Throughput | 0.996 pixels a clock or more within a stripe | 0.99659 (s04) | same RTL | same RTL |
-| Latency, 2,048 pixels, 3 passes | 10,325 clocks at most | 10,324 (s04) | same RTL | same RTL |
-| Size | about 50,000 cells, ceiling 100,000 | 86,051 cells at synthesis, 96,968 placed (s04) | 97,119 placed (s05) | 97,119 placed (s08) |
-| Outline | 1.4:1 at 50% utilization, die at most 105,000 um2 | 378 x 270 um core, die 104,878 um2, 51.7% (s04) | same outline, 51.7% (s05) | same outline, 51.7% (s08) |
-| SLVT share | 28% of cells at most | 17.68% of logic cells (own checks, s04) | 17.65% (own checks, s05) | 17.72% (own checks, g01) |
-| ECO touched share | 4% of instances at most over all rounds of the 1.0 GHz revision, recorded for the grade | | 0.16%, 151 cells added (s05) | 0.38%, of 151 added, 201 resized and 18 moved (s08) |
-| IR drop | 2.5% per rail at SS | 2.11%, 13.3 mV (s04, s06) | 2.20%, 13.9 mV (s05p, s06) | 2.42%, 15.2 mV (s08) |
-| Power at the workload, SS | reported | 123.5 mW (s04, s06) | 126.1 mW (s05p, s06) | 132.7 mW (s08) |
-| Routing layers | signals on M1 to M7, one M7 track in three kept free | no signal shape on the 1,992 reserved tracks (own checks, s04) | same (own checks, s05) | same (own checks, g01) |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches (s04, s06) | same RTL and bench | same (s08) |
-| Mutants | 26 of 30 and 14 of 20 in control | 96.7% of all, 90% in control (s04, s06) | same | same (s08) |
-| Sign-off | SIGNOFF PASS at every revision, same limits | SIGNOFF PASS, 29 checks with the record (s06) | SIGNOFF PASS, 30 checks with the record and the frozen check (s06), and 29 with `--record` (s07) | SIGNOFF PASS, 29 checks with `--record` (s08), and 30 with the record and the frozen check (s09) |
+| Target | Specification | Base, 960 MHz | 1.0 GHz revision | 1.1 GHz grade | Compact derivative, 1.0 GHz |
+|---|---|---|---|---|---|
+| Core clock | 960 MHz, then 1.0 GHz, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty. The grade at 1.1 GHz (909 ps) | setup +96.3 ps at SS (s04, s06) | setup +54.6 ps at SS (s05, s06) | setup +9.2 ps at SS (s08) | setup +63.4 ps at SS (s10) |
+| Hold | 8 ps uncertainty, at FF | +5.2 ps (s04, s06) | +7.5 ps (s05, s06) | +7.5 ps (s08) | +8.2 ps (s10) |
+| Port budgets | 420 ps in, 480 ps out, 950 ps AXI4-Lite, in ps at every revision | met, worst port setup +311.4 ps (s04) | met, +270.0 ps (s05) | met, +178.7 ps (s08) | met, +215.4 ps (s10) |
+| Throughput | 0.996 pixels a clock or more within a stripe | 0.99659 (s04) | same RTL | same RTL | same RTL, 0.99659 (s10) |
+| Latency, 2,048 pixels, 3 passes | 10,325 clocks at most | 10,324 (s04) | same RTL | same RTL | same RTL, 10,324 (s10) |
+| Size | about 50,000 cells, ceiling 100,000 | 86,051 cells at synthesis, 96,968 placed (s04) | 97,119 placed (s05) | 97,119 placed (s08) | 97,734 placed (s10) |
+| Outline | 1.4:1 at 50% utilization, die at most 105,000 um2; the derivative at 67% in at most 80,000 um2 | 378 x 270 um core, die 104,878 um2, 51.7% (s04) | same outline, 51.7% (s05) | same outline, 51.7% (s08) | 326.6 x 233.3 um core, die 78,625 um2 at 1.393:1, 68.9% (s10) |
+| SLVT share | 28% of cells at most | 17.68% of logic cells (own checks, s04) | 17.65% (own checks, s05) | 17.72% (own checks, g01) | 14.93% (own checks, c01) |
+| ECO touched share | 4% of instances at most over all rounds of the 1.0 GHz revision, recorded for the grade | | 0.16%, 151 cells added (s05) | 0.38%, of 151 added, 201 resized and 18 moved (s08) | laid out anew, not counted |
+| IR drop | 2.5% per rail at SS | 2.11%, 13.3 mV (s04, s06) | 2.20%, 13.9 mV (s05p, s06) | 2.42%, 15.2 mV (s08) | 1.79%, 11.3 mV on `VSS`; 1.69% on `VDD` (s10) |
+| Power at the workload, SS | reported | 123.5 mW (s04, s06) | 126.1 mW (s05p, s06) | 132.7 mW (s08) | 125.7 mW (s10) |
+| Routing layers | signals on M1 to M7, one M7 track in three kept free | no signal shape on the 1,992 reserved tracks (own checks, s04) | same (own checks, s05) | same (own checks, g01) | no signal shape on its 1,724 reserved tracks (own checks, c01) |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches (s04, s06) | same RTL and bench | same (s08) | same (s10) |
+| Mutants | 26 of 30 and 14 of 20 in control | 96.7% of all, 90% in control (s04, s06) | same | same (s08) | same (s10) |
+| Sign-off | SIGNOFF PASS at every revision, same limits | SIGNOFF PASS, 29 checks with the record (s06) | SIGNOFF PASS, 30 checks with the record and the frozen check (s06), and 29 with `--record` (s07) | SIGNOFF PASS, 29 checks with `--record` (s08), and 30 with the record and the frozen check (s09) | SIGNOFF PASS, 28 checks with `--record` (s10) |
 
 The runs were made on these commits.
 
 | Run | Commit | Run | Commit |
-|---|---|---|---|
+|---|---|---|---|---|
 | s04 | 7ecff25 | s06 | 8cdfd1a (release 1.0 is 1e44364, the same design files) |
 | s05 | d10a7cd | s07 | 5b6004a |
 | s05p | 9cfc2c5 | g00, g01 | 267dccb |
 | e00 | 7ecff25 | s08 | 267dccb |
 | e01 | d10a7cd | own checks of the grade | cf9981c |
-| s09 | cf9981c (release 1.1 is 514461b, whose grade scripts differ only in comments and report precision) | | |
+| s09 | cf9981c (release 1.1 is 514461b, whose grade scripts differ only in comments and report precision) | c01, s10 | 6920e04 |
+| own checks of the compact derivative | 36ce688 | | |
 
 The ECO rounds of the 1.0 GHz revision and of the grade are given below.
 Each line's figures are the sign-off's, with the touched count of its
@@ -63,16 +66,32 @@ frozen check counted from the base. The grade's rounds start from the
 1.0 GHz revision, so its count includes the 151 cells of that round.
 
 | Revision | Round | Cause | WNS / TNS at SS | Hold at FF | Touched, from the base | SLVT | Equivalence | Run |
-|---|---|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|---|---|---|
 | 1.0 GHz | base at 1.0 GHz | | +54.6 / 0 ps | +5.2 ps | | 17.68% | | e00 |
 | 1.0 GHz | 1 | hold window of the clock crossings | +54.6 / 0 ps | +7.5 ps | 151 added, 0 removed, 0 resized, 0 moved | 17.65% | equal to the frozen RTL | e01, s05 |
 | 1.1 GHz | 1.0 GHz revision at 909 ps | | -36.4 / -395.8 ps, 35 endpoints | +7.5 ps | 151 added | 17.65% | | g00 |
 | 1.1 GHz | 1 | setup of the normalizing multiply and the weight stages | +9.2 / 0 ps | +7.5 ps | 151 added, 0 removed, 201 resized, 18 moved (0.38%, 352 distinct cells) | 17.72% | equal to the frozen RTL | g01, s08 |
 
+The compact derivative was laid out in one attempt, judged at placement
+and global route before it was routed. Its figures are the flow's but for
+the last line, which is the sign-off's.
+
+| Attempt | Floorplan | Placed, ideal clocks | Global route | Routed, flow's timing | Sign-off | Runs |
+|---|---|---|---|---|---|---|
+| 1 | die 78,625 um2, channels 15.14 and 22.10 to 22.15 um, pixel pins in the band, base grid | setup +32.6 ps, 68.3% | no overflow, M5 near full in the pass channels | setup +49.7 ps at SS, hold +9.7 ps at FF, 0 markers | SIGNOFF PASS, setup +63.4 ps, hold +8.2 ps, IR 1.79% | c01, s10 |
+
 ## Status
 
-All three revisions are signed off under the same locked limits, with
-`signoff/pending` empty. `make signoff` from a clean checkout of commit
+All four revisions are signed off under the same locked limits, with
+`signoff/pending` empty. The compact derivative reached its slot of
+80,000 um2 at 1.0 GHz in its first attempt (run c01): its whole sign-off
+with `--record` (run s10) ended in SIGNOFF PASS with 28 checks, and the
+project's own checks, with the released pin order, pass on its layout
+(33 of 33). The clean-checkout run of the four revisions for release 1.2
+is not yet on record, so the figures below for the three released
+revisions are those of release 1.1.
+
+`make signoff` from a clean checkout of commit
 cf9981c (run s09, 181 minutes) rebuilt the three layouts, and the whole
 sign-off of each ended in SIGNOFF PASS with the record check passing: 29
 checks for the base at 960 MHz, and 30 each for the 1.0 GHz revision and
@@ -95,6 +114,8 @@ Closed:
 - the 1.0 GHz revision by one ECO round and the 1.1 GHz grade by one more,
   each proved equal to the frozen RTL
 - the hand-off views of the three revisions and their checks
+- the compact derivative at 1.0 GHz in 78,625 um2, in one attempt, with
+  its views and their checks
 - the integration notes and CI
 
 Open and known limits:
@@ -106,6 +127,16 @@ Open and known limits:
   section 1.1).
 - The grade's static IR drop is 2.42% on `VDD` against the limit of 2.5%
   (run s08), so this grid leaves little room for a faster grade.
+- The compact derivative's placed utilization is 68.9%, near the 70% that
+  the project's own utilization check allows, and its global route needed
+  three extra iterations to clear a first overflow of 35,585 tracks, with
+  M5 near full along the pass channels (run c01). A later change that adds
+  logic to it has little routing room in the channels.
+- The derivative's congestion maps come from the open tool's global route
+  of its DEF, which derates M5 more than the router does, so the maps'
+  percentages are not the router's (run c01).
+- The derivative's pin order table was taken from the base's routed DEF,
+  so the pin order own check is run on the derivative only.
 - Mutants 10, 91 and 93 survive the mutant check and stay undecided by
   proof, after proofs of 900 s and of 14,400 s at one thread. The longer
   proofs ended with no answer after about 9,800 s (verification,
@@ -146,8 +177,9 @@ Open and known limits:
 | `flow/` | floorplan, power grid, placement and later stages, one Tcl script a stage, and the views |
 | `eco/` | timing ECO rounds of the 1.0 GHz revision |
 | `grade/` | timing ECO rounds of the 1.1 GHz grade |
+| `compact/` | settings, floorplan, pin script and pin order of the compact derivative |
 | `tools/` | tool-specific scripts and make includes, with the tool versions |
-| `signoff/` | sign-off configurations of the three revisions, locked limits and open items |
+| `signoff/` | sign-off configurations of the four revisions, locked limits and open items |
 | `doc/` | specification, interface, microarchitecture, review, verification, integration notes, release |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -168,12 +200,13 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make eco` | the 1.0 GHz revision from the routed base into `build/eco`, each round proved equal to the RTL |
 | `make grade` | the 1.1 GHz grade from the 1.0 GHz revision into `build/grade`, each round proved equal to the RTL |
 | `make grade-start` | the 1.0 GHz revision timed at 909 ps, with its failing endpoints sorted into classes |
-| `make views` | hand-off views of the three revisions in `build/flow/views`, `build/eco/views` and `build/grade/views` |
+| `make compact` | the compact derivative from the base's synthesized netlist to GDS and its routed picture, in `build/compact` (`make compact-place` through placement, `make compact-congestion` the clock trees and the congestion maps) |
+| `make views` | hand-off views of the four revisions in `build/flow/views`, `build/eco/views`, `build/grade/views` and `build/compact/views` |
 | `make crossing-slacks` | worst slacks between `clk` and `axil_clk` from a revision's views (`CROSSING_FLOW`, default the grade) |
-| `make own-checks` | the project's own checks on the base (`OWN_FLOW=build/eco OWN_PERIOD=1000` for the 1.0 GHz revision, `OWN_FLOW=build/grade OWN_PERIOD=909` for the grade) |
-| `make signoff` | the three revisions from a clean checkout to GDS and views, their whole sign-offs, the own checks of each, and the checksums of the routed DEFs against release 1.0 (`runs/release_1.0.sha256`) |
+| `make own-checks` | the project's own checks on the base (`OWN_FLOW=build/eco OWN_PERIOD=1000` for the 1.0 GHz revision, `OWN_FLOW=build/grade OWN_PERIOD=909` for the grade, and `OWN_FLOW=build/compact OWN_PERIOD=1000 OWN_PIN_ORDER=compact/pin_order.txt OWN_FLOORPLAN_PCT=67` for the derivative) |
+| `make signoff` | the four revisions from a clean checkout to GDS and views, their whole sign-offs two at a time, the own checks of each, and the checksums of the routed DEFs, the three released ones against release 1.1 (`runs/release_1.1.sha256`) |
 | `make bench` | every testbench run in both simulators |
-| `make ci` | the CI set: sign-off design, bench, coverage and mutant checks, model and check tests, the flow through global placement with its equivalence proof, the early sign-off and the floorplan target check |
+| `make ci` | the CI set: sign-off design, bench, coverage and mutant checks, model and check tests, the flow through global placement with its equivalence proof, the early sign-off and the floorplan target check, and the same early sign-off and target check on the compact derivative's placement |
 | `bash .ci/run` | installs what CI needs, then runs `make ci` |
 
 `build/` may be a link to a folder outside the checkout. Test vectors are
