@@ -7,12 +7,17 @@ RMSC Remosaic Engine: Integration Notes
 =======================================
 
 ``rmsc`` is integrated as one flat hard block with 16 SRAM macros inside.
-It is handed off in three revisions with the same outline, pins, clock
-trees and function. The 1.0 GHz revision is the base layout after one
-timing ECO round (run e01), which added delay cells on the clock-domain
-crossings. The 1.1 GHz grade is the 1.0 GHz revision after one more round
-(run g01), which resized cells on the paths that failed setup at 909 ps.
-The revisions run at the clock rates below.
+It is handed off in four revisions. The first three have the same outline,
+pins, clock trees and function. The 1.0 GHz revision is the base layout
+after one timing ECO round (run e01), which added delay cells on the
+clock-domain crossings. The 1.1 GHz grade is the 1.0 GHz revision after
+one more round (run g01), which resized cells on the paths that failed
+setup at 909 ps. The compact derivative (``rmsc_compact``) is the same
+frozen RTL at 1.0 GHz, floorplanned, placed, clocked and routed anew in a
+smaller die (specification, section 14, and run c01). Its outline and pin
+positions differ from those of the other three, while its pin order, pin
+edges, clocks and function are the same. The revisions run at the clock
+rates below.
 
 ==================  ===========  ==============  ===============
 Revision            ``clk``      ``axil_clk``    Sign-off run
@@ -20,9 +25,22 @@ Revision            ``clk``      ``axil_clk``    Sign-off run
 Base                960 MHz      480 MHz         s04
 1.0 GHz             1.0 GHz      500 MHz         s05
 1.1 GHz grade       1.1 GHz      550 MHz         s08
+Compact             1.0 GHz      500 MHz         s10
 ==================  ===========  ==============  ===============
 
-The 1.1 GHz grade runs ``clk`` at 909 ps and ``axil_clk`` at 1,818 ps.
+The 1.1 GHz grade runs ``clk`` at 909 ps and ``axil_clk`` at 1,818 ps. The
+compact derivative runs them at 1,000 ps and 2,000 ps, as the 1.0 GHz
+revision does. The outlines are given below.
+
+==================  ========================  ========================
+Outline             Base, 1.0 GHz, 1.1 GHz    Compact
+==================  ========================  ========================
+die                 382.320 x 274.320 um      330.912 x 237.600 um
+die area            104,878 um2               78,625 um2
+core                378.000 x 270.000 um      326.592 x 233.280 um
+==================  ========================  ========================
+
+The core lies 2.16 um inside the die on every side in both outlines.
 
 The sign-off figures below are taken at the slow corner (SS, 0.63 V,
 100 C) for setup and power, and at the fast corner (FF, 0.77 V, 0 C) for
@@ -54,8 +72,9 @@ The sign-off lists only the worst path of each endpoint. For the hold from
 ``axil_clk`` to ``clk`` that path is the crossing itself, and at FF in run
 s04 it is the block's worst hold path, so the sign-off's figures are given.
 In runs s05 and s08 the worst hold path at FF ends at a macro (+7.5 ps),
-and the figure given is the worst hold slack of the endpoints whose worst
-path is a crossing. At most endpoints of the other three kinds a path
+and in run s10 it ends at one as well (+8.2 ps). For these runs the
+figure given is the worst hold slack of the endpoints whose worst path is
+a crossing. At most endpoints of the other three kinds a path
 within one clock domain is worse and hides the crossing. Those figures come
 from an OpenSTA session with the hand-off views of section 8 (source
 "views"), which carry the layout tool's extraction. On crossing paths that
@@ -64,27 +83,32 @@ both timers report, the two differ by up to 13.4 ps either way, so the
 revision are made by ``make crossing-slacks``. The worst crossing slacks of
 each revision are listed below, in ps.
 
-===============================  ======  ======  =======  =======  =======  =======  ================
-Worst slack (ps)                 Base    Base    1.0 GHz  1.0 GHz  1.1 GHz  1.1 GHz  Source
-                                 SS      FF      SS       FF       SS       FF
-===============================  ======  ======  =======  =======  =======  =======  ================
-hold, ``axil_clk`` to ``clk``    +60.5   +5.2    +129.6   +40.5    +129.6   +40.5    s04, s05, s08
-setup, ``clk`` to ``axil_clk``   +383.4  +443.7  +341.7   +402.0   +250.3   +310.6   views
-hold, ``clk`` to ``axil_clk``    +65.2   +41.8   +73.3    +59.6    +72.7    +59.6    views
-setup, ``axil_clk`` to ``clk``   +205.5  +362.1  +137.0   +320.4   +46.2    +229.9   views
-===============================  ======  ======  =======  =======  =======  =======  ================
+===============================  ======  ======  =======  =======  =======  =======  =======  =======  ====================
+Worst slack (ps)                 Base    Base    1.0 GHz  1.0 GHz  1.1 GHz  1.1 GHz  Compact  Compact  Source
+                                 SS      FF      SS       FF       SS       FF       SS       FF
+===============================  ======  ======  =======  =======  =======  =======  =======  =======  ====================
+hold, ``axil_clk`` to ``clk``    +60.5   +5.2    +129.6   +40.5    +129.6   +40.5    +74.0    +19.3    s04, s05, s08, s10
+setup, ``clk`` to ``axil_clk``   +383.4  +443.7  +341.7   +402.0   +250.3   +310.6   +343.2   +412.8   views
+hold, ``clk`` to ``axil_clk``    +65.2   +41.8   +73.3    +59.6    +72.7    +59.6    +42.5    +25.5    views
+setup, ``axil_clk`` to ``clk``   +205.5  +362.1  +137.0   +320.4   +46.2    +229.9   +125.8   +341.4   views
+===============================  ======  ======  =======  =======  =======  =======  =======  =======  ====================
 
-Hold at the fast corner sets both limits of the base and the 1.0 GHz
-revision. In the grade the setup from ``axil_clk`` to ``clk`` at SS sets
-the limit with ``axil_clk`` late. The allowed arrival difference at the
-pins that follows from these figures is given below.
+Hold at the fast corner sets both limits of the base, the 1.0 GHz
+revision and the compact derivative. In the grade the setup from
+``axil_clk`` to ``clk`` at SS sets the limit with ``axil_clk`` late. In the
+derivative, four registers of ``axil_clk`` have a crossing from ``clk`` as
+the worst hold path at their inputs at FF in run s10, the worst of them at
++23.3 ps. That is 2.2 ps below the views' figure, so the derivative's
+limit with ``axil_clk`` late is taken from the sign-off. The allowed
+arrival difference at the pins that follows from these figures is given
+below.
 
-==================================  ==========  ==========  ==========
-Clock pin that arrives late         Base        1.0 GHz     1.1 GHz
-==================================  ==========  ==========  ==========
-``clk``, by at most                 5.2 ps      40.5 ps     40.5 ps
-``axil_clk``, by at most            41.8 ps     59.6 ps     46.2 ps
-==================================  ==========  ==========  ==========
+==================================  ==========  ==========  ==========  ==========
+Clock pin that arrives late         Base        1.0 GHz     1.1 GHz     Compact
+==================================  ==========  ==========  ==========  ==========
+``clk``, by at most                 5.2 ps      40.5 ps     40.5 ps     19.3 ps
+``axil_clk``, by at most            41.8 ps     59.6 ps     46.2 ps     23.3 ps
+==================================  ==========  ==========  ==========  ==========
 
 ECO round 1 (run e01) widened the limit of 5.2 ps with ``clk`` late for
 the 1.0 GHz revision, because a chip-level tree that builds ``axil_clk``
@@ -94,30 +118,43 @@ crossings from ``axil_clk`` to ``clk`` with the same hold slack, so the
 cell on a crossing, and its 46.2 ps limit with ``axil_clk`` late is an
 estimate from the views, to the 13.4 ps stated above.
 
+The compact derivative was laid out from the base's synthesized netlist
+and had no ECO round on its crossings. Its limit with ``clk`` late is
+therefore 19.3 ps, about half that of the 1.0 GHz revision, and the chip's
+clock trees must be balanced to it. Its scan shift mode gives the same
+crossing hold slacks as its functional mode in run s10.
+
 1.2 Clock pins
 --------------
 
 The clock pins present the load below, taken from the hand-off Liberty
-views of the three revisions. The revisions have the same clock trees, and
-their pin loads are equal.
+views of each revision. The base, the 1.0 GHz revision and the grade have
+the same clock trees, and their pin loads are equal. The compact
+derivative has trees of its own. Its ``clk`` root buffer is placed at the
+south edge of the logic band, about 97 um of wire from the ``clk`` pin,
+so that pin presents about 2.8 times the load of the others.
 
-==================  ==========  ==========  ==========
-Pin capacitance     slow        typical     fast
-==================  ==========  ==========  ==========
-``clk``             4.04 fF     4.22 fF     4.50 fF
-``axil_clk``        0.94 fF     0.97 fF     1.02 fF
-==================  ==========  ==========  ==========
+==============================  ==========  ==========  ==========
+Pin capacitance                 slow        typical     fast
+==============================  ==========  ==========  ==========
+``clk``                         4.04 fF     4.22 fF     4.50 fF
+``axil_clk``                    0.94 fF     0.97 fF     1.02 fF
+``clk``, compact                11.21 fF    11.39 fF    11.67 fF
+``axil_clk``, compact           0.90 fF     0.93 fF     0.98 fF
+==============================  ==========  ==========  ==========
 
 The ECO rounds left the trees as they were, and runs s04, s05 and s08
 give the same figures. The insertion delay below is the sign-off's clock arrival
 from the pin to the block's registers in functional mode.
 
-==================  ==========  ==========  ==========  ===============
-Insertion delay     SS          TT          FF          Runs
-==================  ==========  ==========  ==========  ===============
-``clk``             270.7 ps    208.7 ps    174.2 ps    s04, s05, s08
-``axil_clk``        257.1 ps    190.2 ps    151.0 ps    s04, s05, s08
-==================  ==========  ==========  ==========  ===============
+==============================  ==========  ==========  ==========  ===============
+Insertion delay                 SS          TT          FF          Runs
+==============================  ==========  ==========  ==========  ===============
+``clk``                         270.7 ps    208.7 ps    174.2 ps    s04, s05, s08
+``axil_clk``                    257.1 ps    190.2 ps    151.0 ps    s04, s05, s08
+``clk``, compact                244.0 ps    183.3 ps    150.3 ps    s10
+``axil_clk``, compact           239.3 ps    176.7 ps    140.1 ps    s10
+==============================  ==========  ==========  ==========  ===============
 
 In scan shift both clocks are driven by the tester at 100 MHz with
 ``scan_en`` and ``test_mode`` high (section 5).
@@ -130,12 +167,12 @@ is sampled by a two-flop synchronizer of its own clock and acts two cycles
 after the pin. A reset pulse must last at least two cycles of its pin's
 clock, with that clock running, which gives the minimum widths below.
 
-==================  ============  ==========  ==========  ==========
-Minimum pulse       Clock         Base        1.0 GHz     1.1 GHz
-==================  ============  ==========  ==========  ==========
-``rst_n``           ``clk``       2.08 ns     2.00 ns     1.82 ns
-``axil_rst_n``      ``axil_clk``  4.17 ns     4.00 ns     3.64 ns
-==================  ============  ==========  ==========  ==========
+==================  ============  ==========  ==========  ==========  ==========
+Minimum pulse       Clock         Base        1.0 GHz     1.1 GHz     Compact
+==================  ============  ==========  ==========  ==========  ==========
+``rst_n``           ``clk``       2.08 ns     2.00 ns     1.82 ns     2.00 ns
+``axil_rst_n``      ``axil_clk``  4.17 ns     4.00 ns     3.64 ns     4.00 ns
+==================  ============  ==========  ==========  ==========  ==========
 
 Either reset can be applied alone, and the other domain keeps running. A
 reset of ``rst_n`` alone clears the core and the pixel ports and leaves the
@@ -177,16 +214,16 @@ Ports                  Input (ps)      Output (ps)
 With the chip taking its whole budget, the block leaves the worst port
 slacks below, in ps, at SS for setup and at FF for hold.
 
-=====================  ========  ========  ========  ========  ========  ========
-Ports                  Base      Base      1.0 GHz   1.0 GHz   1.1 GHz   1.1 GHz
-                       setup     hold      setup     hold      setup     hold
-=====================  ========  ========  ========  ========  ========  ========
-``s_axis_*`` in        +353.2    +17.4     +311.2    +17.2     +220.5    +16.2
-``m_axis_*`` out       +311.4    +71.9     +270.0    +72.1     +178.7    +73.1
-``s_axil_*`` in        +659.0    +11.5     +575.7    +11.5     +393.7    +11.5
-``s_axil_*`` out       +875.7    +53.3     +792.4    +53.3     +610.4    +53.3
-Run                    s04       s04       s05       s05       s08       s08
-=====================  ========  ========  ========  ========  ========  ========
+=====================  ========  ========  ========  ========  ========  ========  ========  ========
+Ports                  Base      Base      1.0 GHz   1.0 GHz   1.1 GHz   1.1 GHz   Compact   Compact
+                       setup     hold      setup     hold      setup     hold      setup     hold
+=====================  ========  ========  ========  ========  ========  ========  ========  ========
+``s_axis_*`` in        +353.2    +17.4     +311.2    +17.2     +220.5    +16.2     +293.9    +19.9
+``m_axis_*`` out       +311.4    +71.9     +270.0    +72.1     +178.7    +73.1     +215.4    +65.8
+``s_axil_*`` in        +659.0    +11.5     +575.7    +11.5     +393.7    +11.5     +617.2    +10.0
+``s_axil_*`` out       +875.7    +53.3     +792.4    +53.3     +610.4    +53.3     +788.3    +51.1
+Run                    s04       s04       s05       s05       s08       s08       s10       s10
+=====================  ========  ========  ========  ========  ========  ========  ========  ========
 
 The figures are the worst endpoint slacks whose path starts or ends at a
 port of the group, as ``scripts/port_slacks.py`` reads them from a
@@ -195,10 +232,11 @@ sign-off run.
 4.2 Pin map
 -----------
 
-The pins are those of the abstract (section 8.1) and are the same at every
-revision. Each is a rectangle of 0.024 x 0.084 um that touches the die
-edge, on M4 on the west and east edges and on M5 on the north and south
-edges. Positions are pin centres, measured along the edge from the die's
+The pins are those of the abstract (section 8.1) and are the same at the
+base, the 1.0 GHz revision and the grade. Those of the compact derivative
+are given in section 4.3. Each is a rectangle of 0.024 x 0.084 um that
+touches the die edge, on M4 on the west and east edges and on M5 on the
+north and south edges. Positions are pin centres, measured along the edge from the die's
 lower left corner (x on the north and south edges, y on the west and east
 edges). Where a bus is given as one row, its bits lie within the span, not
 always in order, and the abstract gives the position of each bit.
@@ -260,6 +298,71 @@ Pins                                Layer  From (um)       To (um)
 ``scan_in[9:4]``                    M5     376.188         377.244
 ==================================  =====  ==============  ==============
 
+4.3 Pin map of the compact derivative
+-------------------------------------
+
+The compact derivative keeps every pin on the edge and layer of section
+4.2, as the same rectangle, and in the same order along the edge. Only the
+positions change with its outline. On the north and south edges each pin
+keeps about its share of the edge's length. On the west and east edges the
+macro rows leave only the logic band open, so the 15 pixel pins of each
+edge stand in the band at a pitch of 0.96 um. Positions are measured as in
+section 4.2 and are read from the derivative's routed DEF, which its
+abstract matches.
+
+The west edge carries the pixel input.
+
+==========================  =====  ==============  ==============
+Pins                        Layer  From (um)       To (um)
+==========================  =====  ==============  ==============
+``s_axis_tvalid``           M4     112.092
+``s_axis_tlast``            M4     113.052
+``s_axis_tdata[11:0]``      M4     114.012         124.572
+``s_axis_tuser``            M4     125.532
+==========================  =====  ==============  ==============
+
+The east edge carries the pixel output.
+
+==========================  =====  ==============  ==============
+Pins                        Layer  From (um)       To (um)
+==========================  =====  ==============  ==============
+``m_axis_tdata[11:0]``      M4     112.092         122.652
+``m_axis_tuser``            M4     123.612
+``m_axis_tvalid``           M4     124.572
+``m_axis_tlast``            M4     125.532
+==========================  =====  ==============  ==============
+
+The north edge carries the AXI4-Lite port, with the same 97 pins
+interleaved in one span as in section 4.2.
+
+==================================  =====  ==============  ==============
+Pins                                Layer  From (um)       To (um)
+==================================  =====  ==============  ==============
+``s_axil_wdata[31:28]``             M5     5.004           5.292
+``axil_clk``                        M5     105.084
+``s_axil_*``, ``axil_rst_n``        M5     105.180         114.396
+``s_axil_rresp[0]``                 M5     168.636
+``s_axil_bresp[0]``                 M5     168.876
+``s_axil_awaddr[1:0]``              M5     325.644         325.740
+``s_axil_araddr[1:0]``              M5     325.836         325.932
+==================================  =====  ==============  ==============
+
+The south edge carries the core clock and reset and the test pins.
+
+==================================  =====  ==============  ==============
+Pins                                Layer  From (um)       To (um)
+==================================  =====  ==============  ==============
+``scan_in[0]``                      M5     5.004
+``scan_in[15:10]``                  M5     5.100           5.580
+``scan_in[3:1]``                    M5     5.676           5.868
+``rst_n``                           M5     110.172
+``test_mode``                       M5     110.556
+``scan_en``                         M5     156.348
+``scan_out[15:0]``                  M5     162.396         166.380
+``clk``                             M5     167.292
+``scan_in[9:4]``                    M5     325.452         325.932
+==================================  =====  ==============  ==============
+
 5. Scan
 =======
 
@@ -299,6 +402,18 @@ Chain   Input             Output             Clock          Flops   Inverted
 
 The chains hold 14,925 flops. The reset synchronizers are not on a chain.
 
+The compact derivative's chains were stitched by its own placement. Its
+scan-shift check (own checks of run c01) gives the lengths, clocks and
+inversions of the base for every chain except chains 13 and 14, which are
+swapped as listed below. The longest chain still holds 982 flops.
+
+======  ================  =================  =============  ======  =========
+Chain   Input             Output             Clock          Flops   Inverted
+======  ================  =================  =============  ======  =========
+13      ``scan_in[13]``   ``scan_out[13]``   ``clk``        981     yes
+14      ``scan_in[14]``   ``scan_out[14]``   ``axil_clk``   200     no
+======  ================  =================  =============  ======  =========
+
 6. Power
 ========
 
@@ -317,6 +432,17 @@ Net        Straps  First x        Pitch       Width
 ``VSS``    37      12.176 um      9.984 um    1.6 um
 =========  ======  =============  ==========  ==========
 
+The compact derivative's straps have the same pitch, width and order
+over its own core. They run from y = 2.151 um to 235.449 um, and their
+numbers are given below (routed DEF of run c01).
+
+=========  ======  =============  ==========  ==========
+Net        Straps  First x        Pitch       Width
+=========  ======  =============  ==========  ==========
+``VDD``    33      7.184 um       9.984 um    1.6 um
+``VSS``    32      12.176 um      9.984 um    1.6 um
+=========  ======  =============  ==========  ==========
+
 The IR drop of section 6.2 takes every strap as fed, so the chip's grid
 must connect to each of them.
 
@@ -327,21 +453,21 @@ Power is measured by the sign-off on the simulated workload at SS in
 functional mode, at the revision's own clock. The macros' power comes from
 their typical-only timing views, with 4 mW for each 256 x 256 macro and
 2 mW for each 256 x 128 macro added on top, so the macro figures are
-estimates (section 8.5). The figures of the three revisions follow.
+estimates (section 8.5). The figures of the four revisions follow.
 
-=========================  =================  =================  =================
-Figure                     Base (s04)         1.0 GHz (s05p)     1.1 GHz (s08)
-=========================  =================  =================  =================
-power at the workload      123.5 mW           126.1 mW           132.7 mW
-of which macros            99.6 mW (81%)      101.3 mW (80%)     105.6 mW (80%)
-IR drop, ``VDD``           2.11% (13.3 mV)    2.20% (13.9 mV)    2.42% (15.2 mV)
-IR drop, ``VSS``           1.99% (12.6 mV)    2.08% (13.1 mV)    2.28% (14.4 mV)
-=========================  =================  =================  =================
+=========================  =================  =================  =================  =================
+Figure                     Base (s04)         1.0 GHz (s05p)     1.1 GHz (s08)      Compact (s10)
+=========================  =================  =================  =================  =================
+power at the workload      123.5 mW           126.1 mW           132.7 mW           125.7 mW
+of which macros            99.6 mW (81%)      101.3 mW (80%)     105.6 mW (80%)     101.4 mW (81%)
+IR drop, ``VDD``           2.11% (13.3 mV)    2.20% (13.9 mV)    2.42% (15.2 mV)    1.69% (10.7 mV)
+IR drop, ``VSS``           1.99% (12.6 mV)    2.08% (13.1 mV)    2.28% (14.4 mV)    1.79% (11.3 mV)
+=========================  =================  =================  =================  =================
 
 The 1.0 GHz figures come from the power and IR checks of run s05, run
 again with the workload at 1,000 ps, because run s05 itself ran the
 workload at the base's period (run record s05). Run s08 ran the workload
-at 909 ps. The static IR drop is the
+at 909 ps, and run s10 at 1,000 ps. The static IR drop is the
 block's own, with each net fed at its M9 pins as an ideal supply. It is
 held to 2.5% of the supply on each rail at SS. The chip-level grid must
 leave that share to the block, because the drops of the levels add.
@@ -362,13 +488,20 @@ tracks lie at x = 0.016 + 0.192 *k* um for *k* = 0 to 1,991, 1,992 tracks
 in all. No wire, patch or via of the block lies on them (own checks of run
 s04).
 
+The compact derivative's DEF places its 5,171 vertical M7 tracks from the
+same x and at the same pitch. Its free tracks therefore lie at
+x = 0.016 + 0.192 *k* um for *k* = 0 to 1,723, 1,724 tracks in all
+(floorplan of run c01). No signal shape of the derivative lies on them
+(own checks of run c01).
+
 8. Hand-off views
 =================
 
 Each revision of the block is handed off as one folder of views, made from
 its routed layout by ``make views`` (``views-base`` for the 960 MHz base,
-``views-eco`` for the 1.0 GHz revision and ``views-grade`` for the 1.1 GHz
-grade). The views of a revision and the
+``views-eco`` for the 1.0 GHz revision, ``views-grade`` for the 1.1 GHz
+grade and ``compact-views`` for the compact derivative, whose folder is
+``build/compact/views``). The views of a revision and the
 way each is made are as follows.
 
 =============================  ========================================  ===============
@@ -389,6 +522,10 @@ File                           Made from                                 Corner
                                layout's clock arrivals (8.3)
 ``rmsc_shift_<corner>.sdc``    scan shift constraints, made likewise     each corner
 =============================  ========================================  ===============
+
+The derivative's folder holds the same files, and its views name the
+block ``rmsc`` as those of the other revisions do. Its abstract measures
+330.912 x 237.600 um.
 
 8.1 Abstract
 ------------
@@ -429,15 +566,15 @@ the hand-off files that arrival is added into each port delay, the late
 arrival into every ``-max`` value and the early arrival into every
 ``-min`` value. The arrival changes with the corner, so each corner has a
 file of its own, and each file lists the arrivals it holds in its header.
-The clocks are set as propagated. The 1.0 GHz files are made with the
-``clk`` period of 1000 ps and ``axil_clk`` at 2000 ps, and those of the
-grade with 909 ps and 1,818 ps.
+The clocks are set as propagated. The files of the 1.0 GHz revision and
+of the compact derivative are made with the ``clk`` period of 1000 ps and
+``axil_clk`` at 2000 ps, and those of the grade with 909 ps and 1,818 ps.
 
 8.4 Checks of the views
 -----------------------
 
 Three checks of ``make own-checks`` compare the views with the layout.
-They pass on the views of all three revisions (verification, section 4).
+They pass on the views of all four revisions (verification, section 4).
 
 ==================  ====================================================  =========
 Check               Pass condition                                        Limit
@@ -456,6 +593,21 @@ Check               Pass condition                                        Limit
                     shape of the layout lies under an obstruction, and
                     every pin is on its edge and layer
 ==================  ====================================================  =========
+
+The own checks of run c01 give the results below on the views of the
+compact derivative, each the worst over its corners or files.
+
+=============================  ==================================  ==========  ========
+Own check                      Figure                              Result      Limit
+=============================  ==================================  ==========  ========
+``sdc_read``, 6 files          warnings and errors                 0           0
+``sdc_slack``, 6 files         slack gap against ``sta``           0.14 ps     1.0 ps
+``liberty``, 3 corners         gap, hold and early arcs            0.39 ps     0.5 ps
+``liberty_late``, 3 corners    gap, setup and late arcs            1.02 ps     1.5 ps
+``lef_m7_open``                M7 obstructions on a free track     0           0
+``lef_m7_covered``             M7 shapes outside an obstruction    0           0
+``lef_pins``                   pins off their edge or layer        0           0
+=============================  ==================================  ==========  ========
 
 8.5 Estimates
 -------------
@@ -480,3 +632,10 @@ The sign-off times these paths. A chip that times the shift mode in
 OpenSTA should set the case analysis on the ``SE`` pins of the 14,925 scan
 flops instead of on ``scan_en``. The same session then reports no
 unconstrained endpoint.
+
+The compact derivative's shift SDC holds ``scan_en`` at 1 in the same way,
+and the same workaround applies to its views. Its netlist has six
+integrated clock gates, one more than the base, because the layout tool
+also cloned the gate of pass 0. They gate the same flops as the five gates
+of the base. The count of unconstrained endpoints was not taken on the
+derivative's views.
