@@ -13,7 +13,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after a second reading of the plan.
 Each finding below is a failing case worked through the plan. Rows A1 to A5
 and B4 are findings on the implementation after the base was signed off, and
-rows G1 to G6 findings of the 1.1 GHz grade and rows C1 to C7 findings of
+rows G1 to G6 findings of the 1.1 GHz grade and rows C1 to C10 findings of
 the compact derivative, worked the same way. The table
 gives each finding's severity, the fix taken or the reason for none, and the
 test or run that covers it.
@@ -340,3 +340,32 @@ test or run that covers it.
        ``make signoff`` was made, and the later commits change only the
        documents and run records.
      - release description (RMSC Remosaic Engine: Release), release 1.2
+   * - C8
+     - The derivative had no round on its clock crossings like run e01, so
+       ``clk`` may arrive at most 19.3 ps after ``axil_clk`` at the pins,
+       against 40.5 ps for the 1.0 GHz revision, and ``axil_clk`` at most
+       23.3 ps after ``clk``, against 59.6 ps.
+     - medium
+     - Open. The window is given in the integration notes for the chip's
+       clock trees. A crossing round as in run e01, on the derivative's
+       routed database, would widen it and needs its own sign-off.
+     - hold of run s10 and ``make crossing-slacks`` on the derivative's
+       views (integration notes, section 1.1)
+   * - C9
+     - The derivative's ``clk`` tree starts at a root buffer at the south
+       edge of the band, about 97 um of wire from the pin, so the ``clk``
+       pin presents 11.2 fF at SS against 4.0 fF in the released
+       revisions.
+     - low
+     - The load is given in the integration notes. The tree meets its
+       spread and insertion targets (34.7 ps spread at SS after the tree
+       was built, 244.0 ps mean insertion in run s10).
+     - clocks check of run s10, clock spread own check of run c01
+   * - C10
+     - Scan is stitched by the derivative's own placement, so chains 13
+       and 14 change clocks against the base: chain 13 is on ``clk`` and
+       chain 14 holds the 200 flops of ``axil_clk``.
+     - low
+     - The integration notes give the derivative's chain table. The scan
+       shift own check runs all 16 chains of its netlist.
+     - scan shift own check of run c01 (integration notes, section 5)

@@ -135,6 +135,11 @@ Open and known limits:
 - The derivative's congestion maps come from the open tool's global route
   of its DEF, which derates M5 more than the router does, so the maps'
   percentages are not the router's (run c01).
+- The compact derivative had no round on its clock crossings, so `clk`
+  may arrive at most 19.3 ps after `axil_clk` at its pins and `axil_clk`
+  at most 23.3 ps after `clk`, against 40.5 and 59.6 ps for the 1.0 GHz
+  revision (integration notes, section 1.1, review row C8). Its `clk` pin
+  loads 11.2 fF at SS against 4.0 fF (review row C9).
 - The derivative's pin order table was taken from the base's routed DEF,
   so the pin order own check is run on the derivative only.
 - Mutants 10, 91 and 93 survive the mutant check and stay undecided by
