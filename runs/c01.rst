@@ -63,9 +63,11 @@ global route, after repair            +54.2           +8.8
 routed and extracted                  +49.7           +9.7
 ====================================  ==============  ==============
 
-The ``clk`` tree reaches its 14,743 sinks at SS with a spread of 34.7 ps
-(240.9 ps mean insertion), and the ``axil_clk`` tree its 202 sinks at a
-mean of 241.5 ps.
+Right after it was built, the ``clk`` tree reached its 14,743 sinks at SS
+with a spread of 34.7 ps (240.9 ps mean insertion), and the ``axil_clk``
+tree its 202 sinks at a mean of 241.5 ps. On the routed and extracted
+layout the ``clk`` spread at SS is 40.4 ps (247.9 ps mean, the 16 macro
+clock pins included), and the ``axil_clk`` spread 1.9 ps.
 
 3. Global route
 ===============

@@ -167,8 +167,9 @@ Open and known limits:
   estimate.
 - In a plain OpenSTA session the shift constraints leave the gated flops
   untimed (integration notes, section 9).
-- CI (`bash .ci/run`) took 11 minutes on a clean clone of commit 3a174ad
-  with an empty home folder, of which the coverage check is about 2.
+- CI (`bash .ci/run`) took 14 min 48 s on a clean clone of commit 2dae4f0
+  with an empty home folder, the derivative's placement and early
+  sign-off included.
 
 ## Repository
 
