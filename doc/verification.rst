@@ -252,42 +252,50 @@ and looks for any wire, patch or via of a routed net that overlaps one. The
 three view checks (``views_lef``, ``views_sdc`` and ``views_liberty``) are
 described in the integration notes, section 8.4.
 
-The checks were run on the layouts of the whole sign-offs of the three
+The reserved track count in brackets is the derivative's. The checks were run on the layouts of the whole sign-offs of the four
 revisions: the base of run s04 and the 1.0 GHz revision of run s05 with
-the scripts of commit d8eb207, and the 1.1 GHz grade of runs g01 and s08
-with those of commit cf9981c. Each layout was built from the committed
+the scripts of commit d8eb207, the 1.1 GHz grade of runs g01 and s08
+with those of commit cf9981c, and the compact derivative of runs c01 and
+s10 with those of commit 36ce688. Each layout was built from the committed
 files, the base at commit 7ecff25, the revision by ``make eco`` at commit
-d10a7cd and the grade by ``make grade`` at commit 267dccb. The results
-follow.
+d10a7cd, the grade by ``make grade`` at commit 267dccb and the derivative
+by ``make compact`` at commit 6920e04. The results follow.
 
-========================================  ========================  ===========================  ===========================  ===========================  =======
-Check                                     Key                       Base, run s04                1.0 GHz, run s05             1.1 GHz, run g01             Limit
-========================================  ========================  ===========================  ===========================  ===========================  =======
-scan shift, 16 chains, 14,925 flops       scan_shift                0 chains failing             0 chains failing             0 chains failing             0
-reset, RTL                                reset_unknowns_rtl        0 unknown samples            0 unknown samples            0 unknown samples            0
-reset, synthesized netlist                reset_unknowns_1_synth    0 unknown samples            0 unknown samples            0 unknown samples            0
-reset, routed netlist                     reset_unknowns_6_final    0 unknown samples            0 unknown samples            0 unknown samples            0
-SLVT share, routed logic cells            slvt_share                17.68% (17,144 of 96,968)    17.65% (17,144 of 97,119)    17.72% (17,207 of 97,119)    28%
-utilization, detailed placement           utilization_4_place       51.14%                       51.14%                       51.14%                       70%
-utilization, routed                       utilization_6_final       51.68%                       51.69%                       51.69%                       70%
-clock spread, slow corner                 clock_spread              33.4 ps                      33.4 ps                      33.4 ps                      60 ps
-reserved M7 tracks, 1,992 tracks          m7_free                   0 of 33,222 M7 shapes        0 of 33,222 M7 shapes        0 of 33,356 M7 shapes        0
-LEF, reserved tracks open                 lef_m7_open               0 obstructions on a track    0 obstructions on a track    0 obstructions on a track    0
-LEF, block M7 covered                     lef_m7_covered            0 shapes uncovered           0 shapes uncovered           0 shapes uncovered           0
-LEF, pins on edge and layer               lef_pins                  0 of 174 misplaced           0 of 174 misplaced           0 of 174 misplaced           0
-SDC read, 6 files                         sdc_read_*                0 messages                   0 messages                   0 messages                   0
-SDC against the project's SDC             sdc_slack_*               0.41 ps worst gap            0.22 ps worst gap            0.78 ps worst gap            1.0 ps
-Liberty arcs, 3 corners                   liberty_*                 0.26 ps worst gap            0.25 ps worst gap            0.25 ps worst gap            0.5 ps
-Liberty setup and late arcs               liberty_late_*            0.99 ps worst gap            0.99 ps worst gap            0.99 ps worst gap            1.5 ps
-========================================  ========================  ===========================  ===========================  ===========================  =======
+========================================  ========================  ===========================  ===========================  ===========================  ===========================  =======
+Check                                     Key                       Base, run s04                1.0 GHz, run s05             1.1 GHz, run g01             Compact, run c01             Limit
+========================================  ========================  ===========================  ===========================  ===========================  ===========================  =======
+scan shift, 16 chains, 14,925 flops       scan_shift                0 chains failing             0 chains failing             0 chains failing             0 chains failing             0
+reset, RTL                                reset_unknowns_rtl        0 unknown samples            0 unknown samples            0 unknown samples            0 unknown samples            0
+reset, synthesized netlist                reset_unknowns_1_synth    0 unknown samples            0 unknown samples            0 unknown samples            0 unknown samples            0
+reset, routed netlist                     reset_unknowns_6_final    0 unknown samples            0 unknown samples            0 unknown samples            0 unknown samples            0
+SLVT share, routed logic cells            slvt_share                17.68% (17,144 of 96,968)    17.65% (17,144 of 97,119)    17.72% (17,207 of 97,119)    14.93% (14,591 of 97,734)    28%
+utilization, detailed placement           utilization_4_place       51.14%                       51.14%                       51.14%                       68.32%                       70%
+utilization, routed                       utilization_6_final       51.68%                       51.69%                       51.69%                       68.90%                       70%
+clock spread, slow corner                 clock_spread              33.4 ps                      33.4 ps                      33.4 ps                      40.5 ps                      60 ps
+reserved M7 tracks, 1,992 (1,724)        m7_free                   0 of 33,222 M7 shapes        0 of 33,222 M7 shapes        0 of 33,356 M7 shapes        0 of 35,739 M7 shapes        0
+LEF, reserved tracks open                 lef_m7_open               0 obstructions on a track    0 obstructions on a track    0 obstructions on a track    0 obstructions on a track    0
+LEF, block M7 covered                     lef_m7_covered            0 shapes uncovered           0 shapes uncovered           0 shapes uncovered           0 shapes uncovered           0
+LEF, pins on edge and layer               lef_pins                  0 of 174 misplaced           0 of 174 misplaced           0 of 174 misplaced           0 of 174 misplaced           0
+SDC read, 6 files                         sdc_read_*                0 messages                   0 messages                   0 messages                   0 messages                   0
+SDC against the project's SDC             sdc_slack_*               0.41 ps worst gap            0.22 ps worst gap            0.78 ps worst gap            0.14 ps worst gap            1.0 ps
+Liberty arcs, 3 corners                   liberty_*                 0.26 ps worst gap            0.25 ps worst gap            0.25 ps worst gap            0.39 ps worst gap            0.5 ps
+Liberty setup and late arcs               liberty_late_*            0.99 ps worst gap            0.99 ps worst gap            0.99 ps worst gap            1.02 ps worst gap            1.5 ps
+========================================  ========================  ===========================  ===========================  ===========================  ===========================  =======
 
-Every check passed on the three layouts. On the grade the SDC and Liberty
+Every check passed on the four layouts. The derivative also passed the
+pin order check (``pin_order_check.py``), which finds every one of its 174
+signal pins on the edge and in the order of the routed base
+(``compact/pin_order.txt``), and which runs only for a layout with a
+pin order table of its own to keep. On the grade the SDC and Liberty
 view checks were run a second time, because the views were written again
 while the first run read them, and that first run failed them. The detailed
 placement is the base's in each, because the ECO rounds work on the routed
 base. In each revision the ``clk`` spread is 33.4 ps over the registers and
 macros, the ``axil_clk`` spread 2.1 ps, and the largest difference between
-a ``clk`` and an ``axil_clk`` sink 29.4 ps. The ECO round added 151 cells,
+a ``clk`` and an ``axil_clk`` sink 29.4 ps. In the derivative the
+``clk`` spread is 40.5 ps over its registers and macros, the ``axil_clk``
+spread 1.9 ps, and the largest difference between a ``clk`` and an
+``axil_clk`` sink 39.5 ps. The ECO round added 151 cells,
 all LVT, so the SLVT count stayed at 17,144 while the share fell. The
 grade's round made 100 cells SLVT and 37 LVT, which raised the count to
 17,207. The whole set takes about 30 minutes, most of it in the twelve
@@ -304,8 +312,10 @@ between chains, a register file whose ``rvalid`` register lost its reset, a
 netlist with 29% SLVT cells, a core at 80%, a tree with 75.7 ps of spread,
 an incomplete clock report, a wire and a via on a reserved M7 track, a
 closed reserved track, uncovered block metal and a pin on the wrong edge
-or layer in a LEF, a misspelled port in an SDC, and an edited table or a
-missing arc in a Liberty view.
+or layer in a LEF, a misspelled port in an SDC, an edited table or a
+missing arc in a Liberty view, and two pins swapped on an edge, a pin moved
+to another edge or a missing pin against the pin order table
+(``tests/checks/test_pin_order_check.py``).
 
 The scan-shift check cannot detect two flops that changed places within
 one chain, because the chain report gives only the first and last flop of
