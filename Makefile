@@ -171,10 +171,10 @@ ci: ci-flow place bench compact-place
 # ---------------------------------------------------------------- sign-off
 # The four revisions to GDS and their views, their whole sign-offs and the
 # own checks of each. Their failures are the next work, so every step runs
-# even when one before it fails. Each sign-off runs its own tools side by
-# side, so two revisions are signed off at a time, while the own checks of
-# the same two run beside them. The routed DEFs of the three released
-# revisions must equal those of release 1.1.
+# even when one before it fails. A whole sign-off peaks at about 25 GB, so
+# the four run one after another, and the own checks run beside them. The
+# routed DEFs of the three released revisions must equal those of release
+# 1.1.
 SIGNOFF_OUT         ?= build/signoff/full
 SIGNOFF_ECO_OUT     ?= build/signoff/eco
 SIGNOFF_GRADE_OUT   ?= build/signoff/grade
@@ -182,31 +182,29 @@ SIGNOFF_COMPACT_OUT ?= build/signoff/compact_full
 SIGNOFF_LOGS        ?= build/signoff/logs
 RELEASE_SUMS        := runs/release_1.1.sha256
 
-OWN_BASE    = $(MAKE) own-checks
-OWN_ECO     = $(MAKE) own-checks OWN_FLOW=$(ECO_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/own_checks_eco \
-                  OWN_REPORT=$(ECO_OUT)/reports/own_checks.txt
-OWN_GRADE   = $(MAKE) own-checks OWN_FLOW=$(GRADE_OUT) OWN_PERIOD=$(GRADE_PERIOD_PS) OWN_OUT=build/own_checks_grade \
-                  OWN_REPORT=$(GRADE_OUT)/reports/own_checks.txt
-OWN_COMPACT = $(MAKE) own-checks OWN_FLOW=$(COMPACT_OUT) OWN_PERIOD=1000 OWN_OUT=build/own_checks_compact \
-                  OWN_REPORT=$(COMPACT_OUT)/reports/own_checks.txt OWN_PIN_ORDER=compact/pin_order.txt \
-                  OWN_FLOORPLAN_PCT=67
-
-# signoff_pair(first config, first folder, second config, second folder, own checks)
-define signoff_pair
-	signoff run $(1) --out $(2) > $(SIGNOFF_LOGS)/$(notdir $(2)).txt 2>&1 & first=$$!; \
-	    signoff run $(3) --out $(4) > $(SIGNOFF_LOGS)/$(notdir $(4)).txt 2>&1 & second=$$!; \
-	    $(5); \
-	    wait $$first || status=1; wait $$second || status=1; \
-	    cat $(SIGNOFF_LOGS)/$(notdir $(2)).txt $(SIGNOFF_LOGS)/$(notdir $(4)).txt
-endef
+OWN_ECO     = OWN_FLOW=$(ECO_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/own_checks_eco \
+              OWN_REPORT=$(ECO_OUT)/reports/own_checks.txt
+OWN_GRADE   = OWN_FLOW=$(GRADE_OUT) OWN_PERIOD=$(GRADE_PERIOD_PS) OWN_OUT=build/own_checks_grade \
+              OWN_REPORT=$(GRADE_OUT)/reports/own_checks.txt
+OWN_COMPACT = OWN_FLOW=$(COMPACT_OUT) OWN_PERIOD=1000 OWN_OUT=build/own_checks_compact \
+              OWN_REPORT=$(COMPACT_OUT)/reports/own_checks.txt OWN_PIN_ORDER=compact/pin_order.txt \
+              OWN_FLOORPLAN_PCT=67
 
 signoff: final eco grade compact views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	    $(call signoff_pair,signoff/rmsc.toml,$(SIGNOFF_OUT),signoff/rmsc_compact.toml,$(SIGNOFF_COMPACT_OUT),\
-	        { $(OWN_BASE) || status=1; $(OWN_COMPACT) || status=1; }); \
-	    $(call signoff_pair,signoff/rmsc_eco.toml,$(SIGNOFF_ECO_OUT),signoff/rmsc_1100.toml,$(SIGNOFF_GRADE_OUT),\
-	        { $(OWN_ECO) || status=1; $(OWN_GRADE) || status=1; }); \
+	    ( own=0; \
+	      $(MAKE) own-checks || own=1; \
+	      $(MAKE) own-checks $(OWN_ECO) || own=1; \
+	      $(MAKE) own-checks $(OWN_GRADE) || own=1; \
+	      $(MAKE) own-checks $(OWN_COMPACT) || own=1; \
+	      exit $$own ) > $(SIGNOFF_LOGS)/own_checks.txt 2>&1 & own_checks=$$!; \
+	    signoff run signoff/rmsc.toml --out $(SIGNOFF_OUT) || status=1; \
+	    signoff run signoff/rmsc_eco.toml --out $(SIGNOFF_ECO_OUT) || status=1; \
+	    signoff run signoff/rmsc_1100.toml --out $(SIGNOFF_GRADE_OUT) || status=1; \
+	    signoff run signoff/rmsc_compact.toml --out $(SIGNOFF_COMPACT_OUT) || status=1; \
+	    wait $$own_checks || status=1; \
+	    cat $(SIGNOFF_LOGS)/own_checks.txt; \
 	    echo "Routed DEFs of the four revisions:"; \
 	    sha256sum $(BUILD)/6_final.def $(ECO_OUT)/6_final.def $(GRADE_OUT)/6_final.def $(COMPACT_OUT)/6_final.def; \
 	    echo "Against release 1.1:"; \
