@@ -28,3 +28,7 @@ c01,6920e04,compact attempt 1: placement,32.6,0.0,,,,76187,12712.2,91569,ideal c
 c01,6920e04,compact attempt 1: global route,57.9,0.0,-0.7,0,,76187,,95172,first routes overflowed 35585 tracks on 6388 gcell edges and three extra iterations cleared them; M5 near full in the pass channels; hold at FF before repair
 c01,6920e04,compact attempt 1: detailed route,49.7,0.0,9.7,0,0,76187,13153.8,97689,extracted at 1.000 ns; die 78625 um2; utilization 68.9%; SLVT 14.9%
 s10,6920e04,sign-off of the compact derivative,63.4,0.0,8.2,0,0,76187,13155.8,97734,SIGNOFF PASS with 28 checks and --record; die 78625 um2; IR 1.79% (VSS) and 1.69% (VDD); power 125.7 mW
+s11,a1ba3f2,release run from clean checkout: base,96.3,0.0,5.2,0,0,102060,13265.8,96968,make signoff in a fresh clone of the release 1.2 commit: SIGNOFF PASS for rmsc with 29 checks and the record check; DEF identical to release 1.1; own checks 30 of 30; whole run 188 minutes
+s11-eco,a1ba3f2,release run from clean checkout: 1.0 GHz revision,54.6,0.0,7.5,0,0,102060,13279.1,97119,SIGNOFF PASS for rmsc_eco with 30 checks and the record check; DEF identical to release 1.1; own checks 30 of 30
+s11-grade,a1ba3f2,release run from clean checkout: 1.1 GHz grade,9.2,0.0,7.5,0,0,102060,13279.6,97119,SIGNOFF PASS for rmsc_1100 with 30 checks and the record check; DEF identical to release 1.1; own checks 30 of 30
+s11-compact,a1ba3f2,release run from clean checkout: compact derivative,63.4,0.0,8.2,0,0,76187,13155.8,97734,SIGNOFF PASS for rmsc_compact with 29 checks and the record check; die 78625 um2; DEF identical to run s10; own checks 33 of 33
