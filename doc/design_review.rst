@@ -339,7 +339,8 @@ test or run that covers it.
      - Release 1.2 is the commit on which its clean-checkout run of
        ``make signoff`` was made, and the later commits change only the
        documents and run records.
-     - release description (RMSC Remosaic Engine: Release), release 1.2
+     - release description (RMSC Remosaic Engine: Release), release 1.2:
+       run s11 on commit a1ba3f2, the release commit
    * - C8
      - The derivative had no round on its clock crossings like run e01, so
        ``clk`` may arrive at most 19.3 ps after ``axil_clk`` at the pins,
@@ -369,3 +370,13 @@ test or run that covers it.
      - The integration notes give the derivative's chain table. The scan
        shift own check runs all 16 chains of its netlist.
      - scan shift own check of run c01 (integration notes, section 5)
+   * - C11
+     - A whole sign-off peaks at about 25 GB. The first clean-checkout run
+       of the four revisions signed them off two at a time, and two side by
+       side exceeded the machine's 47 GB: both were killed and the run gave
+       no verdict for them.
+     - medium
+     - ``make signoff`` runs the four sign-offs one after another, with the
+       own checks of all four beside them. The release run took 188
+       minutes, against 181 for three revisions in release 1.1.
+     - run s11 on commit a1ba3f2

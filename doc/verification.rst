@@ -272,7 +272,7 @@ SLVT share, routed logic cells            slvt_share                17.68% (17,1
 utilization, detailed placement           utilization_4_place       51.14%                       51.14%                       51.14%                       68.32%                       70%
 utilization, routed                       utilization_6_final       51.68%                       51.69%                       51.69%                       68.90%                       70%
 clock spread, slow corner                 clock_spread              33.4 ps                      33.4 ps                      33.4 ps                      40.5 ps                      60 ps
-reserved M7 tracks, 1,992 (1,724)        m7_free                   0 of 33,222 M7 shapes        0 of 33,222 M7 shapes        0 of 33,356 M7 shapes        0 of 35,739 M7 shapes        0
+reserved M7 tracks, 1,992 (1,724)         m7_free                   0 of 33,222 M7 shapes        0 of 33,222 M7 shapes        0 of 33,356 M7 shapes        0 of 35,739 M7 shapes        0
 LEF, reserved tracks open                 lef_m7_open               0 obstructions on a track    0 obstructions on a track    0 obstructions on a track    0 obstructions on a track    0
 LEF, block M7 covered                     lef_m7_covered            0 shapes uncovered           0 shapes uncovered           0 shapes uncovered           0 shapes uncovered           0
 LEF, pins on edge and layer               lef_pins                  0 of 174 misplaced           0 of 174 misplaced           0 of 174 misplaced           0 of 174 misplaced           0
@@ -282,7 +282,9 @@ Liberty arcs, 3 corners                   liberty_*                 0.26 ps wors
 Liberty setup and late arcs               liberty_late_*            0.99 ps worst gap            0.99 ps worst gap            0.99 ps worst gap            1.02 ps worst gap            1.5 ps
 ========================================  ========================  ===========================  ===========================  ===========================  ===========================  =======
 
-Every check passed on the four layouts. The derivative also passed the
+Every check passed on the four layouts. The release run s11 (commit
+a1ba3f2) ran the checks again on the four layouts that it built from a
+clean checkout, and every figure above came out the same. The derivative also passed the
 pin order check (``pin_order_check.py``), which finds every one of its 174
 signal pins on the edge and in the order of the routed base
 (``compact/pin_order.txt``), and which runs only for a layout with a

@@ -2,9 +2,9 @@
 .. c01.rst: compact derivative, attempt 1
 .. ===========================================================================
 
-=========================================================
+===========================================================
 Run c01: Compact Derivative, Attempt 1, 78,625 um2 at 1 GHz
-=========================================================
+===========================================================
 
 Attempt 1 lays out the frozen RTL in the derivative's outline at 1.0 GHz,
 from the base's synthesized netlist, with the floorplan derived in section
@@ -30,16 +30,16 @@ rebuilt base, and confirmed the pitch that the floorplan had kept.
 The floorplan figures of the placed and routed layouts, from
 ``scripts/floorplan_figures.py``, follow beside those of the routed base (release 1.1).
 
-====================================  ==============  ==============  ==============
-Figure                                Base, routed    c01, placed     c01, routed
-====================================  ==============  ==============  ==============
-die (um2)                             104,878         78,625          78,625
-core utilization, cells, taps, macros 51.68%          68.32%          68.90%
-cells' share of the area left to them 23.48%          40.63%          42.04%
-logic band height (um)                102.00          65.28           65.28
-band utilization                      30.98%          47.77%          49.26%
-channel density, least to most        12.5 to 33.1%   15.0 to 36.2%   15.6 to 37.9%
-====================================  ==============  ==============  ==============
+======================================  ==============  ==============  ==============
+Figure                                  Base, routed    c01, placed     c01, routed
+======================================  ==============  ==============  ==============
+die (um2)                               104,878         78,625          78,625
+core utilization, cells, taps, macros   51.68%          68.32%          68.90%
+cells' share of the area left to them   23.48%          40.63%          42.04%
+logic band height (um)                  102.00          65.28           65.28
+band utilization                        30.98%          47.77%          49.26%
+channel density, least to most          12.5 to 33.1%   15.0 to 36.2%   15.6 to 37.9%
+======================================  ==============  ==============  ==============
 
 The densest channels are those of pass 0 (north 37.2%, south 36.0%) and
 the south channel of pass 2 (37.9%), which hold the read selection of

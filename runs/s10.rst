@@ -2,9 +2,9 @@
 .. s10.rst: whole recorded sign-off of the compact derivative
 .. ===========================================================================
 
-=====================================================
+=======================================================
 Run s10: Whole Sign-off of the Compact Derivative, Pass
-=====================================================
+=======================================================
 
 The derivative's routed layout of attempt 1 (run c01) was judged in one
 whole run, ``signoff run signoff/rmsc_compact.toml --record``, on commit

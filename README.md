@@ -28,7 +28,9 @@ release 1.1, which signed off all three revisions again with the same
 figures as s04, s05 and s08. Run s07 signed off the 1.0 GHz revision again with
 `--record`, after run s05 had failed only its power check on the
 workload's period. Run s10 is the recorded whole sign-off of the compact
-derivative, laid out in its one attempt, run c01.
+derivative, laid out in its one attempt, run c01. Run s11 is `make
+signoff` from a clean checkout of release 1.2, which signed off all four
+revisions again with the same figures as s04, s05, s08 and s10.
 
 | Target | Specification | Base, 960 MHz | 1.0 GHz revision | 1.1 GHz grade | Compact derivative, 1.0 GHz |
 |---|---|---|---|---|---|
@@ -46,7 +48,7 @@ derivative, laid out in its one attempt, run c01.
 | Routing layers | signals on M1 to M7, one M7 track in three kept free | no signal shape on the 1,992 reserved tracks (own checks, s04) | same (own checks, s05) | same (own checks, g01) | no signal shape on its 1,724 reserved tracks (own checks, c01) |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches (s04, s06) | same RTL and bench | same (s08) | same (s10) |
 | Mutants | 26 of 30 and 14 of 20 in control | 96.7% of all, 90% in control (s04, s06) | same | same (s08) | same (s10) |
-| Sign-off | SIGNOFF PASS at every revision, same limits | SIGNOFF PASS, 29 checks with the record (s06) | SIGNOFF PASS, 30 checks with the record and the frozen check (s06), and 29 with `--record` (s07) | SIGNOFF PASS, 29 checks with `--record` (s08), and 30 with the record and the frozen check (s09) | SIGNOFF PASS, 28 checks with `--record` (s10) |
+| Sign-off | SIGNOFF PASS at every revision, same limits | SIGNOFF PASS, 29 checks with the record (s06) | SIGNOFF PASS, 30 checks with the record and the frozen check (s06), and 29 with `--record` (s07) | SIGNOFF PASS, 29 checks with `--record` (s08), and 30 with the record and the frozen check (s09) | SIGNOFF PASS, 28 checks with `--record` (s10), and 29 with the record (s11) |
 
 The runs were made on these commits.
 
@@ -58,7 +60,7 @@ The runs were made on these commits.
 | e00 | 7ecff25 | s08 | 267dccb |
 | e01 | d10a7cd | own checks of the grade | cf9981c |
 | s09 | cf9981c (release 1.1 is 514461b, whose grade scripts differ only in comments and report precision) | c01, s10 | 6920e04 |
-| own checks of the compact derivative | 36ce688 | | |
+| own checks of the compact derivative | 36ce688 | s11 | a1ba3f2 (release 1.2) |
 
 The ECO rounds of the 1.0 GHz revision and of the grade are given below.
 Each line's figures are the sign-off's, with the touched count of its
@@ -87,23 +89,25 @@ All four revisions are signed off under the same locked limits, with
 80,000 um2 at 1.0 GHz in its first attempt (run c01): its whole sign-off
 with `--record` (run s10) ended in SIGNOFF PASS with 28 checks, and the
 project's own checks, with the released pin order, pass on its layout
-(33 of 33). The clean-checkout run of the four revisions for release 1.2
-is not yet on record, so the figures below for the three released
-revisions are those of release 1.1.
+(33 of 33).
 
-`make signoff` from a clean checkout of commit
-cf9981c (run s09, 181 minutes) rebuilt the three layouts, and the whole
-sign-off of each ended in SIGNOFF PASS with the record check passing: 29
-checks for the base at 960 MHz, and 30 each for the 1.0 GHz revision and
-the 1.1 GHz grade, whose frozen checks count from the base. The routed
-DEFs of the base and of the 1.0 GHz revision are byte for byte those of
-release 1.0, and that of the grade is the one that run s08 signed off. The
-grade reached 1.1 GHz with its first ECO round (run g01). The project's
-own checks (scan shift through all 16 chains, four-state reset of the RTL
-and both netlists, SLVT share, utilization, clock spread, reserved M7
-tracks, and the LEF, SDC and Liberty views) pass on all three layouts.
-Release 1.1 is commit 514461b, described in
-[doc/release.rst](doc/release.rst), and release 1.0 is commit 1e44364.
+Release 1.2 is commit a1ba3f2, described in
+[doc/release.rst](doc/release.rst). `make signoff` from a clean checkout
+of that commit itself (run s11, 188 minutes) rebuilt the four layouts,
+and the whole sign-off of each ended in SIGNOFF PASS with the record check
+passing: 29 checks for the base at 960 MHz, 30 each for the 1.0 GHz
+revision and the 1.1 GHz grade, whose frozen checks count from the base,
+and 29 for the compact derivative. The routed DEFs of the three released
+revisions are byte for byte those of release 1.1, and that of the
+derivative is the one that run s10 signed off
+(`runs/release_1.2.sha256`). The grade reached 1.1 GHz with its first ECO
+round (run g01). The project's own checks (scan shift through all 16
+chains, four-state reset of the RTL and both netlists, SLVT share,
+utilization, clock spread, reserved M7 tracks, and the LEF, SDC and
+Liberty views, and on the derivative its pin edges and order) pass on all
+four layouts. The commits after a1ba3f2 change only documents and run
+records. Release 1.1 is commit 514461b (run s09 on commit cf9981c), and
+release 1.0 is commit 1e44364.
 
 Closed:
 
@@ -169,7 +173,12 @@ Open and known limits:
   untimed (integration notes, section 9).
 - CI (`bash .ci/run`) took 14 min 48 s on a clean clone of commit 2dae4f0
   with an empty home folder, the derivative's placement and early
-  sign-off included.
+  sign-off included. On a clean clone of commit a1ba3f2 it passed in
+  20 min 31 s at a thread count of 4, beside the first 30 minutes of run
+  s11 at 8 threads.
+- `make signoff` runs the four whole sign-offs one after another, because
+  one peaks at about 25 GB and two side by side exceeded the machine's
+  47 GB; the release run took 188 minutes (run s11).
 
 ## Repository
 
@@ -210,7 +219,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make views` | hand-off views of the four revisions in `build/flow/views`, `build/eco/views`, `build/grade/views` and `build/compact/views` |
 | `make crossing-slacks` | worst slacks between `clk` and `axil_clk` from a revision's views (`CROSSING_FLOW`, default the grade) |
 | `make own-checks` | the project's own checks on the base (`OWN_FLOW=build/eco OWN_PERIOD=1000` for the 1.0 GHz revision, `OWN_FLOW=build/grade OWN_PERIOD=909` for the grade, and `OWN_FLOW=build/compact OWN_PERIOD=1000 OWN_PIN_ORDER=compact/pin_order.txt OWN_FLOORPLAN_PCT=67` for the derivative) |
-| `make signoff` | the four revisions from a clean checkout to GDS and views, their whole sign-offs two at a time, the own checks of each, and the checksums of the routed DEFs, the three released ones against release 1.1 (`runs/release_1.1.sha256`) |
+| `make signoff` | the four revisions from a clean checkout to GDS and views, their whole sign-offs one after another, the own checks of each beside them, and the checksums of the routed DEFs, the three released ones against release 1.1 (`runs/release_1.1.sha256`) |
 | `make bench` | every testbench run in both simulators |
 | `make ci` | the CI set: sign-off design, bench, coverage and mutant checks, model and check tests, the flow through global placement with its equivalence proof, the early sign-off and the floorplan target check, and the same early sign-off and target check on the compact derivative's placement |
 | `bash .ci/run` | installs what CI needs, then runs `make ci` |
