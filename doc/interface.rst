@@ -124,6 +124,31 @@ Section 7 of the specification gives the cause and action of each error.
 Settings reach the core when the next stripe is accepted (specification,
 section 6.2).
 
+3.3 Register revision 2
+-----------------------
+
+The released parts implement register revision 1, as sections 3.1 and 3.2
+describe it. The metal-layer change of the 1.0 GHz part (``rmsc_metal``)
+implements register revision 2, which software tells apart by ID.REVISION.
+Revision 2 differs from revision 1 only in the three points below.
+
+==============  ==========================================  ==========================================
+Item            Revision 1                                  Revision 2
+==============  ==========================================  ==========================================
+ID              0x524D0103 (REVISION 0x01)                  0x524D0203 (REVISION 0x02)
+STATUS.STRIPES  read only                                   a write to STATUS with WSTRB[1] high and
+                                                            WDATA[8] = 1 sets STRIPES to 0
+ERR_SIZE        WIDTH outside 4 to 2,048 or HEIGHT under 4  also HEIGHT over 8,191 (any of HEIGHT
+                at ``s_axis_tuser``                         bits 15:13 set) at ``s_axis_tuser``
+==============  ==========================================  ==========================================
+
+In revision 2 a write to STATUS with WSTRB[1] high and WDATA[8] = 0 leaves
+STRIPES unchanged, and WDATA[15:9] are ignored. The HEIGHT register keeps
+all 16 bits in both revisions, and a stripe with HEIGHT over 8,191 is
+rejected exactly as one that is too narrow (specification, section 7),
+because the autofocus statistics beside the block count a stripe's lines in
+13 bits.
+
 4. AXI4-Lite transfers
 ======================
 
@@ -158,7 +183,11 @@ byte strobes                                        each byte lane with WSTRB hi
 W1C bit written with its strobe low                 unchanged
 W1C with 1 at the edge of a hardware set            the flag stays set
 W1C with 0                                          unchanged
-write to ID or to STATUS bits 15:0                  ignored, response OKAY
+write to ID or to STATUS bits 15:0                  ignored, response OKAY (revision 2: ignored but for the
+                                                    STRIPES clear of section 3.3)
+STRIPES clear at the edge that counts a stripe      STRIPES reads 1 after that edge, because the clear acts
+(revision 2)                                        on the count before the edge and the stripe counted at
+                                                    that edge is kept
 write while a stripe is in progress                 performed at once in the register file, and the core
                                                     takes it at the next accepted stripe
 write during ``axil_rst_n``                         not accepted (AWREADY and WREADY low)

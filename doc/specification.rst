@@ -363,6 +363,9 @@ next ``s_axis_tuser``, and nothing of it is output. A stripe with ERR_LINE or
 ERR_START keeps its structure at the output (``HEIGHT`` lines of ``WIDTH``
 pixels), so the next stripe is unaffected.
 
+In register revision 2 (*RMSC Remosaic Engine: Interface*, section 3.3)
+ERR_SIZE also rejects a stripe whose HEIGHT is over 8,191.
+
 8. Resets and clocks
 ====================
 
