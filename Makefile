@@ -138,6 +138,7 @@ include tools/equivalence.mk
 # ---------------------------------------------------------------- back end
 include flow/backend.mk
 include eco/eco.mk
+include eco/rev2/rev2.mk
 include tools/eco_equivalence.mk
 include flow/views.mk
 include grade/grade.mk
