@@ -144,6 +144,7 @@ include flow/views.mk
 include grade/grade.mk
 include tools/grade_equivalence.mk
 include compact/compact.mk
+include spare/spare.mk
 
 # ---------------------------------------------------------------- own checks
 OWN_FLOW      = $(BUILD)
