@@ -2,17 +2,16 @@
 # ===========================================================================
 # def_splice.py: routed nets of one DEF put into another
 # ===========================================================================
-"""Put the wiring of the nets that a pattern matches into a layout.
+"""Put the wiring of the listed nets into a layout.
 
-    def_splice.py BASE.def ROUTED.def PATTERN OUT.def
+    def_splice.py BASE.def ROUTED.def NETS.txt OUT.def
 
-Each matched net's entry in the NETS section of BASE is replaced by its
+Each listed net's entry in the NETS section of BASE is replaced by its
 entry in ROUTED, and vias that the new wiring uses but BASE does not
-define are added to the VIAS section. Every matched net must be routed in
-ROUTED, and BASE and ROUTED must hold the same matched nets.
+define are added to the VIAS section. Every listed net must be in both
+layouts and routed in ROUTED.
 """
 
-import fnmatch
 import re
 import sys
 
@@ -61,17 +60,19 @@ def entries(lines, start, end):
     return found
 
 
-def splice(base, routed, pattern):
+def splice(base, routed, names):
     base_nets = sections(base, "NETS")
     routed_nets = sections(routed, "NETS")
     base_entries = entries(base, *base_nets)
     new = {name: routed[first:last] for name, first, last in entries(routed, *routed_nets)
-           if fnmatch.fnmatchcase(name, pattern)}
-    matched = [name for name, first, last in base_entries if fnmatch.fnmatchcase(name, pattern)]
-    if not matched:
-        raise SpliceError(f"no net of the base matches {pattern}")
-    if sorted(matched) != sorted(new):
-        raise SpliceError("the two layouts hold different nets for the pattern")
+           if name in names}
+    matched = [name for name, first, last in base_entries if name in names]
+    if not names:
+        raise SpliceError("the net list is empty")
+    for layout, found in (("base", set(matched)), ("routed", set(new))):
+        missing = names - found
+        if missing:
+            raise SpliceError(f"the {layout} layout lacks {len(missing)} listed nets, e.g. {sorted(missing)[0]}")
     for name, text in new.items():
         if not any("ROUTED" in line for line in text):
             raise SpliceError(f"net {name} is not routed")
@@ -102,7 +103,7 @@ def splice(base, routed, pattern):
                 out.extend(text)
         if index in entry_at:
             name, last = entry_at[index]
-            if fnmatch.fnmatchcase(name, pattern):
+            if name in names:
                 out.extend(new[name])
                 replaced += 1
                 index = last
@@ -116,17 +117,19 @@ def main():
     if len(sys.argv) != 5:
         print(__doc__, file=sys.stderr)
         return 1
-    base_path, routed_path, pattern, out_path = sys.argv[1:]
+    base_path, routed_path, list_path, out_path = sys.argv[1:]
     try:
         with open(base_path) as handle:
             base = handle.readlines()
         with open(routed_path) as handle:
             routed = handle.readlines()
+        with open(list_path) as handle:
+            names = {line.strip() for line in handle if line.strip()}
         if not base or base[-1].split()[:2] != ["END", "DESIGN"]:
             raise SpliceError(f"{base_path} does not end with END DESIGN")
         if not routed or routed[-1].split()[:2] != ["END", "DESIGN"]:
             raise SpliceError(f"{routed_path} does not end with END DESIGN")
-        out, replaced, vias = splice(base, routed, pattern)
+        out, replaced, vias = splice(base, routed, names)
     except (SpliceError, OSError, ValueError, IndexError) as error:
         print(f"splice failed: {error}", file=sys.stderr)
         return 1

@@ -38,8 +38,8 @@ sdc  = ["constraints/rmsc_shift.sdc"]
 [frozen]
 start  = "build/eco/6_final.def"
 keep   = ["logic", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["spare_*", "FILLER_*"]
-reason = "spare cells, their tie cells and tie nets (spare_*) are added, and the fill and decap cells (FILLER_*) on their sites are removed, the gaps refilled with spare_fill_* cells"
+except = ["spare_*"]
+reason = "spare cells, their tie cells and tie nets (spare_*) are added on sites where fill and decap stood. The 54 spare flops count as new registers and clock pins, and their clock pins are tied off, not on the tree"
 
 # ================================================================ goals
 

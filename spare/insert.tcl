@@ -74,5 +74,9 @@ filler_placement -prefix spare_fill_ $::env(FILL_CELLS)
 check_placement -verbose
 puts "Spares: [llength $cells] cells with ties, $tied inputs tied, [llength $removed] fill cells removed"
 
+set file [open $::env(FLOW_OUT)/route_nets.txt w]
+puts $file [join [lsort [lmap net [dict values $tie_nets] {$net getName}]] "\n"]
+close $file
+
 write_db $::env(FLOW_OUT)/spare_placed.odb
 write_def $::env(FLOW_OUT)/spare_placed.def

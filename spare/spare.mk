@@ -3,14 +3,14 @@
 # ===========================================================================
 
 SPARE_OUT       ?= build/spare
-SPARE_ROUTE_LAYERS := M2-M4
+SPARE_ROUTE_LAYERS := M2-M3
 SPARE_LEFS      := $(CELL_LEFS) $(MACRO_LEFS)
 SPARE_FILES     := 6_final.odb 6_final.def 6_final.v 6_final.spef
 
 .PHONY: spare spare-plan
 
 spare: $(SPARE_OUT)/reports/final_func_corners.txt $(SPARE_OUT)/reports/final_shift_corners.txt \
-       $(SPARE_OUT)/6_final.gds $(SPARE_OUT)/reports/routed_die.png
+       $(SPARE_OUT)/6_final.gds $(SPARE_OUT)/reports/routed_die.png $(SPARE_OUT)/reports/spare_die.png
 spare-plan: $(SPARE_OUT)/plan/spare_figures.txt
 
 # A step of the spare revision, logged in its own folder
@@ -42,27 +42,31 @@ $(SPARE_OUT)/insert/spare_placed.def: $(STAMPS)/spare_insert.hash | $(CORNER_FIL
 	    $(PNR_RUN) spare/insert.tcl)
 
 # ---------------------------------------------------------------- tie routes
-# Only the tie nets are routed, on M2 to M4, with every other net held.
+# Only the tie nets are routed, on M2 and M3, with every other net held, so
+# that a metal change that frees spare inputs needs no mask above M3 for them.
 $(STAMPS)/spare_route.hash: $(SPARE_OUT)/insert/spare_placed.def FORCE
-	$(call stamp,spare_route,$(THREADS) $(SPARE_ROUTE_LAYERS),$< spare/route_ties.tcl scripts/def_splice.py $(BACKEND_COMMON))
+	$(call stamp,spare_route,$(THREADS) $(SPARE_ROUTE_LAYERS),$< $(SPARE_OUT)/insert/route_nets.txt eco/route_nets.tcl \
+	    scripts/def_splice.py $(BACKEND_COMMON))
 
 $(SPARE_OUT)/route/spliced.def: $(STAMPS)/spare_route.hash | $(CORNER_FILES)
-	$(call spare_stage,$(SPARE_OUT)/route,spare_route,ROUTE_DEF=$(SPARE_OUT)/insert/spare_placed.def ROUTE_NETS='spare_*_tie' \
+	$(call spare_stage,$(SPARE_OUT)/route,spare_route,ROUTE_DEF=$(SPARE_OUT)/insert/spare_placed.def \
+	    ROUTE_NET_FILE=$(SPARE_OUT)/insert/route_nets.txt \
 	    ROUTE_LAYERS=$(SPARE_ROUTE_LAYERS) BACKEND_CORNERS=slow FLOW_OUT=$(SPARE_OUT)/route FLOW_REPORTS=$(SPARE_OUT)/route/reports \
-	    $(PNR_RUN) spare/route_ties.tcl)
+	    $(PNR_RUN) eco/route_nets.tcl)
 	$(PYTHON) scripts/def_splice.py $(SPARE_OUT)/insert/spare_placed.def $(SPARE_OUT)/route/nets_routed.def \
-	    'spare_*_tie' $@
+	    $(SPARE_OUT)/insert/route_nets.txt $@
 
 # ---------------------------------------------------------------- revision
 # The folder holds what the own checks read beside the layout: the
 # synthesized netlist, the placement and the scan chains of the base.
 $(STAMPS)/spare_finish.hash: $(SPARE_OUT)/route/spliced.def FORCE
-	$(call stamp,spare_finish,$(THREADS) $(CUT_RESISTANCE),$< spare/finish.tcl eco/eco_save.tcl $(BACKEND_COMMON))
+	$(call stamp,spare_finish,$(THREADS) $(CUT_RESISTANCE),$< eco/finish_def.tcl eco/eco_save.tcl $(BACKEND_COMMON))
 
 $(addprefix $(SPARE_OUT)/,$(SPARE_FILES)) &: $(STAMPS)/spare_finish.hash | $(CORNER_FILES)
-	$(call spare_stage,$(SPARE_OUT),spare_finish,SPARE_DEF=$(SPARE_OUT)/route/spliced.def FLOW_OUT=$(SPARE_OUT) \
+	$(call spare_stage,$(SPARE_OUT),spare_finish,FINISH_DEF=$(SPARE_OUT)/route/spliced.def FINISH_STAGE=spare \
+	    FLOW_OUT=$(SPARE_OUT) \
 	    FLOW_REPORTS=$(SPARE_OUT)/reports RMSC_CLK_PERIOD_PS=$(ECO_PERIOD_PS) BACKEND_CORNERS="slow fast" \
-	    $(PNR_RUN) spare/finish.tcl)
+	    $(PNR_RUN) eco/finish_def.tcl)
 	cp $(BUILD)/1_synth.v $(BUILD)/4_place.def $(SPARE_OUT)/
 	cp $(REPORTS)/scan_chains.txt $(SPARE_OUT)/reports/
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# finish.tcl: spliced spare layout saved, extracted and timed
+# finish_def.tcl: spliced layout saved, extracted and timed
 # ===========================================================================
 
 source flow/corners.tcl
@@ -8,12 +8,11 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(SPARE_DEF)
+read_def $::env(FINISH_DEF)
 source flow/backend_timing.tcl
 
-# A layout read from DEF has no layer resistance, which the database of
-# the routed revision holds. It gets the values of the place-and-route
-# stages.
+# A layout read from DEF has no layer resistance, which a database holds.
+# It gets the values of the place-and-route stages.
 source $::env(SET_RC_TCL)
 set_layer_rc -layer M8 -resistance 8.4e-03
 set_layer_rc -layer M9 -resistance 8.9e-03
@@ -29,7 +28,7 @@ set ::clock_tree_built 1
 read_sdc constraints/rmsc_func.sdc
 set_propagated_clock [all_clocks]
 source flow/open_inputs.tcl
-report_corner_timing spare func "parasitics extracted with the spares, clk period 1000 ps"
+report_corner_timing $::env(FINISH_STAGE) func "parasitics extracted after the change, clk period 1000 ps"
 
 check_reserved_tracks
 check_taps 1

@@ -1,11 +1,12 @@
 # ===========================================================================
-# route_ties.tcl: new nets routed with every other wire held
+# route_nets.tcl: changed nets routed with every other wire held
 # ===========================================================================
 # The router moves neighbouring wires and clock trunks when it routes into
 # a routed block. In this scratch session every other signal net becomes
-# special wiring, which the router takes as fixed, and only the nets that
-# ROUTE_NETS matches are routed. Their wiring is spliced into the layout
-# afterwards, so nothing else of this session is kept.
+# special wiring, which the router takes as fixed, and only the nets named
+# in ROUTE_NET_FILE lose their wires and are routed again. Their wiring is
+# spliced into the layout afterwards, so nothing else of this session is
+# kept.
 
 source flow/corners.tcl
 flow_stage_start route
@@ -15,6 +16,14 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(ROUTE_DEF)
 set block [ord::get_db_block]
+set file [open $::env(ROUTE_NET_FILE)]
+set names [split [string trim [read $file]] "\n"]
+close $file
+foreach name $names {
+    if {[$block findNet $name] eq "NULL"} {
+        error "net $name is not in the layout"
+    }
+}
 
 # Parasitics as the route stage sets them, though nothing here is timed
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -30,7 +39,10 @@ set held 0
 set routed {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    if {[string match $::env(ROUTE_NETS) [$net getName]]} {
+    if {[$net getName] in $names} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         lappend routed [$net getName]
         continue
     }
