@@ -145,6 +145,7 @@ include grade/grade.mk
 include tools/grade_equivalence.mk
 include compact/compact.mk
 include spare/spare.mk
+include metal/metal.mk
 
 # ---------------------------------------------------------------- own checks
 OWN_FLOW      = $(BUILD)
@@ -171,18 +172,31 @@ ci: ci-flow place bench compact-place
 	python3 scripts/check_targets.py $(COMPACT_OUT)/4_place.def --settings compact/settings.mk
 
 # ---------------------------------------------------------------- sign-off
-# The four revisions to GDS and their views, their whole sign-offs and the
-# own checks of each. Their failures are the next work, so every step runs
+# The six revisions to GDS and their views, the own checks of each, and the
+# whole sign-offs. Their failures are the next work, so every step runs
 # even when one before it fails. A whole sign-off peaks at about 25 GB, so
-# the four run one after another, and the own checks run beside them. The
-# routed DEFs of the three released revisions must equal those of release
-# 1.1.
+# sign-offs run one after another, and the own checks run beside them.
+# make signoff signs off the spare and metal revisions and shows that the
+# four released revisions' inputs and routed DEFs equal those of release
+# 1.2, which stand on its sign-offs. make signoff-all signs off all six,
+# for a change that touches the released inputs.
 SIGNOFF_OUT         ?= build/signoff/full
 SIGNOFF_ECO_OUT     ?= build/signoff/eco
 SIGNOFF_GRADE_OUT   ?= build/signoff/grade
 SIGNOFF_COMPACT_OUT ?= build/signoff/compact_full
+SIGNOFF_SPARE_OUT   ?= build/signoff/spare
+SIGNOFF_METAL_OUT   ?= build/signoff/metal
 SIGNOFF_LOGS        ?= build/signoff/logs
-RELEASE_SUMS        := runs/release_1.1.sha256
+RELEASE_COMMIT      := a1ba3f2
+RELEASE_SUMS        := runs/release_1.2.sha256
+RELEASE_INPUTS      := runs/release_1.2_inputs.sha256
+
+# Every file that the four released revisions are built and judged from
+RELEASED_PATHS      := rtl tb tests/cases tests/own tests/mutants design.json constraints flow \
+                       eco/eco.mk eco/eco_save.tcl eco/eco_timing.tcl eco/round1.tcl grade compact \
+                       'tools/*.mk' 'tools/*.tcl' 'tools/*.yaml' model scripts \
+                       signoff/rmsc.toml signoff/rmsc_eco.toml signoff/rmsc_1100.toml \
+                       signoff/rmsc_compact.toml signoff/rmsc.limits.toml signoff/rmsc_compact.limits.toml
 
 OWN_ECO     = OWN_FLOW=$(ECO_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/own_checks_eco \
               OWN_REPORT=$(ECO_OUT)/reports/own_checks.txt
@@ -191,27 +205,68 @@ OWN_GRADE   = OWN_FLOW=$(GRADE_OUT) OWN_PERIOD=$(GRADE_PERIOD_PS) OWN_OUT=build/
 OWN_COMPACT = OWN_FLOW=$(COMPACT_OUT) OWN_PERIOD=1000 OWN_OUT=build/own_checks_compact \
               OWN_REPORT=$(COMPACT_OUT)/reports/own_checks.txt OWN_PIN_ORDER=compact/pin_order.txt \
               OWN_FLOORPLAN_PCT=67
+OWN_SPARE   = OWN_FLOW=$(SPARE_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/own_checks_spare \
+              OWN_REPORT=$(SPARE_OUT)/reports/own_checks.txt
+OWN_METAL   = OWN_FLOW=$(METAL_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/own_checks_metal \
+              OWN_REPORT=$(METAL_OUT)/reports/own_checks.txt
 
-signoff: final eco grade compact views
-	@mkdir -p $(SIGNOFF_LOGS)
-	status=0; \
-	    ( own=0; \
+define own_checks_all
+( own=0; \
 	      $(MAKE) own-checks || own=1; \
 	      $(MAKE) own-checks $(OWN_ECO) || own=1; \
 	      $(MAKE) own-checks $(OWN_GRADE) || own=1; \
 	      $(MAKE) own-checks $(OWN_COMPACT) || own=1; \
-	      exit $$own ) > $(SIGNOFF_LOGS)/own_checks.txt 2>&1 & own_checks=$$!; \
+	      $(MAKE) own-checks $(OWN_SPARE) || own=1; \
+	      $(MAKE) own-checks $(OWN_METAL) || own=1; \
+	      exit $$own ) > $(SIGNOFF_LOGS)/own_checks.txt 2>&1
+endef
+
+define release_compare
+echo "Released inputs against release 1.2:"; \
+	    grep -v '^#' $(RELEASE_INPUTS) | sha256sum --quiet --strict -c - && \
+	        echo "$$(grep -vc '^#' $(RELEASE_INPUTS)) files equal" || status=1; \
+	    echo "Routed DEFs of the six revisions:"; \
+	    sha256sum $(BUILD)/6_final.def $(ECO_OUT)/6_final.def $(GRADE_OUT)/6_final.def $(COMPACT_OUT)/6_final.def \
+	        $(SPARE_OUT)/6_final.def $(METAL_OUT)/6_final.def; \
+	    echo "Against release 1.2:"; \
+	    sha256sum -c $(RELEASE_SUMS) || status=1
+endef
+
+.PHONY: signoff signoff-all release-inputs
+
+signoff: final eco grade compact spare metal views
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	    $(own_checks_all) & own_checks=$$!; \
+	    signoff run signoff/rmsc_spare.toml --out $(SIGNOFF_SPARE_OUT) || status=1; \
+	    signoff run signoff/rmsc_metal.toml --out $(SIGNOFF_METAL_OUT) || status=1; \
+	    wait $$own_checks || status=1; \
+	    cat $(SIGNOFF_LOGS)/own_checks.txt; \
+	    $(release_compare); \
+	    exit $$status
+
+signoff-all: final eco grade compact spare metal views
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	    $(own_checks_all) & own_checks=$$!; \
 	    signoff run signoff/rmsc.toml --out $(SIGNOFF_OUT) || status=1; \
 	    signoff run signoff/rmsc_eco.toml --out $(SIGNOFF_ECO_OUT) || status=1; \
 	    signoff run signoff/rmsc_1100.toml --out $(SIGNOFF_GRADE_OUT) || status=1; \
 	    signoff run signoff/rmsc_compact.toml --out $(SIGNOFF_COMPACT_OUT) || status=1; \
+	    signoff run signoff/rmsc_spare.toml --out $(SIGNOFF_SPARE_OUT) || status=1; \
+	    signoff run signoff/rmsc_metal.toml --out $(SIGNOFF_METAL_OUT) || status=1; \
 	    wait $$own_checks || status=1; \
 	    cat $(SIGNOFF_LOGS)/own_checks.txt; \
-	    echo "Routed DEFs of the four revisions:"; \
-	    sha256sum $(BUILD)/6_final.def $(ECO_OUT)/6_final.def $(GRADE_OUT)/6_final.def $(COMPACT_OUT)/6_final.def; \
-	    echo "Against release 1.1:"; \
-	    sha256sum -c $(RELEASE_SUMS) || status=1; \
+	    $(release_compare); \
 	    exit $$status
+
+# Checksums of the released inputs as release 1.2 holds them, read from
+# the repository's history
+release-inputs:
+	@{ echo "# generated by make release-inputs from commit $(RELEASE_COMMIT) (release 1.2)"; \
+	   git ls-tree -r --name-only $(RELEASE_COMMIT) -- $(RELEASED_PATHS) | while read -r file; do \
+	       echo "$$(git show $(RELEASE_COMMIT):$$file | sha256sum | cut -d' ' -f1)  $$file"; done; } > $(RELEASE_INPUTS)
+	@grep -vc '^#' $(RELEASE_INPUTS)
 
 clean:
 	rm -rf $(BUILD)

@@ -660,3 +660,111 @@ IR drop, ``VDD`` / ``VSS``      1.69% / 1.79%
 power at the workload, SS       125.7 mW
 SLVT share                      14.93% of the logic cells
 ==============================  ================================
+
+15. Spare cells
+===============
+
+The spare revision ``rmsc_spare`` is the routed 1.0 GHz revision with spare
+cells added on sites where fill and decap stood, so that a later change of
+function can be made on the metal and via layers alone. No logic, tap or
+clock cell moves, and no wire of another net changes. The spares are
+planned by the rule below from the revision's layout, before any change is
+known, by ``scripts/spare_plan.py`` from ``spare/mix.tsv`` and
+``spare/grid.tsv``.
+
+15.1 Count and mix
+------------------
+
+About 1% of the logic instances are spares. The 1.0 GHz revision holds
+97,119 logic cells, so 972 spares are placed in 54 clusters of 18. Each
+cluster takes the functions that make up most of the netlist, the two-input
+gates twice, one scan flop of the design's own kind, and a constant cell.
+All spares are LVT, so the SLVT share of section 12 only falls. The
+clusters are listed below.
+
+=============  ==========================  ===========  =======
+Kind           Cell                        Per cluster  Total
+=============  ==========================  ===========  =======
+inverter       ``INVx1_ASAP7_75t_L``       2            108
+buffer         ``BUFx2_ASAP7_75t_L``       1            54
+NAND2          ``NAND2xp5_ASAP7_75t_L``    2            108
+NOR2           ``NOR2xp33_ASAP7_75t_L``    2            108
+AND2           ``AND2x2_ASAP7_75t_L``      1            54
+OR2            ``OR2x2_ASAP7_75t_L``       1            54
+AOI21          ``AOI21xp5_ASAP7_75t_L``    1            54
+OAI21          ``OAI21xp5_ASAP7_75t_L``    1            54
+AOI22          ``AOI22xp5_ASAP7_75t_L``    1            54
+OAI22          ``OAI22xp5_ASAP7_75t_L``    1            54
+AO22 (mux)     ``AO22x1_ASAP7_75t_L``      1            54
+XOR2           ``XOR2xp5_ASAP7_75t_L``     1            54
+XNOR2          ``XNOR2xp5_ASAP7_75t_L``    1            54
+scan flop      ``SDFHx1_ASAP7_75t_L``      1            54
+tie high       ``TIEHIx1_ASAP7_75t_L``     1            54
+total                                      18           972
+=============  ==========================  ===========  =======
+
+Each cluster also holds one ``TIELOx1_ASAP7_75t_L``, which ties every
+input of its spares, the flop's clock, data, scan and enable pins among
+them. The tie cells are not counted as spares. A metal change frees a spare
+input by moving it off the tie net. Spare outputs are left open, and
+spares and tie nets are marked dont_touch. The spares and their tie cells
+take 93.7 um2.
+
+15.2 Grid
+---------
+
+The clusters stand on a regular grid over the logic band and one cluster
+sits in the middle of each macro channel and side strip, north and south,
+as listed below.
+
+==================  ===========================  ===========================
+Area                x (um)                       y (um)
+==================  ===========================  ===========================
+logic band          15.66 + 27 k, k = 0 to 13    103.16, 137.16, 171.16
+macro channels      55.39, 125.87, 216.37,       44.16 and 230.16
+                    306.88
+side strips         16.17, 366.14                44.16 and 230.16
+==================  ===========================  ===========================
+
+Each cell takes the free run of fill nearest its grid point, the tie cell
+first and then the widest cells. A site is skipped where other nets' wiring
+would shut its pins in once that wiring is held: an M1 wire or V1 cut
+within one site of the cell, two M2 wires across its whole width or three
+over any part of it, more than 12 M3 and M4 wires a micron over it, or any
+M2 wire over the scan flop, which draws on M2 itself. Every cell of 31
+clusters lies within 1.2 um of its grid point and of 48 within 4 um. The
+other six stand in the dense wiring of the pass datapaths, the farthest
+(``b208``) reaching 11.7 um. The farthest logic cell from the nearest spare
+of each kind is given below.
+
+=============  ==============
+Kind           Farthest (um)
+=============  ==============
+inverter       52.3
+buffer         53.3
+NAND2          52.8
+NOR2           52.4
+AND2           53.7
+OR2            52.6
+AOI21          53.9
+OAI21          53.9
+AOI22          53.2
+OAI22          53.8
+AO22           53.4
+XOR2           52.9
+XNOR2          53.5
+scan flop      53.5
+tie high       53.5
+=============  ==============
+
+These distances are Manhattan, between cell centres. The farthest cells lie
+at the ends of the 84 um macro channels, which hold one cluster each.
+
+15.3 Insertion
+--------------
+
+The 744 fill and decap cells on the chosen sites are removed and the gaps
+are filled again. The tie nets are routed on M2 and M3 in a session in
+which every other net is held as special wiring, and their wiring is then
+spliced into the layout. Because no other wire moves, the clock trees and
+the crossing window of the 1.0 GHz revision stay as they were.
