@@ -1,0 +1,947 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# metal_patch.py: register revision 2 as spare rewiring
+# ===========================================================================
+
+import argparse
+import glob
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+NETLIST = "build/spare/6_final.v"
+LAYOUT = "build/spare/6_final.def"
+SPARES = "build/spare/plan/spare_cells.tsv"
+PATCH = "metal/patch.tsv"
+LIBERTY = "build/flow/lib/asap7sc7p5t_*_SS_nldm_*.lib"
+LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+CONSTANTS = {"test_mode": 0, "scan_en": 0}
+PREFIX = "eco_rev2_"
+INNER_BITS = 20
+MOST_BITS = 32
+PATTERNS = 4096
+
+# Spare kinds, with the master's pins in the order a gate lists its inputs
+KINDS = {
+    "inv":   ("INVx1_ASAP7_75t_L",    ["A"]),
+    "buf":   ("BUFx2_ASAP7_75t_L",    ["A"]),
+    "nand2": ("NAND2xp5_ASAP7_75t_L", ["A", "B"]),
+    "nor2":  ("NOR2xp33_ASAP7_75t_L", ["A", "B"]),
+    "and2":  ("AND2x2_ASAP7_75t_L",   ["A", "B"]),
+    "or2":   ("OR2x2_ASAP7_75t_L",    ["A", "B"]),
+    "aoi21": ("AOI21xp5_ASAP7_75t_L", ["A1", "A2", "B"]),
+    "oai21": ("OAI21xp5_ASAP7_75t_L", ["A1", "A2", "B"]),
+    "aoi22": ("AOI22xp5_ASAP7_75t_L", ["A1", "A2", "B1", "B2"]),
+    "oai22": ("OAI22xp5_ASAP7_75t_L", ["A1", "A2", "B1", "B2"]),
+    "ao22":  ("AO22x1_ASAP7_75t_L",   ["A1", "A2", "B1", "B2"]),
+    "xor2":  ("XOR2xp5_ASAP7_75t_L",  ["A", "B"]),
+    "xnor2": ("XNOR2xp5_ASAP7_75t_L", ["A", "B"]),
+}
+
+
+# ===========================================================================
+# Reading
+# ===========================================================================
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        cell = pin = None
+        depth = 0
+        with open(path) as liberty:
+            for line in liberty:
+                text = line.strip()
+                if depth <= 3:
+                    found = re.match(r"cell\s*\(\s*\"?([\w.]+)\"?\s*\)", text)
+                    if found and depth == 1:
+                        cell = cells.setdefault(found.group(1), {"inputs": [], "outputs": {}, "state": False})
+                    found = re.match(r"(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", text)
+                    if found and cell is not None and depth == 2:
+                        pin = found.group(2)
+                    if cell is not None and re.match(r"(ff|latch|ff_bank|latch_bank|statetable)\s*\(", text):
+                        cell["state"] = True
+                    found = re.match(r"direction\s*:\s*(\w+)", text)
+                    if found and pin is not None and depth == 3:
+                        if found.group(1) == "input":
+                            cell["inputs"].append(pin)
+                        elif found.group(1) == "output":
+                            cell["outputs"].setdefault(pin, None)
+                    found = re.match(r"function\s*:\s*\"([^\"]*)\"", text)
+                    if found and pin is not None and depth == 3:
+                        cell["outputs"][pin] = found.group(1)
+                depth += text.count("{") - text.count("}")
+                if depth < 3:
+                    pin = None
+                if depth < 2:
+                    cell = None
+    return cells
+
+
+def compile_function(text):
+    code = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    code = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", code)
+    code = re.sub(r"\b1\b", "m", code)
+    return eval(f"lambda v, m: ({code}) & m")
+
+
+INSTANCE = re.compile(r"^\s*([\w$]+)\s+(\\\S+|[\w$\[\]]+)\s*\((.*?)\)\s*;", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+
+
+def plain(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name) else "\\" + name + " "
+
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    body = text[text.index(");") + 2:]
+    ports = {}
+    for found in re.finditer(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\w+)\s*;", body, re.M):
+        direction, _, high, low, name = found.groups()
+        if high is None:
+            ports[name] = direction
+        else:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports[f"{name}[{bit}]"] = direction
+    instances = {}
+    for found in INSTANCE.finditer(body):
+        master, name, pins = found.groups()
+        if master in ("module", "input", "output", "wire"):
+            continue
+        instances[plain(name)] = (master, {pin.group(1): plain(pin.group(2)) for pin in CONNECTION.finditer(pins)})
+    return ports, instances
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]) * 1000, float(words[3]) * 1000)
+    return sizes
+
+
+def read_placement(path, sizes):
+    centers = {}
+    pins = {}
+    section = None
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS"):
+                section = "components"
+            elif line.startswith("PINS"):
+                section = "pins"
+            elif line.startswith("END COMPONENTS") or line.startswith("END PINS"):
+                section = None
+            elif line.startswith("NETS") or line.startswith("SPECIALNETS"):
+                break
+            elif section == "components":
+                found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if found:
+                    name, master, x, y = found.groups()
+                    width, height = sizes.get(master, (0, 0))
+                    centers[plain(name.replace("\\", ""))] = (int(x) + width / 2, int(y) + height / 2)
+            elif section == "pins":
+                found = re.match(r"\s*-\s+(\S+)", line)
+                if found:
+                    port = found.group(1)
+                found = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if found:
+                    pins[port] = (int(found.group(1)), int(found.group(2)))
+    return centers, pins
+
+
+def read_spares(path):
+    spares = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split("\t")
+        if len(words) >= 7 and not line.startswith("#") and words[1].endswith("_ASAP7_75t_L"):
+            spares.append({"name": words[0], "master": words[1], "cluster": words[5], "kind": words[6]})
+    return spares
+
+
+# ===========================================================================
+# Netlist model
+# ===========================================================================
+
+class Netlist:
+    def __init__(self, ports, instances, cells):
+        self.ports = ports
+        self.instances = instances
+        self.cells = cells
+        self.functions = {}
+        self.index()
+
+    def index(self):
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, direction in self.ports.items():
+            if direction == "input":
+                self.driver[name] = ("", name)
+            else:
+                self.loads[name].append(("", name))
+        for name, (master, pins) in self.instances.items():
+            cell = self.cells.get(master)
+            for pin, net in pins.items():
+                if cell is not None and pin in cell["outputs"]:
+                    self.driver[net] = (name, pin)
+                elif cell is not None:
+                    self.loads[net].append((name, pin))
+        self.flops = {}
+        for name, (master, pins) in self.instances.items():
+            cell = self.cells.get(master)
+            if cell is not None and cell["state"] and "QN" in pins:
+                self.flops[re.sub(r"\$_\w+$", "", name)] = pins
+        self.order = self.sort()
+        self.rank = {name: place for place, name in enumerate(self.order)}
+
+    def combinational(self, name):
+        cell = self.cells.get(self.instances[name][0]) if name in self.instances else None
+        return cell is not None and not cell["state"]
+
+    def gate(self, net):
+        driver = self.driver.get(net)
+        if driver and driver[0] and self.combinational(driver[0]):
+            return driver[0]
+        return None
+
+    def outputs(self, name):
+        master, pins = self.instances[name]
+        return [pins[pin] for pin in self.cells[master]["outputs"] if pin in pins]
+
+    def inputs(self, name):
+        master, pins = self.instances[name]
+        return [pins[pin] for pin in self.cells[master]["inputs"] if pin in pins]
+
+    def sort(self):
+        pending = {}
+        ready = []
+        for name in self.instances:
+            if not self.combinational(name):
+                continue
+            waiting = {net for net in self.inputs(name) if self.gate(net)}
+            pending[name] = len(waiting)
+            if not waiting:
+                ready.append(name)
+        order = []
+        while ready:
+            name = ready.pop()
+            order.append(name)
+            for net in set(self.outputs(name)):
+                for load, _ in self.loads[net]:
+                    if load in pending and pending[load] > 0:
+                        pending[load] -= 1
+                        if pending[load] == 0:
+                            ready.append(load)
+        if len(order) != len(pending):
+            sys.exit(f"metal_patch: {len(pending) - len(order)} cells on combinational loops")
+        return order
+
+    def evaluate(self, names, values, mask):
+        for name in names:
+            master, pins = self.instances[name]
+            cell = self.cells[master]
+            inputs = {pin: values.get(pins[pin], 0) for pin in cell["inputs"] if pin in pins}
+            for pin, function in cell["outputs"].items():
+                if pin in pins:
+                    if (master, pin) not in self.functions:
+                        self.functions[master, pin] = compile_function(function)
+                    values[pins[pin]] = self.functions[master, pin](inputs, mask)
+        return values
+
+    def cone(self, nets):
+        cells, free, stack = set(), set(), list(nets)
+        while stack:
+            net = stack.pop()
+            name = self.gate(net)
+            if name is None:
+                if net not in CONSTANTS:
+                    free.add(net)
+            elif name not in cells:
+                cells.add(name)
+                stack.extend(self.inputs(name))
+        return sorted(cells, key=self.rank.get), free
+
+    def fanout_ends(self, net):
+        ends, seen, stack = set(), set(), [net]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in self.loads[net]:
+                if name and self.combinational(name):
+                    stack.extend(self.outputs(name))
+                else:
+                    ends.add((name, pin))
+        return ends
+
+    def qn(self, flop):
+        return self.flops[flop]["QN"]
+
+    def d(self, flop):
+        return self.flops[flop]["D"]
+
+    def connect(self, name, pin, net):
+        self.instances[name][1][pin] = net
+
+
+# ===========================================================================
+# Signatures and proofs
+# ===========================================================================
+
+class Recorder(dict):
+    def __missing__(self, key):
+        return 0
+
+
+def used_nets(function):
+    record = Recorder()
+    function(record, 1)
+    return set(record)
+
+
+def random_values(nets, width, bias, generator):
+    values = {}
+    for net in nets:
+        chance = bias.get(net, 0.5)
+        if chance == 0.5:
+            values[net] = generator.getrandbits(width)
+        else:
+            value = 0
+            for bit in range(width):
+                if generator.random() < chance:
+                    value |= 1 << bit
+            values[net] = value
+    return values
+
+
+def signatures(netlist, bias, seed, width=PATTERNS):
+    generator = random.Random(seed)
+    mask = (1 << width) - 1
+    free = set(netlist.driver) | {net for net in netlist.loads}
+    free = {net for net in free if netlist.gate(net) is None and net not in CONSTANTS}
+    values = random_values(sorted(free), width, bias, generator)
+    values.update(CONSTANTS)
+    return netlist.evaluate(netlist.order, values, mask), mask
+
+
+def truth_pattern(bit, width):
+    block = 1 << bit
+    unit = ((1 << block) - 1) << block
+    return unit * (((1 << width) - 1) // ((1 << (2 * block)) - 1))
+
+
+def prove(netlist, net, function):
+    """Every value of the support, in chunks of 2^INNER_BITS."""
+    cells, free = netlist.cone([net])
+    variables = sorted(free | used_nets(function))
+    if len(variables) > MOST_BITS:
+        return False, f"support of {len(variables)} nets is too large to enumerate"
+    inner = variables[:INNER_BITS]
+    outer = variables[INNER_BITS:]
+    width = 1 << len(inner)
+    mask = (1 << width) - 1
+    base = {var: truth_pattern(bit, width) for bit, var in enumerate(inner)}
+    for chunk in range(1 << len(outer)):
+        values = dict(base)
+        values.update(CONSTANTS)
+        for bit, var in enumerate(outer):
+            values[var] = mask if chunk >> bit & 1 else 0
+        netlist.evaluate(cells, values, mask)
+        if values[net] != function(values, mask):
+            return False, f"differs over {len(variables)} inputs"
+    return True, f"equal over all 2^{len(variables)} values of {len(variables)} inputs"
+
+
+def search(netlist, function, bias, seed):
+    values, mask = signatures(netlist, bias, seed)
+    target = function(values, mask)
+    if target in (0, mask):
+        sys.exit("metal_patch: a search target is constant under its patterns")
+    return sorted(net for net, value in values.items() if value == target)
+
+
+def find(netlist, label, function, bias, seed=1, limit=12, required=True):
+    """Nets equal to the function, each proved over its whole support."""
+    proved = []
+    for net in search(netlist, function, bias, seed)[:limit]:
+        equal, how = prove(netlist, net, function)
+        if equal:
+            proved.append((net, how))
+    if required and not proved:
+        sys.exit(f"metal_patch: no net in the netlist equals {label}")
+    return proved
+
+
+# ===========================================================================
+# Register file functions, revision 1 and 2
+# ===========================================================================
+
+ID_VALUE = {1: 0x524D0103, 2: 0x524D0203}
+
+# Read image by register index, data bit to register. BUSY is left out.
+READ_IMAGE = {
+    1: {0: "u_regfile.bypass_q", **{4 + pass_: f"u_regfile.pass_bypass_q[{pass_}]" for pass_ in range(3)}},
+    2: {**{bit: f"u_regfile.width_q[{bit}]" for bit in range(12)},
+        16: "u_regfile.x_phase_q[0]", 17: "u_regfile.x_phase_q[1]",
+        20: "u_regfile.y_phase_q[0]", 21: "u_regfile.y_phase_q[1]"},
+    3: {bit: f"u_regfile.height_q[{bit}]" for bit in range(16)},
+    4: {**{bit: f"u_regfile.black_r_q[{bit}]" for bit in range(12)},
+        **{16 + bit: f"u_regfile.black_g_q[{bit}]" for bit in range(12)}},
+    5: {**{bit: f"u_regfile.black_b_q[{bit}]" for bit in range(12)},
+        **{16 + bit: f"u_regfile.black_w_q[{bit}]" for bit in range(12)}},
+    6: {bit: f"u_regfile.strength_q[{bit}]" for bit in range(24)},
+    7: {**{8 + bit: f"u_regfile.stripes_q[{bit}]" for bit in range(8)},
+        **{16 + bit: f"u_regfile.errors_q[{bit}]" for bit in range(4)}},
+}
+
+
+class Registers:
+    def __init__(self, netlist):
+        self.netlist = netlist
+
+    def q(self, v, m, flop):
+        return m & ~v[self.netlist.qn(flop)]
+
+    @staticmethod
+    def any(v, names):
+        value = 0
+        for name in names:
+            value |= v[name]
+        return value
+
+    # ------------------------------------------------------------ resets
+    def reset(self, v, m):
+        return self.q(v, m, "u_reset_axil.sample[1]")
+
+    # ------------------------------------------------------------ read channel
+    def read_accept(self, v, m):
+        return ~self.q(v, m, "u_regfile.rvalid_q") & v["s_axil_arvalid"] & m
+
+    def read_index(self, v, m, index):
+        value = m & ~self.any(v, [f"s_axil_araddr[{bit}]" for bit in range(5, 12)])
+        for bit in range(3):
+            address = v[f"s_axil_araddr[{2 + bit}]"]
+            value &= address if index >> bit & 1 else ~address
+        return value
+
+    def id_read(self, v, m):
+        return m & ~self.reset(v, m) & self.read_accept(v, m) & self.read_index(v, m, 0)
+
+    def rdata_next(self, v, m, bit, revision):
+        value = m if ID_VALUE[revision] >> bit & 1 else 0
+        word = self.read_index(v, m, 0) & value
+        for index, image in READ_IMAGE.items():
+            if bit in image:
+                word |= self.read_index(v, m, index) & self.q(v, m, image[bit])
+        accept = self.read_accept(v, m)
+        held = self.q(v, m, f"u_regfile.rdata_q[{bit}]")
+        return m & ~self.reset(v, m) & ((accept & word) | (~accept & held))
+
+    # ------------------------------------------------------------ write channel
+    def write_select_status(self, v, m):
+        address_ready = self.q(v, m, "u_regfile.awready_q")
+        data_ready = self.q(v, m, "u_regfile.wready_q")
+        response = self.q(v, m, "u_regfile.bvalid_q")
+        address = (address_ready & v["s_axil_awvalid"]) | (~address_ready & ~response)
+        data = (data_ready & v["s_axil_wvalid"]) | (~data_ready & ~response)
+        select = address & data & m
+        for bit in range(2, 12):
+            word = (address_ready & v[f"s_axil_awaddr[{bit}]"]) | \
+                (~address_ready & self.q(v, m, f"u_regfile.held_word[{bit}]"))
+            select &= word if bit < 5 else ~word
+        return select
+
+    def write_bit_8(self, v, m):
+        data_ready = self.q(v, m, "u_regfile.wready_q")
+        data = (data_ready & v["s_axil_wdata[8]"]) | (~data_ready & self.q(v, m, "u_regfile.held_data[8]"))
+        strobe = (data_ready & v["s_axil_wstrb[1]"]) | (~data_ready & self.q(v, m, "u_regfile.held_strobe[1]"))
+        return data & strobe & m
+
+    def stripes_clear(self, v, m):
+        return self.write_select_status(v, m) & self.write_bit_8(v, m)
+
+    def stripes_next(self, v, m, bit, revision):
+        keep = m & ~self.stripes_clear(v, m) if revision == 2 else m
+        carry = self.q(v, m, "u_status.held_q[0]")
+        for lower in range(bit):
+            carry &= self.q(v, m, f"u_regfile.stripes_q[{lower}]") & keep
+        value = (self.q(v, m, f"u_regfile.stripes_q[{bit}]") & keep) ^ carry
+        return m & ~self.reset(v, m) & value
+
+    # ------------------------------------------------------------ stripe size
+    def height_at_least_4(self, v, m):
+        return m & ~self.all_low(v, m, "u_regfile.height_q", range(2, 16))
+
+    def all_low(self, v, m, register, bits):
+        value = m
+        for bit in bits:
+            value &= ~self.q(v, m, f"{register}[{bit}]")
+        return value
+
+    def size_ok(self, v, m, revision):
+        width_low = self.all_low(v, m, "u_regfile.width_q", range(2, 12))
+        width_high = self.q(v, m, "u_regfile.width_q[11]") & ~self.all_low(v, m, "u_regfile.width_q", range(11))
+        value = ~width_low & ~width_high & self.height_at_least_4(v, m)
+        if revision == 2:
+            value &= self.all_low(v, m, "u_regfile.height_q", range(13, 16))
+        return value & m
+
+
+# ===========================================================================
+# Patch
+# ===========================================================================
+
+def read_bias():
+    bias = {f"s_axil_araddr[{bit}]": 0.05 for bit in range(5, 12)}
+    bias.update({f"s_axil_araddr[{bit}]": 0.2 for bit in range(2, 5)})
+    return bias
+
+
+def write_bias(netlist):
+    bias = {}
+    for bit in range(2, 12):
+        high = bit < 5
+        bias[f"s_axil_awaddr[{bit}]"] = 0.85 if high else 0.05
+        bias[netlist.qn(f"u_regfile.held_word[{bit}]")] = 0.15 if high else 0.95
+    bias.update({"s_axil_wdata[8]": 0.7, "s_axil_wstrb[1]": 0.7,
+                 netlist.qn("u_regfile.held_data[8]"): 0.3, netlist.qn("u_regfile.held_strobe[1]"): 0.3})
+    return bias
+
+
+def size_bias(netlist):
+    bias = {netlist.qn(f"u_regfile.width_q[{bit}]"): 0.92 for bit in range(12)}
+    bias.update({netlist.qn(f"u_regfile.height_q[{bit}]"): 0.92 for bit in range(16)})
+    return bias
+
+
+def instance_of(netlist, flop):
+    for name in netlist.instances:
+        if name.startswith(flop + "$_"):
+            return name
+    sys.exit(f"metal_patch: no register {flop}")
+
+
+def logic_driver(netlist, net):
+    """The gate behind a net, past buffers."""
+    name = netlist.gate(net)
+    while name is not None:
+        master, pins = netlist.instances[name]
+        cell = netlist.cells[master]
+        if len(cell["inputs"]) == 1 and list(cell["outputs"].values()) == [cell["inputs"][0]]:
+            name = netlist.gate(pins[cell["inputs"][0]])
+        else:
+            return name
+    return None
+
+
+class Plan:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.registers = Registers(netlist)
+        self.gates = []
+        self.findings = []
+
+    def note(self, label, net, how):
+        if (label, net, how) not in self.findings:
+            self.findings.append((label, net, how))
+
+    def add(self, label, kind, inputs, loads, meaning):
+        output = PREFIX + label
+        self.gates.append({"label": label, "kind": kind, "inputs": inputs, "output": output,
+                           "loads": loads, "meaning": meaning})
+        return output
+
+    def proved(self, label, net, function):
+        equal, how = prove(self.netlist, net, function)
+        if not equal:
+            sys.exit(f"metal_patch: {net} is not {label} ({how})")
+        self.note(label, net, how)
+
+    # ------------------------------------------------------------ ID revision
+    def identity(self):
+        netlist, registers = self.netlist, self.registers
+        not_id_read = lambda v, m: m & ~registers.id_read(v, m)
+        net, how = find(netlist, "no ID read accepted", not_id_read, read_bias())[0]
+        self.note("no ID read accepted", net, how)
+        for bit in (30, 8, 9):
+            flop = f"u_regfile.rdata_q[{bit}]"
+            self.proved(f"next {flop}", netlist.d(flop),
+                        lambda v, m, bit=bit: registers.rdata_next(v, m, bit, 1))
+        # Bit 9 of the old next value is 0 on an ID read, so XNOR with the
+        # complement of that read sets it exactly then.
+        for bit, kind, meaning in ((8, "and2", "RDATA[8] cleared on an ID read"),
+                                   (9, "xnor2", "RDATA[9] set on an ID read")):
+            flop = f"u_regfile.rdata_q[{bit}]"
+            self.add(f"rdata{bit}", kind, [netlist.d(flop), net],
+                     [(instance_of(netlist, flop), "D")], meaning)
+
+    # ------------------------------------------------------------ STRIPES clear
+    def stripes(self):
+        netlist, registers = self.netlist, self.registers
+        values, mask = signatures(netlist, {}, 2)
+        reset = registers.reset(values, mask)
+        select_n = find(netlist, "no STATUS write", lambda v, m: m & ~registers.write_select_status(v, m),
+                        write_bias(netlist))[0]
+        self.note("no STATUS write", *select_n)
+
+        # Either form serves, since the reset wins in the gate that takes it
+        options = [("no WDATA[8] with WSTRB[1]", lambda v, m: m & ~registers.write_bit_8(v, m)),
+                   ("no WDATA[8] with WSTRB[1] out of reset",
+                    lambda v, m: m & ~(registers.write_bit_8(v, m) & ~registers.reset(v, m)))]
+        for label, function in options:
+            data_n = find(netlist, label, function, write_bias(netlist), required=False)
+            if data_n:
+                data_n = data_n[0]
+                self.note(label, *data_n)
+                break
+        else:
+            sys.exit("metal_patch: no net in the netlist equals WDATA[8] with WSTRB[1]")
+
+        targets = {(instance_of(netlist, f"u_regfile.stripes_q[{bit}]"), "D") for bit in range(8)}
+        active, inactive = [], []
+        for bit in range(1, 8):
+            name = logic_driver(netlist, netlist.d(f"u_regfile.stripes_q[{bit}]"))
+            master, pins = netlist.instances[name]
+            found = []
+            for pin in netlist.cells[master]["inputs"]:
+                if values.get(pins.get(pin)) == reset:
+                    found.append((pin, True))
+                elif values.get(pins.get(pin)) == mask ^ reset:
+                    found.append((pin, False))
+            if len(found) != 1:
+                sys.exit(f"metal_patch: stripes_q[{bit}] has {len(found)} reset inputs at {name}")
+            pin, high = found[0]
+            if not all(netlist.fanout_ends(net) <= targets for net in netlist.outputs(name)):
+                sys.exit(f"metal_patch: {name} drives more than the stripe counter")
+            function = registers.reset if high else (lambda v, m: m & ~registers.reset(v, m))
+            self.proved("reset" if high else "no reset", pins[pin], function)
+            (active if high else inactive).append((name, pin))
+        reset_n = next((netlist.instances[name][1][pin] for name, pin in inactive), None)
+        if reset_n is None:
+            reset_n = find(netlist, "no reset", lambda v, m: m & ~registers.reset(v, m), {})[0][0]
+
+        count = netlist.qn("u_regfile.stripes_q[0]")
+        increment = [(name, pin) for name, pin in netlist.loads[count]
+                     if name and netlist.combinational(name)
+                     and all(netlist.fanout_ends(net) <= targets for net in netlist.outputs(name))]
+        if not increment:
+            sys.exit("metal_patch: no increment input of stripes_q[0] found")
+
+        # The clear joins the reset at the last gate of bits 7:1. Bit 0 keeps
+        # its reset and counts from 0 while cleared, so that a stripe done at
+        # the clearing edge is kept.
+        cleared = self.add("stripes_reset", "oai21", [select_n[0], data_n[0], reset_n], active,
+                         "reset or STRIPES clear, into the reset inputs of stripes_q[7:1]")
+        self.add("stripes_reset_n", "inv", [cleared], inactive,
+                 "neither reset nor clear, into the reset-low inputs of stripes_q[7:1]")
+        self.add("stripes_count0", "or2", [count, cleared], increment,
+                 "stripes_q[0] seen as 0 by the increment while cleared")
+
+    # ------------------------------------------------------------ height limit
+    def height(self):
+        netlist, registers = self.netlist, self.registers
+        candidates = find(netlist, "HEIGHT at least 4", registers.height_at_least_4, size_bias(netlist))
+        for net, how in candidates:
+            self.note("HEIGHT at least 4", net, how)
+        nets = {net for net, _ in candidates}
+        loads = [(name, pin) for net in sorted(nets) for name, pin in netlist.loads[net]
+                 if not (name and set(netlist.outputs(name)) & nets)]
+        if not loads or any(not name for name, _ in loads):
+            sys.exit("metal_patch: the HEIGHT check has no loads to move")
+        # The limit joins the HEIGHT check before it meets the width checks,
+        # so the 1 GHz paths from the width register keep their length.
+        low = [netlist.qn(f"u_regfile.height_q[{bit}]") for bit in (13, 14, 15)]
+        upper = self.add("height_13_14", "nand2", [low[0], low[1]], [], "HEIGHT[13] or HEIGHT[14]")
+        fits = self.add("height_15_n", "nand2", [sorted(nets)[0], low[2]], [],
+                        "not (HEIGHT at least 4 and HEIGHT[15] low)")
+        self.add("height_ok", "nor2", [upper, fits], loads, "HEIGHT at least 4 and below 8,192")
+
+
+# ===========================================================================
+# Spare choice
+# ===========================================================================
+
+def net_points(netlist, net, centers, pins):
+    points = []
+    for name, pin in [netlist.driver.get(net, ("", ""))] + netlist.loads.get(net, []):
+        if name and name in centers:
+            points.append(centers[name])
+        elif not name and pin in pins:
+            points.append(pins[pin])
+    return points
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def mean(points):
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def choose_spares(plan, spares, centers, pins):
+    netlist = plan.netlist
+    free = defaultdict(list)
+    for spare in spares:
+        master, connections = netlist.instances.get(spare["name"], (None, {}))
+        tie = f"spare_{spare['cluster']}_tie"
+        unused = all(net == tie for net in connections.values())
+        if spare["kind"] in KINDS and unused and spare["name"] in centers:
+            free[spare["kind"]].append(spare)
+
+    outputs = {gate["output"]: gate for gate in plan.gates}
+    consumers = defaultdict(list)
+    for gate in plan.gates:
+        for net in gate["inputs"]:
+            if net in outputs:
+                consumers[outputs[net]["label"]].append(gate)
+
+    chosen = {}
+    pending = list(plan.gates)
+    while pending:
+        ready = [gate for gate in pending if all(user["label"] in chosen for user in consumers[gate["label"]])]
+        if not ready:
+            sys.exit("metal_patch: the new gates form a loop")
+        for gate in ready:
+            pending.remove(gate)
+            anchor = [centers[name] for name, _ in gate["loads"]]
+            anchor += [chosen[user["label"]]["center"] for user in consumers[gate["label"]]]
+            middle = mean(anchor)
+            taps = []
+            for net in gate["inputs"]:
+                points = net_points(netlist, net, centers, pins) if net not in outputs else []
+                if points:
+                    taps.append(min(points, key=lambda point: manhattan(point, middle)))
+            centroid = mean(anchor + taps)
+            options = free[gate["kind"]]
+            if not options:
+                sys.exit(f"metal_patch: no free spare of kind {gate['kind']} for {gate['label']}")
+            spare = min(options, key=lambda spare: (manhattan(centers[spare["name"]], centroid), spare["name"]))
+            options.remove(spare)
+            gate["spare"] = spare
+            gate["center"] = centers[spare["name"]]
+            gate["distance"] = manhattan(centers[spare["name"]], centroid) / 1000
+            chosen[gate["label"]] = gate
+    return plan.gates
+
+
+def edits_of(gates):
+    edits = []
+    for gate in gates:
+        master, pin_names = KINDS[gate["kind"]]
+        for pin, net in zip(pin_names, gate["inputs"]):
+            edits.append((gate["spare"]["name"], pin, net))
+        edits.append((gate["spare"]["name"], "Y", gate["output"]))
+        for name, pin in gate["loads"]:
+            edits.append((name, pin, gate["output"]))
+    return edits
+
+
+# ===========================================================================
+# Edits
+# ===========================================================================
+
+def read_patch(path):
+    edits = []
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split("\t")
+        if len(words) != 4 or words[0] != "connect":
+            sys.exit(f"metal_patch: not a connect edit: {line}")
+        edits.append(tuple(words[1:]))
+    return edits
+
+
+def patched_model(netlist, edits):
+    instances = dict(netlist.instances)
+    for name, pin, net in edits:
+        if name not in instances:
+            sys.exit(f"metal_patch: no instance {name}")
+        master, pins = instances[name]
+        instances[name] = (master, dict(pins))
+        instances[name][1][pin] = net
+    return Netlist(netlist.ports, instances, netlist.cells)
+
+
+def apply_text(text, edits):
+    """Reconnect pins in the netlist text, and declare the new nets."""
+    spans = {}
+    for found in INSTANCE.finditer(text):
+        spans[plain(found.group(2))] = (found.start(3), found.end(3))
+    changes = defaultdict(dict)
+    for name, pin, net in edits:
+        if name not in spans:
+            sys.exit(f"metal_patch: no instance {name} in the netlist")
+        changes[name][pin] = net
+    known = set(re.findall(r"^\s*wire\s+(\\\S+|\w+)\s*;", text, re.M))
+    known = {plain(name) for name in known}
+    new_nets = sorted({net for _, _, net in edits if net not in known})
+
+    pieces, position = [], 0
+    for name in sorted(changes, key=lambda name: spans[name][0]):
+        start, end = spans[name]
+        connections = text[start:end]
+        for pin, net in changes[name].items():
+            pattern = re.compile(r"\.%s\s*\(\s*(\\\S+\s|[^()]*?)\s*\)" % re.escape(pin))
+            replacement = f".{pin}({escaped(net)})"
+            connections, count = pattern.subn(lambda _: replacement, connections)
+            if count == 0:
+                connections = connections.rstrip() + f",\n    {replacement}"
+        pieces += [text[position:start], connections]
+        position = end
+    pieces.append(text[position:])
+    text = "".join(pieces)
+
+    declarations = "".join(f" wire {escaped(net)};\n" for net in new_nets if net not in known)
+    last = list(re.finditer(r"^\s*wire\s+.*;\n", text, re.M))[-1]
+    return text[:last.end()] + declarations + text[last.end():]
+
+
+# ===========================================================================
+# Checks of the patched netlist
+# ===========================================================================
+
+def check(netlist, edits, size_nets):
+    model = patched_model(netlist, edits)
+    registers = Registers(model)
+    results = []
+
+    for bit in (8, 9):
+        flop = f"u_regfile.rdata_q[{bit}]"
+        equal, how = prove(model, model.d(flop), lambda v, m, bit=bit: registers.rdata_next(v, m, bit, 2))
+        results.append((f"next {flop}, revision 2", equal, how))
+
+    for net, positive in size_nets:
+        function = (lambda v, m: registers.size_ok(v, m, 2)) if positive else \
+            (lambda v, m: m & ~registers.size_ok(v, m, 2))
+        equal, how = prove(model, net, function)
+        results.append((f"{net} as {'' if positive else 'not '}size_ok, revision 2", equal, how))
+
+    # The counter's support is too wide to enumerate, so it is sampled here
+    # and proved by the equivalence run.
+    bias = write_bias(model)
+    wrong = hits = 0
+    for seed in range(8):
+        values, mask = signatures(model, bias, 100 + seed)
+        for bit in range(8):
+            flop = f"u_regfile.stripes_q[{bit}]"
+            wrong += bin(values[model.d(flop)] ^ registers.stripes_next(values, mask, bit, 2)).count("1")
+        hits += bin(registers.stripes_clear(values, mask) & ~registers.reset(values, mask)).count("1")
+    results.append(("next stripes_q[7:0], revision 2", wrong == 0,
+                    f"{wrong} differences in 8 x {PATTERNS} patterns, {hits} of them clears"))
+    return results
+
+
+# ===========================================================================
+# Output
+# ===========================================================================
+
+def write_patch(path, gates, edits, findings, results, sources):
+    lines = [
+        "# metal/patch.tsv: spare rewiring of register revision 2",
+        "# Generated by scripts/metal_patch.py, not edited by hand. Regenerate with",
+        "#   python3 scripts/metal_patch.py",
+        f"# from {', '.join(sources)}.",
+        "# Each line: connect, instance, pin, net. The pin leaves its net and joins the",
+        "# named net, which is created when it does not exist.",
+        "#",
+        "# Nets found, each proved over every value of its support",
+    ]
+    for label, net, how in findings:
+        lines.append(f"#   {net:<28} {label} ({how})")
+    lines.append("#")
+    lines.append("# Gates, with the spare used and its distance to the centroid of its pins")
+    for gate in gates:
+        lines.append(f"#   {gate['output']:<28} {gate['kind']:<6} {gate['spare']['name']:<22} "
+                     f"{gate['distance']:7.2f} um  {gate['meaning']}")
+    lines.append("#")
+    lines.append("# Checks of the patched netlist")
+    for label, equal, how in results:
+        lines.append(f"#   {'pass' if equal else 'FAIL'}  {label} ({how})")
+    for gate in gates:
+        lines.append("")
+        lines.append(f"# {gate['output']}: {gate['meaning']}")
+        for edit in edits_of([gate]):
+            lines.append("connect\t" + "\t".join(edit))
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare rewiring of register revision 2")
+    parser.add_argument("--netlist", default=NETLIST)
+    parser.add_argument("--layout", default=LAYOUT)
+    parser.add_argument("--spares", default=SPARES)
+    parser.add_argument("--liberty", default=LIBERTY, help="glob of the Liberty files")
+    parser.add_argument("--out", default=PATCH)
+    parser.add_argument("--apply", nargs=2, metavar=("NETLIST", "OUT"),
+                        help="apply the patch (--out) to NETLIST and write OUT")
+    args = parser.parse_args()
+
+    if args.apply:
+        source, target = args.apply
+        edits = read_patch(args.out)
+        Path(target).write_text(apply_text(Path(source).read_text(), edits))
+        print(f"{len(edits)} edits applied to {source}, written to {target}")
+        return
+
+    libraries = sorted(glob.glob(args.liberty))
+    if not libraries:
+        sys.exit(f"metal_patch: no Liberty files at {args.liberty}")
+    cells = read_liberty(libraries)
+    netlist = Netlist(*read_netlist(args.netlist), cells)
+
+    plan = Plan(netlist)
+    plan.identity()
+    plan.stripes()
+    plan.height()
+
+    registers = plan.registers
+    size_nets = []
+    for positive in (True, False):
+        function = (lambda v, m: registers.size_ok(v, m, 1)) if positive else \
+            (lambda v, m: m & ~registers.size_ok(v, m, 1))
+        for net in search(netlist, function, size_bias(netlist), 3):
+            if prove(netlist, net, function)[0]:
+                size_nets.append((net, positive))
+    if not size_nets:
+        sys.exit("metal_patch: no size_ok net found")
+
+    sizes = read_sizes([LEF_DIR / name for name in CELL_LEFS])
+    centers, pins = read_placement(args.layout, sizes)
+    gates = choose_spares(plan, read_spares(args.spares), centers, pins)
+    edits = edits_of(gates)
+    results = check(netlist, edits, size_nets)
+
+    sources = [args.netlist, args.layout, args.spares]
+    write_patch(args.out, gates, edits, plan.findings, results, sources)
+    for label, net, how in plan.findings:
+        print(f"found {net}: {label}, {how}")
+    for gate in gates:
+        print(f"gate {gate['output']}: {gate['kind']} on {gate['spare']['name']}, {gate['distance']:.2f} um")
+    for label, equal, how in results:
+        print(f"{'pass' if equal else 'FAIL'} {label}: {how}")
+    print(f"{len(edits)} edits written to {args.out}")
+    if not all(equal for _, equal, _ in results):
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
