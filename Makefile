@@ -140,6 +140,7 @@ include flow/backend.mk
 include eco/eco.mk
 include eco/rev2/rev2.mk
 include tools/eco_equivalence.mk
+include tools/metal_equivalence.mk
 include flow/views.mk
 include grade/grade.mk
 include tools/grade_equivalence.mk
