@@ -164,13 +164,22 @@ PLACED_DEF    := $(BUILD)/4_place.def
 bench:
 	BENCH_BUILD=build/bench tb/run_bench.sh
 
-ci: ci-flow place bench compact-place
-	signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-	python3 -m pytest -q tests/model tests/checks
-	signoff run signoff/rmsc.toml --early $(PLACED_DEF) --out $(CI_OUT)/early
-	python3 scripts/check_targets.py $(PLACED_DEF) --settings flow/settings.mk
-	signoff run signoff/rmsc_compact.toml --early $(COMPACT_OUT)/4_place.def --out $(CI_OUT)/compact_early
-	python3 scripts/check_targets.py $(COMPACT_OUT)/4_place.def --settings compact/settings.mk
+# The source-only checks of register revision 2 run beside the flow steps.
+ci: rev2-sources
+	@mkdir -p $(CI_OUT)
+	status=0; \
+	    signoff run signoff/rmsc_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_rev2 \
+	        > $(CI_OUT)/function_rev2.log 2>&1 & rev2=$$!; \
+	    $(MAKE) ci-flow place bench compact-place || status=1; \
+	    signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function || status=1; \
+	    python3 -m pytest -q tests/model tests/checks || status=1; \
+	    signoff run signoff/rmsc.toml --early $(PLACED_DEF) --out $(CI_OUT)/early || status=1; \
+	    python3 scripts/check_targets.py $(PLACED_DEF) --settings flow/settings.mk || status=1; \
+	    signoff run signoff/rmsc_compact.toml --early $(COMPACT_OUT)/4_place.def --out $(CI_OUT)/compact_early || status=1; \
+	    python3 scripts/check_targets.py $(COMPACT_OUT)/4_place.def --settings compact/settings.mk || status=1; \
+	    wait $$rev2 || status=1; \
+	    echo "Register revision 2, source-only checks:"; tail -12 $(CI_OUT)/function_rev2.log; \
+	    exit $$status
 
 # ---------------------------------------------------------------- sign-off
 # The six revisions to GDS and their views, the own checks of each, and the
