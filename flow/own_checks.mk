@@ -40,7 +40,7 @@ own-checks:
 	@mkdir -p $(OWN_OUT) $(dir $(OWN_REPORT))
 	@rm -f $(OWN_REPORT).new
 	$(call own_check,scan_shift,$(OWN_PYTHON) scripts/scan_shift.py $(OWN_FLOW)/6_final.v \
-	    --chains $(OWN_FLOW)/reports/scan_chains.txt --out $(OWN_OUT)/scan_shift)
+	    --chains $(OWN_FLOW)/reports/scan_chains.txt --spares spare_ --out $(OWN_OUT)/scan_shift)
 	$(call own_check,reset_unknowns,$(OWN_PYTHON) scripts/reset_unknowns.py rtl \
 	    $(OWN_FLOW)/1_synth.v $(OWN_FLOW)/6_final.v --out $(OWN_OUT)/reset)
 	$(call own_check,slvt_share,$(OWN_PYTHON) scripts/slvt_share.py $(OWN_FLOW)/6_final.def)

@@ -9,7 +9,8 @@ METAL_ROUTE_LAYERS := M2-M3
 .PHONY: metal
 
 metal: $(METAL_OUT)/reports/final_func_corners.txt $(METAL_OUT)/reports/final_shift_corners.txt \
-       $(METAL_OUT)/6_final.gds $(METAL_OUT)/reports/routed_die.png $(METAL_OUT)/reports/masks.txt
+       $(METAL_OUT)/6_final.gds $(METAL_OUT)/reports/routed_die.png $(METAL_OUT)/reports/masks.txt \
+       $(METAL_OUT)/1_synth.v metal-equivalence
 
 # A step of the metal revision, logged in its own folder
 define metal_stage
@@ -52,8 +53,17 @@ $(addprefix $(METAL_OUT)/,$(SPARE_FILES)) &: $(STAMPS)/metal_finish.hash | $(COR
 	    FLOW_OUT=$(METAL_OUT) FLOW_REPORTS=$(METAL_OUT)/reports RMSC_CLK_PERIOD_PS=$(ECO_PERIOD_PS) \
 	    BACKEND_CORNERS="slow fast" $(PNR_RUN) eco/finish_def.tcl)
 	cp $(BUILD)/4_place.def $(METAL_OUT)/
-	cp $(REV2_OUT)/flow/1_synth.v $(METAL_OUT)/
 	cp $(REPORTS)/scan_chains.txt $(METAL_OUT)/reports/
+
+# ---------------------------------------------------------------- revision 2 netlist
+# The synthesized netlist of the patched RTL is the sign-off's reference,
+# and the own checks read it beside the layout.
+$(REV2_OUT)/flow/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory rev2-synth
+
+$(METAL_OUT)/1_synth.v: $(REV2_OUT)/flow/1_synth.v
+	@mkdir -p $(METAL_OUT)
+	cp $< $@
 
 $(METAL_OUT)/reports/masks.txt: $(SPARE_OUT)/6_final.def $(METAL_OUT)/6_final.def scripts/mask_diff.py
 	$(PYTHON) scripts/mask_diff.py $(SPARE_OUT)/6_final.def $(METAL_OUT)/6_final.def | tee $@

@@ -138,6 +138,23 @@ def read_chain_report(path):
 
 # ================================================================ structure
 
+def spare_flops(instances, prefix):
+    """Scan flops named as spares, and those among them with an output in use."""
+    loads = {}
+    for name, (master, pins) in instances.items():
+        for net in pins.values():
+            loads[net] = loads.get(net, 0) + 1
+    count = 0
+    used = []
+    for name, (master, pins) in instances.items():
+        if "SI" not in pins or not name.startswith(prefix):
+            continue
+        count += 1
+        if any(loads.get(pins[pin], 0) > 1 for pin in ("Q", "QN") if pin in pins):
+            used.append(name)
+    return count, used
+
+
 def trace_chains(instances, aliases, outputs):
     """Each chain from its scan_out back to a scan_in, with its inversions."""
     drivers = {}
@@ -275,6 +292,8 @@ def main():
     parser.add_argument("--chains", default=str(ROOT / "build/flow/reports/scan_chains.txt"),
                         help="chain report that gives the expected lengths ('' for the netlist's own)")
     parser.add_argument("--out", default=str(ROOT / "build/own_checks/scan_shift"))
+    parser.add_argument("--spares", default="",
+                        help="name prefix of spare flops, which must be unused and are then left off the chains")
     arguments = parser.parse_args()
     folder = Path(arguments.out).resolve()
     folder.mkdir(parents=True, exist_ok=True)
@@ -283,6 +302,10 @@ def main():
         started = time.time()
         instances, aliases = read_netlist(arguments.netlist)
         traced, scan_flops, chained = trace_chains(instances, aliases, pin_directions())
+        spares, used = spare_flops(instances, arguments.spares) if arguments.spares else (0, [])
+        if used:
+            raise CheckError(f"{len(used)} spare flops drive a net or sit on a chain, e.g. {used[0]}")
+        scan_flops -= spares
         report = read_chain_report(arguments.chains) if arguments.chains else None
         print(f"netlist {arguments.netlist}: {len(instances)} instances, {scan_flops} scan flops, "
               f"{chained} on the traced chains ({time.time() - started:.0f} s)")
@@ -306,6 +329,8 @@ def main():
           f"{'mismatch':>8} {'unknown':>7}  result")
     failing = 0
     unchained = scan_flops - chained
+    if spares:
+        print(f"{spares} spare flops with every output open are left off the chains")
     for index in range(CHAINS):
         chain = traced[index]
         domain = report[index]["domain"] if report else "-"

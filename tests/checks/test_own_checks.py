@@ -347,3 +347,39 @@ def test_m7_free_fails_without_tracks(tmp_path):
     (tmp_path / "bare.def").write_text(re.sub(r"TRACKS X .*\n", "", M7_DEF.format(x=272, via=272)))
     result, results = run("m7_free.py", tmp_path / "bare.def", "--tech-lef", tmp_path / "tech.lef")
     assert results[0][3] == "FAIL"
+
+
+def spare_netlist(netlist, used):
+    """The scan netlist with one spare flop tied off, its output open or in use."""
+    output = "spare_q" if used else ""
+    spare = (f" SDFHx1_ASAP7_75t_L spare_c01_flop0 (.CLK(spare_c01_tie),\n    .D(spare_c01_tie),\n"
+             f"    .QN({output}),\n    .SE(spare_c01_tie),\n    .SI(spare_c01_tie));\n"
+             " TIELOx1_ASAP7_75t_L spare_c01_tie0 (.L(spare_c01_tie));\n")
+    if used:
+        spare += " INVx1_ASAP7_75t_L spare_load (.A(spare_q), .Y(spare_q_n));\n"
+    return netlist.replace("endmodule", spare + "endmodule")
+
+
+def test_scan_shift_leaves_an_open_spare_flop_off_the_chains(scan_case):
+    folder, netlist, _ = scan_case
+    (folder / "spare.v").write_text(spare_netlist(netlist, used=False))
+    result, results = run("scan_shift.py", folder / "spare.v", "--chains", folder / "chains.txt",
+                          "--spares", "spare_", "--out", folder / "spare", environment=simulator_environment())
+    assert verdicts(results) == {"scan_shift": "PASS"}, result.stdout
+    assert "1 spare flops with every output open" in result.stdout
+
+
+def test_scan_shift_fails_on_a_spare_flop_without_the_option(scan_case):
+    folder, netlist, _ = scan_case
+    (folder / "spare_plain.v").write_text(spare_netlist(netlist, used=False))
+    result, results = run("scan_shift.py", folder / "spare_plain.v", "--chains", folder / "chains.txt",
+                          "--out", folder / "spare_plain", environment=simulator_environment())
+    assert results[0][3] == "FAIL" and "1 scan flops are on no chain" in result.stdout
+
+
+def test_scan_shift_fails_on_a_spare_flop_in_use(scan_case):
+    folder, netlist, _ = scan_case
+    (folder / "spare_used.v").write_text(spare_netlist(netlist, used=True))
+    result, results = run("scan_shift.py", folder / "spare_used.v", "--chains", folder / "chains.txt",
+                          "--spares", "spare_", "--out", folder / "spare_used", environment=simulator_environment())
+    assert results[0][3] == "FAIL" and "1 spare flops drive a net" in result.stdout
