@@ -202,15 +202,15 @@ RELEASE_SUMS        := runs/release_1.2.sha256
 RELEASE_INPUTS      := runs/release_1.2_inputs.sha256
 
 # Every file that the four released revisions are built and judged from.
-# The scan shift own check and its make rule are left out, since they
-# gained the spare option, and the own checks of the released revisions
-# run again in make signoff.
+# The scan shift and SDC read own checks and their make rules are left
+# out, since they gained the spare option, and the own checks of the
+# released revisions run again in make signoff.
 RELEASED_PATHS      := rtl tb tests/cases tests/own tests/mutants design.json constraints flow \
                        eco/eco.mk eco/eco_save.tcl eco/eco_timing.tcl eco/round1.tcl grade compact \
                        'tools/*.mk' 'tools/*.tcl' 'tools/*.yaml' model scripts \
                        signoff/rmsc.toml signoff/rmsc_eco.toml signoff/rmsc_1100.toml \
                        signoff/rmsc_compact.toml signoff/rmsc.limits.toml signoff/rmsc_compact.limits.toml
-RELEASED_SKIP       := flow/own_checks.mk scripts/scan_shift.py
+RELEASED_SKIP       := flow/own_checks.mk scripts/scan_shift.py scripts/sdc_read_check.py
 
 OWN_ECO     = OWN_FLOW=$(ECO_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/own_checks_eco \
               OWN_REPORT=$(ECO_OUT)/reports/own_checks.txt

@@ -54,7 +54,7 @@ own-checks:
 	$(call own_check,views_sdc,$(OWN_PYTHON) scripts/sdc_read_check.py \
 	    $(foreach mode,func shift,$(foreach corner,slow typical fast,$(OWN_FLOW)/views/rmsc_$(mode)_$(corner).sdc)) \
 	    --netlist $(OWN_FLOW)/views/rmsc.v --spef $(OWN_FLOW)/views/rmsc.spef --reports $(OWN_FLOW)/reports \
-	    --work $(OWN_OUT)/views_sdc $(OWN_PERIOD:%=--period-ps %) \
+	    --work $(OWN_OUT)/views_sdc $(OWN_PERIOD:%=--period-ps %) --spares spare_ \
 	    --liberty slow "$(LIBERTY_FILES)" --liberty typical "$(TYPICAL_LIBERTY_FILES)" --liberty fast "$(FAST_LIBERTY_FILES)")
 	$(call own_check,views_liberty,$(OWN_PYTHON) scripts/liberty_check.py $(OWN_FLOW)/views \
 	    --netlist $(OWN_FLOW)/views/rmsc.v --spef $(OWN_FLOW)/views/rmsc.spef \

@@ -10,7 +10,7 @@ METAL_ROUTE_LAYERS := M2-M3
 
 metal: $(METAL_OUT)/reports/final_func_corners.txt $(METAL_OUT)/reports/final_shift_corners.txt \
        $(METAL_OUT)/6_final.gds $(METAL_OUT)/reports/routed_die.png $(METAL_OUT)/reports/masks.txt \
-       $(METAL_OUT)/1_synth.v metal-equivalence
+       $(METAL_OUT)/1_synth.v $(METAL_OUT)/reports/changed_paths.txt metal-equivalence
 
 # A step of the metal revision, logged in its own folder
 define metal_stage
@@ -57,13 +57,12 @@ $(addprefix $(METAL_OUT)/,$(SPARE_FILES)) &: $(STAMPS)/metal_finish.hash | $(COR
 
 # ---------------------------------------------------------------- revision 2 netlist
 # The synthesized netlist of the patched RTL is the sign-off's reference,
-# and the own checks read it beside the layout.
-$(REV2_OUT)/flow/1_synth.v: FORCE
+# and the own checks read it beside the layout. The synthesis runs in a
+# make of its own, whose BUILD is the copy's flow folder.
+$(METAL_OUT)/1_synth.v: FORCE
 	@$(MAKE) --no-print-directory rev2-synth
-
-$(METAL_OUT)/1_synth.v: $(REV2_OUT)/flow/1_synth.v
 	@mkdir -p $(METAL_OUT)
-	cp $< $@
+	@cmp -s $(REV2_OUT)/flow/1_synth.v $@ || cp $(REV2_OUT)/flow/1_synth.v $@
 
 $(METAL_OUT)/reports/masks.txt: $(SPARE_OUT)/6_final.def $(METAL_OUT)/6_final.def scripts/mask_diff.py
 	$(PYTHON) scripts/mask_diff.py $(SPARE_OUT)/6_final.def $(METAL_OUT)/6_final.def | tee $@
@@ -98,3 +97,10 @@ $(eval $(call view_rules,$(METAL_OUT),$(ECO_PERIOD_PS)))
 .PHONY: views-metal
 views:       views-metal
 views-metal: $(METAL_OUT)/views/rmsc.lef
+
+# ---------------------------------------------------------------- changed paths
+$(METAL_OUT)/reports/changed_paths.txt: $(METAL_OUT)/6_final.odb $(METAL_OUT)/6_final.spef metal/changed_paths.tcl \
+        | $(CORNER_FILES)
+	$(call metal_stage,$(METAL_OUT),metal_changed_paths,FLOW_OUT=$(METAL_OUT) FLOW_REPORTS=$(METAL_OUT)/reports \
+	    RMSC_CLK_PERIOD_PS=$(ECO_PERIOD_PS) BACKEND_CORNERS="slow fast" $(PNR_RUN) metal/changed_paths.tcl)
+	@cat $@

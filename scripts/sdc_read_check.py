@@ -62,6 +62,27 @@ def read_session(sdc, libraries, netlist, spef, top, sta, period=None):
     return slack, messages
 
 
+def spare_clocks(messages, prefix):
+    """Messages without an unclocked-pin warning whose pins are all spare flop clocks."""
+    if not prefix:
+        return messages, 0
+    kept = []
+    count = 0
+    index = 0
+    while index < len(messages):
+        found = re.match(r"Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.", messages[index])
+        if found:
+            total = int(found.group(1))
+            pins = messages[index + 1:index + 1 + total]
+            if len(pins) == total and all(pin.startswith(prefix) and pin.endswith("/CLK") for pin in pins):
+                count += total
+                index += 1 + total
+                continue
+        kept.append(messages[index])
+        index += 1
+    return kept, count
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read each hand-off SDC alone and compare its slack with the flow.")
     parser.add_argument("sdc", nargs="+", help="rmsc_<mode>_<corner>.sdc files")
@@ -77,6 +98,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the sessions' own files")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--spares", default="",
+                        help="name prefix of spare flops, whose tied-off clock pins may be the only unclocked ones")
     arguments = parser.parse_args()
 
     libraries = {corner: files.split() for corner, files in arguments.liberty}
@@ -110,6 +133,9 @@ def main():
     for (sdc, mode, corner), (slack, messages), (reference, _) in zip(cases, runs, references):
         key = f"{mode}_{corner}"
         print(f"{sdc}")
+        messages, spare_pins = spare_clocks(messages, arguments.spares)
+        if spare_pins:
+            print(f"  {spare_pins} unclocked register pins, every one the tied-off clock of a spare flop")
         for message in messages[:20]:
             print(f"  {message}")
         verdict = "PASS" if not messages else "FAIL"

@@ -302,3 +302,20 @@ def test_sdc_fails_on_slack_away_from_project_constraints(tmp_path):
     status, results, _ = sdc_check(tmp_path, SDC.replace("set_output_delay 100", "set_output_delay 105"))
     assert status == 1
     assert any(line.startswith("RESULT sdc_slack_func_slow ") and line.endswith(" FAIL") for line in results)
+
+
+def spare_clock_messages(pins):
+    return [f"Warning: There are {len(pins)} unclocked register/latch pins."] + pins
+
+
+def test_sdc_read_drops_only_spare_flop_clocks():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import sdc_read_check
+    spares = ["spare_b101_flop0/CLK", "spare_b102_flop0/CLK"]
+    kept, count = sdc_read_check.spare_clocks(spare_clock_messages(spares), "spare_")
+    assert kept == [] and count == 2
+    mixed = spares + ["u_regfile.rvalid_q$_DFF_P_/CLK"]
+    kept, count = sdc_read_check.spare_clocks(spare_clock_messages(mixed), "spare_")
+    assert len(kept) == 4 and count == 0
+    kept, count = sdc_read_check.spare_clocks(spare_clock_messages(spares), "")
+    assert len(kept) == 3 and count == 0
