@@ -32,3 +32,5 @@ s11,a1ba3f2,release run from clean checkout: base,96.3,0.0,5.2,0,0,102060,13265.
 s11-eco,a1ba3f2,release run from clean checkout: 1.0 GHz revision,54.6,0.0,7.5,0,0,102060,13279.1,97119,SIGNOFF PASS for rmsc_eco with 30 checks and the record check; DEF identical to release 1.1; own checks 30 of 30
 s11-grade,a1ba3f2,release run from clean checkout: 1.1 GHz grade,9.2,0.0,7.5,0,0,102060,13279.6,97119,SIGNOFF PASS for rmsc_1100 with 30 checks and the record check; DEF identical to release 1.1; own checks 30 of 30
 s11-compact,a1ba3f2,release run from clean checkout: compact derivative,63.4,0.0,8.2,0,0,76187,13155.8,97734,SIGNOFF PASS for rmsc_compact with 29 checks and the record check; die 78625 um2; DEF identical to run s10; own checks 33 of 33
+p01,cd55aa1,spare cells: tie nets routed with every other net held,43.9,0.0,9.1,0,0,102060,13366.1,97992,972 spares in 54 clusters on fill sites of the routed 1.0 GHz revision; 54 tie nets on M2 and M3 with 0 violations after 5 plans; timing equal to the revision's at every corner
+s12,cd55aa1,sign-off of the spare revision,54.6,0.0,7.5,0,0,102060,13372.8,98145,SIGNOFF PASS with 29 checks and --record; frozen from the 1.0 GHz revision with spare_* excepted; 972 cells added and 54 nets rerouted; IR 2.20%; power 126.1 mW

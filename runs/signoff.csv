@@ -69,3 +69,21 @@ rmsc_eco,synth_cells,86051
 rmsc_eco,timed_endpoints,67260
 rmsc_eco,touched_share,0.00155479
 rmsc_eco,wire_length_um,770444
+rmsc_spare,bench_latency_cycles,10324
+rmsc_spare,bench_passes,3
+rmsc_spare,bench_pixels_per_clock,0.996594
+rmsc_spare,cell_area_um2,13372.8
+rmsc_spare,core_area_um2,102060
+rmsc_spare,die_area_um2,104878
+rmsc_spare,excepted_endpoints,8
+rmsc_spare,exceptions,8
+rmsc_spare,hold_slack_ns,0.007485
+rmsc_spare,latency_slack_cycles,1
+rmsc_spare,max_delays_ns,3
+rmsc_spare,period_ns,1
+rmsc_spare,power_mw,126.128
+rmsc_spare,setup_slack_ns,0.054604
+rmsc_spare,synth_cells,86051
+rmsc_spare,timed_endpoints,67260
+rmsc_spare,touched_share,0.00990371
+rmsc_spare,wire_length_um,771012
