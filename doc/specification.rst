@@ -768,3 +768,66 @@ are filled again. The tie nets are routed on M2 and M3 in a session in
 which every other net is held as special wiring, and their wiring is then
 spliced into the layout. Because no other wire moves, the clock trees and
 the crossing window of the 1.0 GHz revision stay as they were.
+
+16. Register revision 2 on the metal layers
+===========================================
+
+The metal revision ``rmsc_metal`` is the spare revision with register
+revision 2 (*RMSC Remosaic Engine: Interface*, section 3.3) made on the
+metal and via layers alone. No cell is added, removed, moved or resized,
+and the base layers of the spare revision are kept. The released RTL,
+testbench and model stay as they are: the change is a set of patches in
+``eco/rev2`` that make applies to a copy under ``build/rev2``, which the
+second design file ``design_rev2.json`` names.
+
+16.1 Patch
+----------
+
+The patched RTL is synthesized by the base's own script, and the logic
+that differs is mapped by hand onto spares, with the nets to tap found in
+the routed netlist and each proved over its whole support by
+``scripts/metal_patch.py``. The patch takes eight spares of cluster
+``pass0n``, the nearest to the register file and the input stage, as
+listed below. It is kept as 36 pin moves in ``metal/patch.tsv``.
+
+============================  ==========  =============  ================================================
+Net                           Cell        Distance (um)  Function
+============================  ==========  =============  ================================================
+``eco_rev2_rdata8``           AND2        20.1           RDATA[8] cleared on an ID read
+``eco_rev2_rdata9``           XNOR2       22.1           RDATA[9] set on an ID read
+``eco_rev2_stripes_reset``    OAI21       15.7           reset or STRIPES clear, into stripes_q[7:1]
+``eco_rev2_stripes_reset_n``  inverter    20.0           its inverse, into stripes_q[7:1]
+``eco_rev2_stripes_count0``   OR2         19.7           stripes_q[0] counted from 0 while cleared
+``eco_rev2_height_13_14``     NAND2       7.9            HEIGHT[13] or HEIGHT[14]
+``eco_rev2_height_15_n``      NAND2       7.4            not (HEIGHT at least 4 and HEIGHT[15] low)
+``eco_rev2_height_ok``        NOR2        5.8            HEIGHT at least 4 and below 8,192
+============================  ==========  =============  ================================================
+
+Distances are Manhattan, from the spare to the centroid of the pins that
+it connects. The ID read, the STATUS write and HEIGHT enter through nets
+that the released netlist already holds, so the patch needs no new
+decoding.
+
+16.2 Wiring and masks
+---------------------
+
+The 22 nets whose pins change are routed again on M2 and M3, with M1 for
+pin access, in a session in which every other net is held as special
+wiring, and their wiring is spliced into the layout. All new wiring lies
+on M1 to M3. The router routes a changed net whole, so nine of these nets,
+six of which only gained a pin, lose the wires that they had on M4 and
+five the wires on M5. The masks change as follows.
+
+==================  =============  ================================================
+Masks               State          Reason
+==================  =============  ================================================
+base layers         kept           no cell changes
+M1, V1, M2, V2, M3  changed        new wiring of the 22 nets
+V3, M4              changed        old M4 wiring of 9 nets removed
+V4, M5              changed        old M5 wiring of 5 nets removed
+V5 to V8, M6 to M9  kept           no wire of the change reaches them
+==================  =============  ================================================
+
+``scripts/mask_diff.py`` compares the two routed layouts mask by mask. A
+router that kept the untouched wiring of the nets that only gain a pin
+would hold the change to M1 to M3 and V1 and V2 for those nets.
