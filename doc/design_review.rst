@@ -13,8 +13,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after a second reading of the plan.
 Each finding below is a failing case worked through the plan. Rows A1 to A5
 and B4 are findings on the implementation after the base was signed off, and
-rows G1 to G6 findings of the 1.1 GHz grade and rows C1 to C10 findings of
-the compact derivative, worked the same way. The table
+rows G1 to G6 findings of the 1.1 GHz grade, rows C1 to C11 findings of
+the compact derivative, and rows M1 to M5 findings of the plan for the
+spare and metal revisions, worked the same way. The table
 gives each finding's severity, the fix taken or the reason for none, and the
 test or run that covers it.
 
@@ -380,3 +381,58 @@ test or run that covers it.
        own checks of all four beside them. The release run took 188
        minutes, against 181 for three revisions in release 1.1.
      - run s11 on commit a1ba3f2
+   * - M1
+     - Register revision 2 written into the RTL and testbench in place, by
+       ``ifdef`` or edits, would make ``make signoff`` synthesize the four
+       released revisions from changed text, so that their checksums and
+       sign-offs no longer stand.
+     - high
+     - The RTL, testbench and model changes are patches in ``eco/rev2``
+       that make applies to a copy under ``build/rev2``, named by
+       ``design_rev2.json``. ``make signoff`` compares the released
+       revisions' 225 input files and routed DEFs with release 1.2.
+     - ``signoff lock`` in every run; the input and DEF comparison of
+       ``make signoff``, seen to fail once on a changed RTL file
+   * - M2
+     - Six whole sign-offs one after another and the builds would take
+       about 5.5 hours, past the six in which a release run must land.
+     - high
+     - ``make signoff`` rebuilds all six layouts, compares the released
+       inputs and DEFs, runs the own checks of all six and signs off the
+       spare and metal revisions whole. ``make signoff-all`` signs off all
+       six, for a change that touches the released inputs.
+     - Open: no release run of this target has been made yet, so its time
+       is not measured. Runs s12 and s13 took 46 and 45 minutes.
+   * - M3
+     - Every bench run reads ID and expects revision 0x01, and the
+       registers run writes STATUS with lane 1 strobed and expects STRIPES
+       unchanged, so every run fails on the changed RTL and the mutant
+       check cannot start.
+     - high
+     - The testbench patch changes exactly those expected values for
+       revision 2, and adds the run ``revision2`` with the three changes
+       and the collision of a clear with a counted stripe (interface,
+       section 5).
+     - all 20 runs of ``design_rev2.json`` passing in both simulators, and
+       the source-only checks of ``signoff/rmsc_metal.toml``; the patched
+       bench failing every run on the released RTL
+   * - M4
+     - Routing the patch or the spares' ties on the routed database moves
+       neighbours and clock trunks, so held masks change and the crossing
+       window of the 1.0 GHz revision moves with no delay cell left to
+       restore it.
+     - high
+     - ``eco/route_nets.tcl`` routes only the changed nets, in a session
+       from the DEF in which every other net is held as special wiring,
+       and the wiring is spliced back by ``scripts/def_splice.py``.
+     - frozen check of run s12 (logic, clock tree, placement) and
+       ``layers`` of run s13 (V5 to V8, M6 to M9); crossing slacks of the
+       views before and after (runs p01 and m01)
+   * - M5
+     - The source-only checks of a second design file add about seven
+       minutes to CI, past its aim of 20 minutes.
+     - medium
+     - CI runs the lock, design, bench, coverage and mutant checks of
+       ``design_rev2.json`` in the background beside the flow steps.
+     - CI time in the README
+

@@ -16,8 +16,14 @@ setup at 909 ps. The compact derivative (``rmsc_compact``) is the same
 frozen RTL at 1.0 GHz, floorplanned, placed, clocked and routed anew in a
 smaller die (specification, section 14, and run c01). Its outline and pin
 positions differ from those of the other three, while its pin order, pin
-edges, clocks and function are the same. The revisions run at the clock
-rates below.
+edges, clocks and function are the same. The spare revision
+(``rmsc_spare``) is the 1.0 GHz revision with 972 spare cells on former
+fill sites (specification, section 15, and run p01), with the same
+function, timing and views. The metal revision (``rmsc_metal``) is the
+spare revision with register revision 2 made on its metal and via layers
+(specification, section 16, and run m01). It reads REVISION 0x02 in ID and
+differs from the others only as section 3.3 of the interface states. The
+revisions run at the clock rates below.
 
 ==================  ===========  ==============  ===============
 Revision            ``clk``      ``axil_clk``    Sign-off run
@@ -26,6 +32,8 @@ Base                960 MHz      480 MHz         s04
 1.0 GHz             1.0 GHz      500 MHz         s05
 1.1 GHz grade       1.1 GHz      550 MHz         s08
 Compact             1.0 GHz      500 MHz         s10
+Spare               1.0 GHz      500 MHz         s12
+Metal               1.0 GHz      500 MHz         s13
 ==================  ===========  ==============  ===============
 
 The 1.1 GHz grade runs ``clk`` at 909 ps and ``axil_clk`` at 1,818 ps. The
@@ -33,7 +41,8 @@ compact derivative runs them at 1,000 ps and 2,000 ps, as the 1.0 GHz
 revision does. The outlines are given below.
 
 ==================  ========================  ========================
-Outline             Base, 1.0 GHz, 1.1 GHz    Compact
+Outline             Base, 1.0 GHz, 1.1 GHz,   Compact
+                    spare, metal
 ==================  ========================  ========================
 die                 382.320 x 274.320 um      330.912 x 237.600 um
 die area            104,878 um2               78,625 um2
@@ -123,6 +132,14 @@ and had no ECO round on its crossings. Its limit with ``clk`` late is
 therefore 19.3 ps, about half that of the 1.0 GHz revision, and the chip's
 clock trees must be balanced to it. Its scan shift mode gives the same
 crossing hold slacks as its functional mode in run s10.
+
+The spare and metal revisions keep every clock wire and every cell on a
+crossing of the 1.0 GHz revision, and their views give the same crossing
+slacks within 0.3 ps (runs p01 and m01). Their limits are those of the
+1.0 GHz revision, 40.5 ps with ``clk`` late and 59.5 ps with ``axil_clk``
+late. In the metal revision the setup from ``axil_clk`` to ``clk`` at SS
+falls from +137.0 to +109.4 ps through the new HEIGHT logic, which still
+leaves it above both limits.
 
 1.2 Clock pins
 --------------
