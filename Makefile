@@ -222,7 +222,8 @@ OWN_COMPACT = OWN_FLOW=$(COMPACT_OUT) OWN_PERIOD=1000 OWN_OUT=build/own_checks_c
 OWN_SPARE   = OWN_FLOW=$(SPARE_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/own_checks_spare \
               OWN_REPORT=$(SPARE_OUT)/reports/own_checks.txt
 OWN_METAL   = OWN_FLOW=$(METAL_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/own_checks_metal \
-              OWN_REPORT=$(METAL_OUT)/reports/own_checks.txt
+              OWN_REPORT=$(METAL_OUT)/reports/own_checks.txt \
+              OWN_RTL_REPLACE="$(addprefix $(REV2_OUT)/rtl/,rmsc_pkg.sv rmsc_regfile.sv rmsc_input_stage.sv)"
 
 define own_checks_all
 ( own=0; \

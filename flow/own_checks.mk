@@ -16,6 +16,9 @@ OWN_PERIOD  ?=
 # empty for the revisions that set the order themselves
 OWN_PIN_ORDER ?=
 
+# RTL files of a revision that stand in for the released ones
+OWN_RTL_REPLACE ?=
+
 # Utilization that the revision's floorplan starts at, for the report
 OWN_FLOORPLAN_PCT ?=
 
@@ -42,7 +45,7 @@ own-checks:
 	$(call own_check,scan_shift,$(OWN_PYTHON) scripts/scan_shift.py $(OWN_FLOW)/6_final.v \
 	    --chains $(OWN_FLOW)/reports/scan_chains.txt --spares spare_ --out $(OWN_OUT)/scan_shift)
 	$(call own_check,reset_unknowns,$(OWN_PYTHON) scripts/reset_unknowns.py rtl \
-	    $(OWN_FLOW)/1_synth.v $(OWN_FLOW)/6_final.v --out $(OWN_OUT)/reset)
+	    $(OWN_FLOW)/1_synth.v $(OWN_FLOW)/6_final.v $(addprefix --replace ,$(OWN_RTL_REPLACE)) --out $(OWN_OUT)/reset)
 	$(call own_check,slvt_share,$(OWN_PYTHON) scripts/slvt_share.py $(OWN_FLOW)/6_final.def)
 	$(call own_check,utilization,$(OWN_PYTHON) scripts/utilization.py $(OWN_FLOW)/4_place.def \
 	    $(OWN_FLOW)/6_final.def $(OWN_FLOORPLAN_PCT:%=--floorplan-pct %))
