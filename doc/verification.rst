@@ -65,6 +65,39 @@ lost its first line in the raw line buffer, because the last beat of the
 line issued a read that took priority over the line's only write. The fault
 was fixed in the raw window (commit b715ee3).
 
+1.1 Register revision 2
+-----------------------
+
+The metal revision implements register revision 2 (*RMSC Remosaic
+Engine: Interface*, section 3.3). Its testbench is the released one with
+the patch ``eco/rev2/tb.patch``, which make applies to a copy under
+``build/rev2``. The patch changes only the expected values that revision
+2 changes, the ID read in every run and the two STATUS writes of the
+registers run that carry WDATA[8] with lane 1 strobed, and adds the run
+``revision2``, whose checks are listed below.
+
+=======================  ================================================================
+Check                    Contents
+=======================  ================================================================
+ID                       reads 0x524D0203, also after a write of WDATA[8] to ID
+STRIPES kept             writes with WDATA[15:9], with WDATA[8] on lane 0 alone or on
+                         no lane, W before AW with lane 1 low, and WDATA[8] to ID,
+                         CONTROL and unmapped offsets leave a nonzero STRIPES alone
+STRIPES cleared          lane 1 alone, all lanes, a byte offset, W before AW, with an
+                         error flag set and with a stripe in flight
+collision                16 steps move a clear across the edge that counts a stripe;
+                         the clear at that edge must give STRIPES 1, twice
+HEIGHT                   8,192, 16,384, 32,768, 65,535, 8,196, 16,389 and 32,774 are
+                         rejected with ERR_SIZE and no output, each followed by a good
+                         stripe; 8,191 lines are taken
+=======================  ================================================================
+
+With ``design_rev2.json`` all ten runs pass in both simulators, 20 of 20.
+On the released RTL the patched testbench fails every run, each on the
+ID, and the run ``revision2`` on all three changes. The sign-off's
+bench, coverage and mutant checks of ``signoff/rmsc_metal.toml`` pass on
+the copy, with the same three surviving mutants as the released RTL.
+
 2. Model tests
 ==============
 
