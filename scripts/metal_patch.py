@@ -25,6 +25,8 @@ PREFIX = "eco_rev2_"
 INNER_BITS = 20
 MOST_BITS = 32
 PATTERNS = 4096
+LOW_LAYER = 3
+MOST_LAYER = 9
 
 # Spare kinds, with the master's pins in the order a gate lists its inputs
 KINDS = {
@@ -172,6 +174,30 @@ def read_spares(path):
         if len(words) >= 7 and not line.startswith("#") and words[1].endswith("_ASAP7_75t_L"):
             spares.append({"name": words[0], "master": words[1], "cluster": words[5], "kind": words[6]})
     return spares
+
+
+def read_wiring(path):
+    """Highest metal of each net's regular wiring, vias counted on both metals."""
+    highest = {}
+    inside = False
+    net = None
+    with open(path) as layout:
+        for line in layout:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            words = line.split()
+            if words[:1] == ["-"]:
+                net = plain(words[1].replace("\\", ""))
+                highest[net] = 0
+            for place, word in enumerate(words[:-1]):
+                if word in ("ROUTED", "FIXED", "COVER", "NEW") and re.fullmatch(r"M\d+", words[place + 1]):
+                    highest[net] = max(highest[net], int(words[place + 1][1:]))
+            for upper in re.findall(r"\bVIA\d(\d)\b", line):
+                highest[net] = max(highest[net], int(upper))
+    return highest
 
 
 # ===========================================================================
@@ -346,9 +372,12 @@ def truth_pattern(bit, width):
     return unit * (((1 << width) - 1) // ((1 << (2 * block)) - 1))
 
 
-def prove(netlist, net, function):
-    """Every value of the support, in chunks of 2^INNER_BITS."""
-    cells, free = netlist.cone([net])
+def prove(netlist, net, function, nets=None, expression=None):
+    """Every value of the support, in chunks of 2^INNER_BITS. With nets and
+    expression, the expression over those nets is proved instead of one net."""
+    nets = nets or [net]
+    expression = expression or (lambda v, m: v[net])
+    cells, free = netlist.cone(nets)
     variables = sorted(free | used_nets(function))
     if len(variables) > MOST_BITS:
         return False, f"support of {len(variables)} nets is too large to enumerate"
@@ -363,7 +392,7 @@ def prove(netlist, net, function):
         for bit, var in enumerate(outer):
             values[var] = mask if chunk >> bit & 1 else 0
         netlist.evaluate(cells, values, mask)
-        if values[net] != function(values, mask):
+        if expression(values, mask) != function(values, mask):
             return False, f"differs over {len(variables)} inputs"
     return True, f"equal over all 2^{len(variables)} values of {len(variables)} inputs"
 
@@ -454,16 +483,23 @@ class Registers:
         return m & ~self.reset(v, m) & ((accept & word) | (~accept & held))
 
     # ------------------------------------------------------------ write channel
-    def write_select_status(self, v, m):
+    def write_accept(self, v, m):
         address_ready = self.q(v, m, "u_regfile.awready_q")
         data_ready = self.q(v, m, "u_regfile.wready_q")
         response = self.q(v, m, "u_regfile.bvalid_q")
         address = (address_ready & v["s_axil_awvalid"]) | (~address_ready & ~response)
         data = (data_ready & v["s_axil_wvalid"]) | (~data_ready & ~response)
-        select = address & data & m
+        return address & data & m
+
+    def write_word(self, v, m, bit):
+        address_ready = self.q(v, m, "u_regfile.awready_q")
+        return (address_ready & v[f"s_axil_awaddr[{bit}]"]) | \
+            (~address_ready & self.q(v, m, f"u_regfile.held_word[{bit}]"))
+
+    def write_select_status(self, v, m):
+        select = self.write_accept(v, m)
         for bit in range(2, 12):
-            word = (address_ready & v[f"s_axil_awaddr[{bit}]"]) | \
-                (~address_ready & self.q(v, m, f"u_regfile.held_word[{bit}]"))
+            word = self.write_word(v, m, bit)
             select &= word if bit < 5 else ~word
         return select
 
@@ -673,6 +709,178 @@ class Plan:
         self.add("height_ok", "nor2", [upper, fits], loads, "HEIGHT at least 4 and below 8,192")
 
 
+class LowPlan(Plan):
+    """Revision 2 from nets whose wiring stays on M1 to M3.
+
+    A changed net is routed again from scratch, so a net with wiring above
+    M3 would change those masks as well. Every net that is tapped or loses a
+    pin is therefore taken from the low nets, and the STRIPES clear enters
+    at each counter bit instead of at the shared reset nets."""
+
+    def __init__(self, netlist, highest):
+        super().__init__(netlist)
+        self.highest = highest
+
+    def low(self, net):
+        return self.highest.get(net, MOST_LAYER + 1) <= LOW_LAYER
+
+    def find_low(self, label, function, bias, seed=1):
+        for net in search(self.netlist, function, bias, seed):
+            if self.low(net):
+                equal, how = prove(self.netlist, net, function)
+                if equal:
+                    self.note(label, net, how)
+                    return net
+        sys.exit(f"metal_patch: no net on M1 to M3 equals {label}")
+
+    def recover(self, label, flop, function, bias):
+        """A register bit as the XOR of two low nets next to its output."""
+        netlist = self.netlist
+        nearby = set()
+        for name, _ in netlist.loads[netlist.qn(flop)]:
+            if name and netlist.combinational(name):
+                nearby.update(netlist.outputs(name))
+                nearby.update(netlist.inputs(name))
+        nearby = sorted(net for net in nearby if self.low(net) and netlist.driver.get(net))
+        values, mask = signatures(netlist, bias, 1)
+        target = function(values, mask)
+        for place, first in enumerate(nearby):
+            for second in nearby[place + 1:]:
+                both = values[first] ^ values[second]
+                if both not in (target, mask ^ target):
+                    continue
+                kind = "xor2" if both == target else "xnor2"
+                expression = (lambda v, m, a=first, b=second: v[a] ^ v[b]) if kind == "xor2" else \
+                    (lambda v, m, a=first, b=second: m & ~(v[a] ^ v[b]))
+                equal, how = prove(netlist, None, function, [first, second], expression)
+                if equal:
+                    self.note(label, f"{first} {kind} {second}", how)
+                    return kind, [first, second]
+        sys.exit(f"metal_patch: {label} has no low copy and no pair of low nets that gives it")
+
+    # ------------------------------------------------------------ ID revision
+    def identity(self):
+        netlist, registers = self.netlist, self.registers
+        bias = read_bias()
+        high = self.find_low("ARADDR[11:5] zero", lambda v, m: m & ~registers.any(
+            v, [f"s_axil_araddr[{bit}]" for bit in range(5, 12)]), bias)
+        low = self.find_low("ARADDR[4:2] zero", lambda v, m: m & ~registers.any(
+            v, [f"s_axil_araddr[{bit}]" for bit in range(2, 5)]), bias)
+        idle = self.find_low("no read accepted", lambda v, m: m & ~registers.read_accept(v, m), bias)
+        running = self.find_low("no reset", lambda v, m: m & ~registers.reset(v, m), {})
+        for bit in (8, 9):
+            flop = f"u_regfile.rdata_q[{bit}]"
+            self.proved(f"next {flop}", netlist.d(flop), lambda v, m, bit=bit: registers.rdata_next(v, m, bit, 1))
+
+        address_n = self.add("id_address_n", "nand2", [high, low], [], "no ID address")
+        accepted = self.add("id_accept", "nor2", [address_n, idle], [], "ID address read accepted")
+        read_n = self.add("id_read_n", "nand2", [accepted, running], [], "no ID read accepted out of reset")
+        for bit, kind, meaning in ((8, "and2", "RDATA[8] cleared on an ID read"),
+                                   (9, "xnor2", "RDATA[9] set on an ID read")):
+            flop = f"u_regfile.rdata_q[{bit}]"
+            self.add(f"rdata{bit}", kind, [netlist.d(flop), read_n],
+                     [(instance_of(netlist, flop), "D")], meaning)
+
+    # ------------------------------------------------------------ STRIPES clear
+    def stripes(self):
+        netlist, registers = self.netlist, self.registers
+        bias = write_bias(netlist)
+        accepted = self.find_low("write accepted", registers.write_accept, bias)
+        high = self.find_low("AWADDR[11:5] zero", lambda v, m: m & ~self.words(v, m, range(5, 12)), bias)
+        word_4 = self.find_low("AWADDR[4] set", lambda v, m: registers.write_word(v, m, 4), bias)
+        word_3_2 = self.find_low("AWADDR[3:2] set", lambda v, m: registers.write_word(v, m, 2) &
+                                 registers.write_word(v, m, 3), bias)
+        data_n = self.find_low("no WDATA[8] with WSTRB[1] out of reset", lambda v, m: m & ~(
+            registers.write_bit_8(v, m) & ~registers.reset(v, m)), bias)
+
+        low_write_n = self.add("stripes_write_n", "nand2", [accepted, high], [],
+                               "no write accepted below address 0x20")
+        cleared_low = self.add("stripes_write_8", "nor2", [low_write_n, data_n], [],
+                               "write below 0x20 with WDATA[8] and WSTRB[1], out of reset")
+        status = self.add("stripes_status", "and2", [word_4, word_3_2], [], "AWADDR[4:2] selects STATUS")
+        keep = self.add("stripes_keep", "nand2", [cleared_low, status], [], "no STRIPES clear")
+
+        values, mask = signatures(netlist, {}, 2)
+        reset = registers.reset(values, mask)
+        targets = {(instance_of(netlist, f"u_regfile.stripes_q[{bit}]"), "D") for bit in range(8)}
+        clear = None
+        for bit in range(1, 8):
+            flop = f"u_regfile.stripes_q[{bit}]"
+            if self.low(netlist.d(flop)):
+                self.add(f"stripes_bit{bit}", "and2", [netlist.d(flop), keep],
+                         [(instance_of(netlist, flop), "D")], f"stripes_q[{bit}] cleared")
+                continue
+            # The D net runs above M3, so the clear enters at an input of the
+            # gate behind it that alone forces the next value to 0.
+            name = logic_driver(netlist, netlist.d(flop))
+            if not all(netlist.fanout_ends(net) <= targets for net in netlist.outputs(name)):
+                sys.exit(f"metal_patch: {name} drives more than the stripe counter")
+            pin, level = self.forcing_pin(name, values, reset)
+            net = netlist.instances[name][1][pin]
+            if level == 0:
+                self.add(f"stripes_bit{bit}", "and2", [net, keep], [(name, pin)], f"stripes_q[{bit}] cleared")
+            else:
+                if clear is None:
+                    clear = self.add("stripes_clear", "inv", [keep], [], "STRIPES clear")
+                self.add(f"stripes_bit{bit}", "or2", [net, clear], [(name, pin)], f"stripes_q[{bit}] cleared")
+
+        count = netlist.qn("u_regfile.stripes_q[0]")
+        increment = [(name, pin) for name, pin in netlist.loads[count]
+                     if name and netlist.combinational(name)
+                     and all(netlist.fanout_ends(net) <= targets for net in netlist.outputs(name))]
+        if not increment or not self.low(count):
+            sys.exit("metal_patch: no increment input of stripes_q[0] on a low net")
+        self.add("stripes_count0", "ao22", [cleared_low, status, count, count], increment,
+                 "stripes_q[0] seen as 0 by the increment while cleared")
+
+    def words(self, v, m, bits):
+        value = 0
+        for bit in bits:
+            value |= self.registers.write_word(v, m, bit)
+        return value
+
+    def forcing_pin(self, name, values, reset):
+        """A low input other than the reset that forces the output to 0."""
+        netlist = self.netlist
+        master, pins = netlist.instances[name]
+        cell = netlist.cells[master]
+        inputs = [pin for pin in cell["inputs"] if pin in pins]
+        output = next(pin for pin in cell["outputs"] if pin in pins)
+        function = compile_function(cell["outputs"][output])
+        width = 1 << len(inputs)
+        mask = (1 << width) - 1
+        table = {pin: truth_pattern(bit, width) for bit, pin in enumerate(inputs)}
+        result = function(table, mask)
+        for pin in inputs:
+            net = pins[pin]
+            if values.get(net) in (reset, mask ^ reset) or not self.low(net):
+                continue
+            for level in (0, 1):
+                chosen = table[pin] if level else mask & ~table[pin]
+                if result & chosen == 0:
+                    return pin, level
+        sys.exit(f"metal_patch: {name} has no low input that clears it")
+
+    # ------------------------------------------------------------ height limit
+    def height(self):
+        netlist, registers = self.netlist, self.registers
+        bias = size_bias(netlist)
+        least = self.find_low("HEIGHT at least 4", registers.height_at_least_4, bias)
+        loads = list(netlist.loads[least])
+        if not loads or any(not name for name, _ in loads):
+            sys.exit("metal_patch: the HEIGHT check has no loads to move")
+        bit_13 = self.find_low("HEIGHT[13]", lambda v, m: registers.q(v, m, "u_regfile.height_q[13]"), bias)
+        clear_n = []
+        for bit in (14, 15):
+            flop = f"u_regfile.height_q[{bit}]"
+            kind, pair = self.recover(f"HEIGHT[{bit}] low", flop,
+                                      lambda v, m, flop=flop: m & ~registers.q(v, m, flop), bias)
+            clear_n.append(self.add(f"height_{bit}_n", kind, pair, [], f"HEIGHT[{bit}] low"))
+        upper = self.add("height_14_15", "nand2", clear_n, [], "HEIGHT[14] or HEIGHT[15]")
+        fits = self.add("height_fits", "nor2", [upper, bit_13], [], "HEIGHT below 8,192")
+        self.add("height_ok", "and2", [fits, least], loads, "HEIGHT at least 4 and below 8,192")
+
+
 # ===========================================================================
 # Spare choice
 # ===========================================================================
@@ -715,10 +923,12 @@ def choose_spares(plan, spares, centers, pins):
     chosen = {}
     pending = list(plan.gates)
     while pending:
+        # One gate at a time in plan order, so that the gates planned first
+        # take the nearest spares of their kind.
         ready = [gate for gate in pending if all(user["label"] in chosen for user in consumers[gate["label"]])]
         if not ready:
             sys.exit("metal_patch: the new gates form a loop")
-        for gate in ready:
+        for gate in ready[:1]:
             pending.remove(gate)
             anchor = [centers[name] for name, _ in gate["loads"]]
             anchor += [chosen[user["label"]]["center"] for user in consumers[gate["label"]]]
@@ -767,6 +977,17 @@ def read_patch(path):
             sys.exit(f"metal_patch: not a connect edit: {line}")
         edits.append(tuple(words[1:]))
     return edits
+
+
+def changed_nets(netlist, edits):
+    """Nets that gain or lose a pin, which the router wires again."""
+    changed = set()
+    for name, pin, net in edits:
+        changed.add(net)
+        old = netlist.instances[name][1].get(pin)
+        if old:
+            changed.add(old)
+    return sorted(changed)
 
 
 def patched_model(netlist, edits):
@@ -853,11 +1074,11 @@ def check(netlist, edits, size_nets):
 # Output
 # ===========================================================================
 
-def write_patch(path, gates, edits, findings, results, sources):
+def write_patch(path, gates, edits, findings, results, sources, command, wiring):
     lines = [
         "# metal/patch.tsv: spare rewiring of register revision 2",
         "# Generated by scripts/metal_patch.py, not edited by hand. Regenerate with",
-        "#   python3 scripts/metal_patch.py",
+        f"#   {command}",
         f"# from {', '.join(sources)}.",
         "# Each line: connect, instance, pin, net. The pin leaves its net and joins the",
         "# named net, which is created when it does not exist.",
@@ -875,6 +1096,13 @@ def write_patch(path, gates, edits, findings, results, sources):
     lines.append("# Checks of the patched netlist")
     for label, equal, how in results:
         lines.append(f"#   {'pass' if equal else 'FAIL'}  {label} ({how})")
+    if wiring:
+        lines.append("#")
+        lines.append("# Changed nets by the highest metal of their wiring before the patch")
+        for layer in sorted({layer for _, layer in wiring}):
+            names = [net for net, used in wiring if used == layer]
+            label = f"M{layer}" if layer else "new"
+            lines.append(f"#   {label:<4} {len(names):3d}  {' '.join(names)}")
     for gate in gates:
         lines.append("")
         lines.append(f"# {gate['output']}: {gate['meaning']}")
@@ -891,6 +1119,8 @@ def main():
     parser.add_argument("--spares", default=SPARES)
     parser.add_argument("--liberty", default=LIBERTY, help="glob of the Liberty files")
     parser.add_argument("--out", default=PATCH)
+    parser.add_argument("--low-nets", action="store_true",
+                        help="tap and move pins only on nets wired on M1 to M3")
     parser.add_argument("--apply", nargs=2, metavar=("NETLIST", "OUT"),
                         help="apply the patch (--out) to NETLIST and write OUT")
     args = parser.parse_args()
@@ -908,10 +1138,20 @@ def main():
     cells = read_liberty(libraries)
     netlist = Netlist(*read_netlist(args.netlist), cells)
 
-    plan = Plan(netlist)
-    plan.identity()
-    plan.stripes()
-    plan.height()
+    # The height logic is planned first, so it takes the nearest spares
+    # for the 1 GHz paths of the input stage.
+    highest = {}
+    if args.low_nets:
+        highest = read_wiring(args.layout)
+        plan = LowPlan(netlist, highest)
+        plan.height()
+        plan.identity()
+        plan.stripes()
+    else:
+        plan = Plan(netlist)
+        plan.identity()
+        plan.stripes()
+        plan.height()
 
     registers = plan.registers
     size_nets = []
@@ -930,8 +1170,16 @@ def main():
     edits = edits_of(gates)
     results = check(netlist, edits, size_nets)
 
+    wiring = []
+    if args.low_nets:
+        wiring = [(net, highest.get(net, 0)) for net in changed_nets(netlist, edits)]
+        high = [net for net, layer in wiring if layer > LOW_LAYER]
+        results.append((f"changed nets wired on M1 to M{LOW_LAYER} only", not high,
+                        f"{len(wiring)} nets, {len(high)} above" + (f": {' '.join(high)}" if high else "")))
+
     sources = [args.netlist, args.layout, args.spares]
-    write_patch(args.out, gates, edits, plan.findings, results, sources)
+    command = "python3 scripts/metal_patch.py" + (" --low-nets" if args.low_nets else "")
+    write_patch(args.out, gates, edits, plan.findings, results, sources, command, wiring)
     for label, net, how in plan.findings:
         print(f"found {net}: {label}, {how}")
     for gate in gates:
