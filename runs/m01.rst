@@ -116,12 +116,40 @@ nine existing nets lose the wires that they had on M4, five of them also
 those on M5, and those four masks change by removal alone. Six of the
 nine only gained a pin (three HEIGHT bits, the ID read, the STATUS write
 and the bit 8 write term), and three lost pins (the reset copies at the
-STRIPES logic). A patch or a router that left those nets' wiring in place
-would change five masks (M1, V1, M2, V2, M3) instead of nine.
+STRIPES logic).
+
+A second patch was built to keep those four masks (``scripts/metal_patch.py
+--low-nets``). It taps and moves pins only on nets wired on M1 to M3,
+recovering HEIGHT[14] and HEIGHT[15] from the input stage's decrement
+chain, the ID read from the read address and accept nets, and the STRIPES
+clear at each counter bit instead of at the reset copies. It was proved
+equal to the revision 2 synthesis and routed clean on M2 and M3 with 23
+spares, 82 pin moves and 57 nets. Only cluster ``pass0n`` lies within
+40 um of the logic, so 11 of its gates stand 62 to 133 um away, and the
+layout failed as follows.
+
+==========================  ==================  ==================
+Figure                      Eight-gate patch    Low-net patch
+==========================  ==================  ==================
+spares, pin moves, nets     8, 36, 22           23, 82, 57
+changed masks               9 (M1 to M5)        5 (M1 to M3)
+setup WNS at SS             +43.9 ps            -1,153.7 ps
+failing endpoints           0                   137
+slew and load violations    0                   44
+==========================  ==================  ==================
+
+Its worst path runs from ``s_axil_wstrb[1]`` through spares of clusters
+``b305``, ``pass0n`` and ``b307`` into ``stripes_q[7]``, with a NOR2xp33
+driving about 100 um of M2 and M3 in 367 ps. Buffering those wires would
+take spares that the plan does not hold near the register file, so the
+eight-gate patch was kept and ``metal/patch.tsv`` is the generator's
+default output.
 
 5. Not checked
 ==============
 
-The mask count was not brought below nine. The DRC deck of the sign-off
+The mask count was not brought below nine, for the reason above. The low-net
+patch was timed only by the flow's final timing of its layout (in
+``build/metal_low``), not by the sign-off. The DRC deck of the sign-off
 draws its own windows, so the rewired area around cluster ``pass0n`` is
 judged only where a drawn window falls on it.
