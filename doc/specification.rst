@@ -829,5 +829,7 @@ V5 to V8, M6 to M9  kept           no wire of the change reaches them
 ==================  =============  ================================================
 
 ``scripts/mask_diff.py`` compares the two routed layouts mask by mask. A
-router that kept the untouched wiring of the nets that only gain a pin
-would hold the change to M1 to M3 and V1 and V2 for those nets.
+patch that touches only nets wired on M1 to M3 keeps V3 to M5 as well, but
+it needs 23 spares, 11 of them 62 to 133 um from their logic, and misses
+setup by 1,154 ps at SS (run m01). The eight-gate patch is therefore the
+one made.
