@@ -69,6 +69,23 @@ rmsc_eco,synth_cells,86051
 rmsc_eco,timed_endpoints,67260
 rmsc_eco,touched_share,0.00155479
 rmsc_eco,wire_length_um,770444
+rmsc_metal,bench_latency_cycles,10324
+rmsc_metal,bench_passes,3
+rmsc_metal,bench_pixels_per_clock,0.996594
+rmsc_metal,cell_area_um2,13372.8
+rmsc_metal,core_area_um2,102060
+rmsc_metal,die_area_um2,104878
+rmsc_metal,excepted_endpoints,8
+rmsc_metal,exceptions,8
+rmsc_metal,hold_slack_ns,0.007485
+rmsc_metal,latency_slack_cycles,1
+rmsc_metal,max_delays_ns,3
+rmsc_metal,period_ns,1
+rmsc_metal,power_mw,126.128
+rmsc_metal,setup_slack_ns,0.054604
+rmsc_metal,synth_cells,85793
+rmsc_metal,timed_endpoints,67260
+rmsc_metal,wire_length_um,771314
 rmsc_spare,bench_latency_cycles,10324
 rmsc_spare,bench_passes,3
 rmsc_spare,bench_pixels_per_clock,0.996594
