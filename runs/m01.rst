@@ -145,7 +145,14 @@ take spares that the plan does not hold near the register file, so the
 eight-gate patch was kept and ``metal/patch.tsv`` is the generator's
 default output.
 
-5. Not checked
+5. Picture
+==========
+
+``m01_routed.png`` shows the routed metal revision. The patch's wires are
+a few tens of microns long, next to cluster ``pass0n``, and do not show
+at this scale.
+
+6. Not checked
 ==============
 
 The mask count was not brought below nine, for the reason above. The low-net
