@@ -656,3 +656,10 @@ integrated clock gates, one more than the base, because the layout tool
 also cloned the gate of pass 0. They gate the same flops as the five gates
 of the base. The count of unconstrained endpoints was not taken on the
 derivative's views.
+
+The spare and metal revisions hold 54 spare scan flops whose clock, data,
+scan and enable pins are tied low and whose outputs are open. A timing
+session on their views therefore warns of 54 unclocked register pins, all
+of them ``spare_*_flop0/CLK``. The warning can be waived by that name, and
+the project's own SDC check does so only where every pin in it is such a
+clock. The spares are not on any scan chain.
