@@ -9,7 +9,10 @@ ASAP7 with 16 SRAM macros, at 960 MHz for the base revision, at 1.0 GHz
 for a second revision made by a timing ECO on the routed base, and at
 1.1 GHz for a speed grade made by one more ECO round on the 1.0 GHz
 revision. A compact derivative lays out the same RTL at 1.0 GHz anew in a
-die of 78,625 um2, 25% smaller, for the ISP's next floorplan.
+die of 78,625 um2, 25% smaller, for the ISP's next floorplan. A spare
+revision adds 972 spare cells to the routed 1.0 GHz revision, and a metal
+revision makes the firmware's register revision 2 on its metal and via
+layers alone, with eight of those spares.
 
 ![Routed layout of the base, run r03: 16 macros in a north and a south row, logic band between](runs/r03_routed.png)
 
@@ -50,6 +53,22 @@ revisions again with the same figures as s04, s05, s08 and s10.
 | Mutants | 26 of 30 and 14 of 20 in control | 96.7% of all, 90% in control (s04, s06) | same | same (s08) | same (s10) |
 | Sign-off | SIGNOFF PASS at every revision, same limits | SIGNOFF PASS, 29 checks with the record (s06) | SIGNOFF PASS, 30 checks with the record and the frozen check (s06), and 29 with `--record` (s07) | SIGNOFF PASS, 29 checks with `--record` (s08), and 30 with the record and the frozen check (s09) | SIGNOFF PASS, 28 checks with `--record` (s10), and 29 with the record (s11) |
 
+The spare and metal revisions keep the 1.0 GHz revision's outline, pins,
+clock trees and limits. Their figures follow, the sign-off's unless the
+run is p01 or m01.
+
+| Target | Specification | Spare revision, 1.0 GHz | Metal revision, 1.0 GHz |
+|---|---|---|---|
+| Function | register revision 1, or 2 for the metal change (interface, section 3.3) | revision 1, the frozen RTL (s12) | revision 2, proved equal to its synthesis, which is proved equal to the patched RTL (m01, s13) |
+| Core clock and hold | as above | setup +54.6 ps at SS, hold +7.5 ps at FF (s12) | setup +54.6 ps at SS, hold +7.5 ps at FF (s13); the patch's own paths +109.3 ps setup at SS and +59.5 ps hold at FF (m01) |
+| Spares | about 1% of instances in clusters on a regular grid, LVT | 972 spares, 1.00% of 97,119 logic cells, 54 clusters of 18, farthest logic cell 53.9 um from a spare of each kind (p01) | 8 used, 964 left |
+| Changes from the start layout | spares only, then metal and vias only | 972 cells added, 54 nets routed, nothing moved (s12) | 36 pin moves, 22 nets routed, masks M1 to M5 and V1 to V4 changed, base layers, V5 to V8 and M6 to M9 kept (m01) |
+| Crossing window | as the 1.0 GHz revision | unchanged (p01) | within 0.3 ps (m01) |
+| IR drop, power | 2.5% per rail; reported | 2.20%, 126.1 mW (s12) | 2.20%, 126.1 mW (s13) |
+| SLVT share | 28% at most | 17.47% (own checks) | 17.47% (own checks) |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 in control | same RTL and bench (s12) | 99.8% lines, 99.4% branches, 96.7% and 90% of mutants on the patched RTL and bench (s13) |
+| Sign-off | SIGNOFF PASS with `--record` | SIGNOFF PASS, 29 checks (s12) | SIGNOFF PASS, 29 checks (s13) |
+
 The runs were made on these commits.
 
 | Run | Commit | Run | Commit |
@@ -61,6 +80,8 @@ The runs were made on these commits.
 | e01 | d10a7cd | own checks of the grade | cf9981c |
 | s09 | cf9981c (release 1.1 is 514461b, whose grade scripts differ only in comments and report precision) | c01, s10 | 6920e04 |
 | own checks of the compact derivative | 36ce688 | s11 | a1ba3f2 (release 1.2) |
+| p01, s12 | cd55aa1 | m01, s13 | 088ef76 |
+| m01, low-net variant | 940c0a8 | own checks of the spare and metal revisions | 8e08ade |
 
 The ECO rounds of the 1.0 GHz revision and of the grade are given below.
 Each line's figures are the sign-off's, with the touched count of its
@@ -84,8 +105,21 @@ the last line, which is the sign-off's.
 
 ## Status
 
-All four revisions are signed off under the same locked limits, with
-`signoff/pending` empty. The compact derivative reached its slot of
+All six revisions are signed off under the same locked limits, with
+`signoff/pending` empty. The spare revision (run p01) holds 972 LVT spares
+in 54 clusters on former fill sites of the routed 1.0 GHz revision, with
+no other cell or wire changed; its whole sign-off with `--record` (run
+s12) ended in SIGNOFF PASS with 29 checks. The metal revision (run m01)
+makes register revision 2 with eight of those spares and 36 pin moves on
+the metal and via layers alone, proved equal to the patched RTL through
+its synthesis; its whole sign-off with `--record` on the second design
+file (run s13) ended in SIGNOFF PASS with 29 checks. The released RTL,
+testbench and model are unchanged, and the change lives in patches in
+`eco/rev2`. The project's own checks pass on both layouts (30 of 30).
+
+RELEASE13_STATUS
+
+The compact derivative reached its slot of
 80,000 um2 at 1.0 GHz in its first attempt (run c01): its whole sign-off
 with `--record` (run s10) ended in SIGNOFF PASS with 28 checks, and the
 project's own checks, with the released pin order, pass on its layout
@@ -111,6 +145,11 @@ release 1.0 is commit 1e44364.
 
 Closed:
 
+- the spare revision and the metal revision of register revision 2, with
+  their proofs, pictures and mask comparison (runs p01, s12, m01, s13)
+- the patches of register revision 2 for the RTL, testbench and model, the
+  second design file, and CI's source-only checks of it
+
 - the specification, interface and review table, and the reference model
 - the RTL with three passes and 16 macros, frozen at commit b715ee3
 - the testbench, whose nine runs pass in both simulators
@@ -123,6 +162,21 @@ Closed:
 - the integration notes and CI
 
 Open and known limits:
+
+- The metal change alters nine masks, M1 to M5 and V1 to V4. Its new
+  wiring lies on M1 to M3, but the router routes a changed net whole, so
+  the old M4 and M5 wiring of nine existing nets is removed. A patch on
+  nets wired only on M1 to M3 would keep V3 to M5, but it needs 23 spares
+  up to 133 um away and missed setup by 1,154 ps at SS (run m01).
+- The spare plan's rule for reachable pins was tuned on this layout, and
+  the router proves a spare's pins reachable only for the pins it routes.
+  The farthest logic cell is about 54 um from a spare of each kind, at the
+  ends of the macro channels (specification, section 15.2).
+- The 54 spare flops are registers with tied-off clock pins, so a timing
+  session on the spare and metal views warns of 54 unclocked register
+  pins, all of them spare clocks (integration notes, section 9).
+- The sign-off's DRC windows of the spare and metal revisions do not
+  cover every cluster (runs s12 and s13).
 
 - The 1.0 GHz revision needed no timing fix. The routed base fails no
   endpoint at 1.0 GHz in the sign-off's timing (run e00). Its one round
@@ -171,14 +225,18 @@ Open and known limits:
   estimate.
 - In a plain OpenSTA session the shift constraints leave the gated flops
   untimed (integration notes, section 9).
-- CI (`bash .ci/run`) took 14 min 48 s on a clean clone of commit 2dae4f0
-  with an empty home folder, the derivative's placement and early
-  sign-off included. On a clean clone of commit a1ba3f2 it passed in
-  20 min 31 s at a thread count of 4, beside the first 30 minutes of run
-  s11 at 8 threads.
-- `make signoff` runs the four whole sign-offs one after another, because
-  one peaks at about 25 GB and two side by side exceeded the machine's
-  47 GB; the release run took 188 minutes (run s11).
+- CI (`bash .ci/run`) passed in 20 min 49 s on a clean clone of commit
+  c5c7b05 with an empty home folder, at a thread count of 4 and beside the
+  builds of the release run s14 at 8 threads. The source-only checks of
+  register revision 2 (lock, design, bench, coverage and mutants on
+  `design_rev2.json`, 6 minutes) run beside the flow steps. It took
+  14 min 48 s alone on commit 2dae4f0, before the derivative's and the
+  second design file's checks were added.
+- Whole sign-offs run one after another, because one peaks at about 25 GB
+  and two side by side exceeded the machine's 47 GB. `make signoff` signs
+  off the spare and metal revisions and compares the four released ones
+  with release 1.2. `make signoff-all` signs off all six, for about five
+  hours.
 
 ## Repository
 
@@ -193,8 +251,11 @@ Open and known limits:
 | `eco/` | timing ECO rounds of the 1.0 GHz revision |
 | `grade/` | timing ECO rounds of the 1.1 GHz grade |
 | `compact/` | settings, floorplan, pin script and pin order of the compact derivative |
+| `spare/` | spare mix, cluster grid, insertion and picture of the spare revision |
+| `metal/` | metal patch of register revision 2 (generated by `scripts/metal_patch.py`) and its stages |
+| `eco/rev2/` | RTL, testbench and model patches of register revision 2, applied to a copy under `build/rev2` |
 | `tools/` | tool-specific scripts and make includes, with the tool versions |
-| `signoff/` | sign-off configurations of the four revisions, locked limits and open items |
+| `signoff/` | sign-off configurations of the six revisions, locked limits and open items |
 | `doc/` | specification, interface, microarchitecture, review, verification, integration notes, release |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -216,13 +277,20 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make grade` | the 1.1 GHz grade from the 1.0 GHz revision into `build/grade`, each round proved equal to the RTL |
 | `make grade-start` | the 1.0 GHz revision timed at 909 ps, with its failing endpoints sorted into classes |
 | `make compact` | the compact derivative from the base's synthesized netlist to GDS and its routed picture, in `build/compact` (`make compact-place` through placement, `make compact-congestion` the clock trees and the congestion maps) |
-| `make views` | hand-off views of the four revisions in `build/flow/views`, `build/eco/views`, `build/grade/views` and `build/compact/views` |
+| `make spare` | the spare revision from the routed 1.0 GHz revision into `build/spare` (`make spare-plan` the plan and its figures alone) |
+| `make metal` | register revision 2 on the spare revision's metal layers into `build/metal`, with its proof, the mask comparison and the paths through the patch |
+| `make rev2-sources`, `make rev2-synth`, `make rev2-bench` | the patched copy of the RTL, testbench and model under `build/rev2`, its synthesis, and its bench runs through `design_rev2.json` |
+| `make views` | hand-off views of the six revisions in `build/flow/views`, `build/eco/views`, `build/grade/views`, `build/compact/views`, `build/spare/views` and `build/metal/views` |
 | `make crossing-slacks` | worst slacks between `clk` and `axil_clk` from a revision's views (`CROSSING_FLOW`, default the grade) |
-| `make own-checks` | the project's own checks on the base (`OWN_FLOW=build/eco OWN_PERIOD=1000` for the 1.0 GHz revision, `OWN_FLOW=build/grade OWN_PERIOD=909` for the grade, and `OWN_FLOW=build/compact OWN_PERIOD=1000 OWN_PIN_ORDER=compact/pin_order.txt OWN_FLOORPLAN_PCT=67` for the derivative) |
-| `make signoff` | the four revisions from a clean checkout to GDS and views, their whole sign-offs one after another, the own checks of each beside them, and the checksums of the routed DEFs, the three released ones against release 1.1 (`runs/release_1.1.sha256`) |
+| `make own-checks` | the project's own checks on the base (`OWN_FLOW=build/eco OWN_PERIOD=1000` for the 1.0 GHz revision, `OWN_FLOW=build/grade OWN_PERIOD=909` for the grade, `OWN_FLOW=build/compact OWN_PERIOD=1000 OWN_PIN_ORDER=compact/pin_order.txt OWN_FLOORPLAN_PCT=67` for the derivative, `OWN_FLOW=build/spare OWN_PERIOD=1000` for the spare revision, and for the metal revision the settings `OWN_METAL` of the Makefile) |
+| `make signoff` | the six revisions from a clean checkout to GDS and views, the own checks of all six, the whole sign-offs of the spare and metal revisions one after the other, and the comparison of the four released revisions' 225 input files and routed DEFs with release 1.2 (`runs/release_1.2_inputs.sha256`, `runs/release_1.2.sha256`) |
+| `make signoff-all` | as `make signoff`, with all six whole sign-offs, for a change that touches the released inputs |
+| `make release-inputs` | writes the checksums of the released inputs from the release 1.2 commit |
 | `make bench` | every testbench run in both simulators |
-| `make ci` | the CI set: sign-off design, bench, coverage and mutant checks, model and check tests, the flow through global placement with its equivalence proof, the early sign-off and the floorplan target check, and the same early sign-off and target check on the compact derivative's placement |
+| `make ci` | the CI set: sign-off design, bench, coverage and mutant checks, model and check tests, the flow through global placement with its equivalence proof, the early sign-off and the floorplan target check, the same early sign-off and target check on the compact derivative's placement, and beside them the source-only checks of register revision 2 |
 | `bash .ci/run` | installs what CI needs, then runs `make ci` |
 
-`build/` may be a link to a folder outside the checkout. Test vectors are
+The flow runs at the default `THREADS=8`. The stages' content stamps
+record the thread count, so a call with another count rebuilds the
+layouts from synthesis on. `build/` may be a link to a folder outside the checkout. Test vectors are
 made by `python3 tests/cases/generate.py` from the model and are committed.
