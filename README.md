@@ -117,8 +117,6 @@ file (run s13) ended in SIGNOFF PASS with 29 checks. The released RTL,
 testbench and model are unchanged, and the change lives in patches in
 `eco/rev2`. The project's own checks pass on both layouts (30 of 30).
 
-RELEASE13_STATUS
-
 The compact derivative reached its slot of
 80,000 um2 at 1.0 GHz in its first attempt (run c01): its whole sign-off
 with `--record` (run s10) ended in SIGNOFF PASS with 28 checks, and the
