@@ -401,8 +401,10 @@ test or run that covers it.
        inputs and DEFs, runs the own checks of all six and signs off the
        spare and metal revisions whole. ``make signoff-all`` signs off all
        six, for a change that touches the released inputs.
-     - Open: no release run of this target has been made yet, so its time
-       is not measured. Runs s12 and s13 took 46 and 45 minutes.
+     - Open: run s14 rebuilt the six layouts in 60 minutes and signed off
+       the two new revisions in 81, with the own checks of the six about
+       half an hour longer, but it ran on a commit without the metal
+       revision's record row, so no release run has passed yet.
    * - M3
      - Every bench run reads ID and expects revision 0x01, and the
        registers run writes STATUS with lane 1 strobed and expects STRIPES

@@ -117,6 +117,14 @@ file (run s13) ended in SIGNOFF PASS with 29 checks. The released RTL,
 testbench and model are unchanged, and the change lives in patches in
 `eco/rev2`. The project's own checks pass on both layouts (30 of 30).
 
+Release 1.3 is not made yet. `make signoff` from a clean checkout of
+commit 8e08ade (run s14) rebuilt all six routed DEFs byte for byte, found
+the 225 released input files and the four released DEFs equal to release
+1.2, and signed off the spare revision (SIGNOFF PASS, 30 checks with the
+record). The metal revision failed only its record check there, because
+that commit predates the row that run s13 recorded; its figures equal
+s13's.
+
 The compact derivative reached its slot of
 80,000 um2 at 1.0 GHz in its first attempt (run c01): its whole sign-off
 with `--record` (run s10) ended in SIGNOFF PASS with 28 checks, and the
@@ -160,6 +168,11 @@ Closed:
 - the integration notes and CI
 
 Open and known limits:
+
+- Release 1.3 needs `make signoff` on one commit that holds the record
+  rows of both new revisions (run s14 ran on a commit without the metal
+  row). Its own checks of six revisions run one after another, about 19
+  minutes each, and would shorten the run if run side by side.
 
 - The metal change alters nine masks, M1 to M5 and V1 to V4. Its new
   wiring lies on M1 to M3, but the router routes a changed net whole, so
