@@ -60,12 +60,22 @@ rows were committed afterwards (commit 9fdae2c).
 3. Own checks
 =============
 
-The own checks of the base, the 1.0 GHz revision, the grade, the compact
-derivative and the spare revision passed (30, 30, 30, 33 and 30 of them)
-within 95 minutes of the start of the sign-offs, and those of the metal
-revision were still running then. The six run one after another, about
-19 minutes each, so ``make signoff`` waits for them about half an hour
-after its last sign-off, which ended 81 minutes after the first began.
+The own checks of all six passed, 183 of 183 (30 for the base, the
+1.0 GHz revision, the grade and the spare and metal revisions each, 33
+for the compact derivative). They run one after another, about 19 minutes
+each, so ``make signoff`` waited for them 26 minutes after its last
+sign-off. The whole run took 167 minutes and ended with make's error for
+the metal revision's verdict, after it printed the comparison below.
+
+.. code-block:: text
+
+   Released inputs against release 1.2:
+   225 files equal
+   Against release 1.2:
+   build/flow/6_final.def: OK
+   build/eco/6_final.def: OK
+   build/grade/6_final.def: OK
+   build/compact/6_final.def: OK
 
 4. Open
 =======
