@@ -118,12 +118,12 @@ testbench and model are unchanged, and the change lives in patches in
 `eco/rev2`. The project's own checks pass on both layouts (30 of 30).
 
 Release 1.3 is not made yet. `make signoff` from a clean checkout of
-commit 8e08ade (run s14) rebuilt all six routed DEFs byte for byte, found
-the 225 released input files and the four released DEFs equal to release
-1.2, and signed off the spare revision (SIGNOFF PASS, 30 checks with the
-record). The metal revision failed only its record check there, because
-that commit predates the row that run s13 recorded; its figures equal
-s13's.
+commit 8e08ade (run s14, 167 minutes) rebuilt all six routed DEFs byte for
+byte, found the 225 released input files and the four released DEFs equal
+to release 1.2, passed the own checks of all six (183 of 183), and signed
+off the spare revision (SIGNOFF PASS, 30 checks with the record). The
+metal revision failed only its record check there, because that commit
+predates the row that run s13 recorded; its figures equal s13's.
 
 The compact derivative reached its slot of
 80,000 um2 at 1.0 GHz in its first attempt (run c01): its whole sign-off
