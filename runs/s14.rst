@@ -77,13 +77,23 @@ the metal revision's verdict, after it printed the comparison below.
    build/grade/6_final.def: OK
    build/compact/6_final.def: OK
 
-4. Open
+4. Metal sign-off again
+=======================
+
+The metal revision's whole sign-off was run again in the same build
+folder on commit a70873a, which holds run s13's row and differs from
+8e08ade only in documents, run records, ``tools/README.rst`` and an option
+of the patch generator, whose default output is the committed patch. It
+took 52 minutes.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rmsc_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+5. Open
 =======
 
-- The metal sign-off is repeated on commit a70873a in the same build
-  folder. That commit differs from 8e08ade only in documents, run
-  records, ``tools/README.rst`` and an option of the patch generator,
-  whose default output is the committed patch.
-- Release 1.3 is not made. It needs ``make signoff`` on one commit that
-  holds every record row, and the own checks should run side by side to
-  shorten the run.
+Release 1.3 is not made, because no single commit was run through ``make
+signoff`` with both record rows in place. The own checks should run side
+by side to shorten that run.

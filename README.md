@@ -123,7 +123,9 @@ byte, found the 225 released input files and the four released DEFs equal
 to release 1.2, passed the own checks of all six (183 of 183), and signed
 off the spare revision (SIGNOFF PASS, 30 checks with the record). The
 metal revision failed only its record check there, because that commit
-predates the row that run s13 recorded; its figures equal s13's.
+predates the row that run s13 recorded; its figures equal s13's, and its
+sign-off run again in that build on commit a70873a, which holds the row,
+ended in SIGNOFF PASS with 30 checks.
 
 The compact derivative reached its slot of
 80,000 um2 at 1.0 GHz in its first attempt (run c01): its whole sign-off
