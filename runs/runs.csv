@@ -39,3 +39,4 @@ m01-low,940c0a8,metal change: low-net patch variant,-1153.7,-55569.2,9.1,0,0,102
 s13,088ef76,sign-off of the metal revision,54.6,0.0,7.5,0,0,102060,13372.8,98145,SIGNOFF PASS with 29 checks and --record on design_rev2.json; frozen base layers and masks V5 to V8 and M6 to M9 from the spare revision; 22 nets rerouted; IR 2.20%; power 126.1 mW
 s14,8e08ade,make signoff of six revisions from a clean checkout,54.6,0.0,7.5,0,0,102060,13372.8,98145,167 minutes; six routed DEFs equal to release 1.2 and to runs s12 and s13; 225 released inputs equal; own checks 183 of 183; SIGNOFF PASS for rmsc_spare with 30 checks; rmsc_metal failed only its record check because 8e08ade has no row for it; no release made
 s14-metal,a70873a,metal sign-off again in the build of run s14,54.6,0.0,7.5,0,0,102060,13372.8,98145,SIGNOFF PASS for rmsc_metal with 30 checks and the record check passing (19 of 19 figures)
+s15,ad43278,make signoff of release 1.3 from a clean checkout,54.6,0.0,7.5,0,0,102060,13372.8,98145,153 minutes; six routed DEFs equal to release 1.2 and to runs s12 and s13; 225 released inputs equal; own checks 183 of 183; SIGNOFF PASS for rmsc_spare and rmsc_metal with 30 checks each and the record check passing; release 1.3
