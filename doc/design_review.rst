@@ -401,10 +401,12 @@ test or run that covers it.
        inputs and DEFs, runs the own checks of all six and signs off the
        spare and metal revisions whole. ``make signoff-all`` signs off all
        six, for a change that touches the released inputs.
-     - Open: run s14 rebuilt the six layouts in 60 minutes and signed off
-       the two new revisions in 81, with the own checks of the six about
-       half an hour longer, but it ran on a commit without the metal
-       revision's record row, so no release run has passed yet.
+     - Run s15, the release run of release 1.3 on a clean clone of
+       commit ad43278: 153 minutes in all, of which 42 for the six
+       layouts and views, 46 and 44 for the two sign-offs (SIGNOFF PASS
+       with 30 checks each, record check passing), and 21 waiting for the
+       own checks (183 of 183). Run s14 on commit 8e08ade took 167 minutes
+       and failed only the metal revision's record check.
    * - M3
      - Every bench run reads ID and expects revision 0x01, and the
        registers run writes STATUS with lane 1 strobed and expects STRIPES

@@ -135,9 +135,11 @@ crossing hold slacks as its functional mode in run s10.
 
 The spare and metal revisions keep every clock wire and every cell on a
 crossing of the 1.0 GHz revision, and their views give the same crossing
-slacks within 0.3 ps (runs p01 and m01). Their limits are those of the
-1.0 GHz revision, 40.5 ps with ``clk`` late and 59.5 ps with ``axil_clk``
-late. In the metal revision the setup from ``axil_clk`` to ``clk`` at SS
+hold slacks at FF within 0.3 ps (runs p01 and m01); at SS the metal
+revision's hold from ``axil_clk`` to ``clk`` rises by 0.8 ps. The spare
+revision's limits are those of the 1.0 GHz revision, 40.5 ps with ``clk``
+late and 59.6 ps with ``axil_clk`` late; the metal revision's are 40.5 ps
+and 59.5 ps. In the metal revision the setup from ``axil_clk`` to ``clk`` at SS
 falls from +137.0 to +109.4 ps through the new HEIGHT logic, which still
 leaves it above both limits.
 

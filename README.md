@@ -55,7 +55,8 @@ revisions again with the same figures as s04, s05, s08 and s10.
 
 The spare and metal revisions keep the 1.0 GHz revision's outline, pins,
 clock trees and limits. Their figures follow, the sign-off's unless the
-run is p01 or m01.
+run is p01 or m01. Run s15, `make signoff` from a clean checkout of
+release 1.3, signed them off again with the same figures as s12 and s13.
 
 | Target | Specification | Spare revision, 1.0 GHz | Metal revision, 1.0 GHz |
 |---|---|---|---|
@@ -63,11 +64,11 @@ run is p01 or m01.
 | Core clock and hold | as above | setup +54.6 ps at SS, hold +7.5 ps at FF (s12) | setup +54.6 ps at SS, hold +7.5 ps at FF (s13); the patch's own paths +109.3 ps setup at SS and +59.5 ps hold at FF (m01) |
 | Spares | about 1% of instances in clusters on a regular grid, LVT | 972 spares, 1.00% of 97,119 logic cells, 54 clusters of 18, farthest logic cell 53.9 um from a spare of each kind (p01) | 8 used, 964 left |
 | Changes from the start layout | spares only, then metal and vias only | 972 cells added, 54 nets routed, nothing moved (s12) | 36 pin moves, 22 nets routed, masks M1 to M5 and V1 to V4 changed, base layers, V5 to V8 and M6 to M9 kept (m01) |
-| Crossing window | as the 1.0 GHz revision | unchanged (p01) | within 0.3 ps (m01) |
+| Crossing window | as the 1.0 GHz revision | unchanged, `clk` late at most 40.5 ps, `axil_clk` 59.6 ps (p01) | crossing hold slacks at FF within 0.3 ps of the spare revision's, limits 40.5 and 59.5 ps (m01) |
 | IR drop, power | 2.5% per rail; reported | 2.20%, 126.1 mW (s12) | 2.20%, 126.1 mW (s13) |
 | SLVT share | 28% at most | 17.47% (own checks) | 17.47% (own checks) |
 | Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 in control | same RTL and bench (s12) | 99.8% lines, 99.4% branches, 96.7% and 90% of mutants on the patched RTL and bench (s13) |
-| Sign-off | SIGNOFF PASS with `--record` | SIGNOFF PASS, 29 checks (s12) | SIGNOFF PASS, 29 checks (s13) |
+| Sign-off | SIGNOFF PASS with `--record` | SIGNOFF PASS, 29 checks (s12); in the release run, 30 with the record check (s15) | SIGNOFF PASS, 29 checks (s13); in the release run, 30 with the record check (s15) |
 
 The runs were made on these commits.
 
@@ -82,6 +83,7 @@ The runs were made on these commits.
 | own checks of the compact derivative | 36ce688 | s11 | a1ba3f2 (release 1.2) |
 | p01, s12 | cd55aa1 | m01, s13 | 088ef76 |
 | m01, low-net variant | 940c0a8 | own checks of the spare and metal revisions | 8e08ade |
+| s14 | 8e08ade (metal sign-off again on a70873a) | s15 | ad43278 (release 1.3) |
 
 The ECO rounds of the 1.0 GHz revision and of the grade are given below.
 Each line's figures are the sign-off's, with the touched count of its
@@ -117,15 +119,17 @@ file (run s13) ended in SIGNOFF PASS with 29 checks. The released RTL,
 testbench and model are unchanged, and the change lives in patches in
 `eco/rev2`. The project's own checks pass on both layouts (30 of 30).
 
-Release 1.3 is not made yet. `make signoff` from a clean checkout of
-commit 8e08ade (run s14, 167 minutes) rebuilt all six routed DEFs byte for
-byte, found the 225 released input files and the four released DEFs equal
-to release 1.2, passed the own checks of all six (183 of 183), and signed
-off the spare revision (SIGNOFF PASS, 30 checks with the record). The
-metal revision failed only its record check there, because that commit
-predates the row that run s13 recorded; its figures equal s13's, and its
-sign-off run again in that build on commit a70873a, which holds the row,
-ended in SIGNOFF PASS with 30 checks.
+Release 1.3 is commit ad43278, described in
+[doc/release.rst](doc/release.rst). `make signoff` from a clean checkout
+of that commit itself (run s15, 153 minutes) rebuilt all six routed DEFs
+byte for byte (`runs/release_1.3.sha256`), found the 225 released input
+files and the four released DEFs equal to release 1.2, passed the own
+checks of all six (183 of 183), and signed off the spare and metal
+revisions whole: SIGNOFF PASS with 30 checks each, the record check
+passing against the rows of runs s12 and s13. The commits after ad43278
+change only documents and run records. An earlier run of the same target
+on commit 8e08ade (run s14) failed only the metal revision's record
+check, because that commit predates the row of run s13.
 
 The compact derivative reached its slot of
 80,000 um2 at 1.0 GHz in its first attempt (run c01): its whole sign-off
@@ -133,7 +137,7 @@ with `--record` (run s10) ended in SIGNOFF PASS with 28 checks, and the
 project's own checks, with the released pin order, pass on its layout
 (33 of 33).
 
-Release 1.2 is commit a1ba3f2, described in
+Release 1.2 is commit a1ba3f2, described in section 6 of
 [doc/release.rst](doc/release.rst). `make signoff` from a clean checkout
 of that commit itself (run s11, 188 minutes) rebuilt the four layouts,
 and the whole sign-off of each ended in SIGNOFF PASS with the record check
@@ -171,10 +175,11 @@ Closed:
 
 Open and known limits:
 
-- Release 1.3 needs `make signoff` on one commit that holds the record
-  rows of both new revisions (run s14 ran on a commit without the metal
-  row). Its own checks of six revisions run one after another, about 19
-  minutes each, and would shorten the run if run side by side.
+- The own checks of the six revisions run one after another in `make
+  signoff`, about 19 minutes each beside the sign-offs, so the release
+  run waited 21 minutes for them after its last sign-off (run s15). Make
+  also warns there that the revision 2 proof's rule overrides the generic
+  proof rule for the same stamp; the overriding rule is the one that runs.
 
 - The metal change alters nine masks, M1 to M5 and V1 to V4. Its new
   wiring lies on M1 to M3, but the router routes a changed net whole, so
