@@ -243,9 +243,10 @@ Open and known limits:
   estimate.
 - In a plain OpenSTA session the shift constraints leave the gated flops
   untimed (integration notes, section 9).
-- CI (`bash .ci/run`) passed in 20 min 49 s on a clean clone of commit
-  c5c7b05 with an empty home folder, at a thread count of 4 and beside the
-  builds of the release run s14 at 8 threads. The source-only checks of
+- CI (`bash .ci/run`) passed in 19 min 56 s on a clean clone of commit
+  401cb4b with an empty home folder, at a thread count of 4, alone on the
+  machine, and in 20 min 49 s on commit c5c7b05 beside the builds of run
+  s14 at 8 threads. The source-only checks of
   register revision 2 (lock, design, bench, coverage and mutants on
   `design_rev2.json`, 6 minutes) run beside the flow steps. It took
   14 min 48 s alone on commit 2dae4f0, before the derivative's and the
