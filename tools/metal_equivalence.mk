@@ -7,6 +7,8 @@
 # the synthesized one. scan_out comes off every netlist and the reference,
 # and the macros are compared at their pins as boxes. The unpatched spare
 # netlist runs the second job as a control, which must find it different.
+# The first proof lives outside the copy's flow folder, where the synthesis
+# make would give equivalence.mk's rule the same target.
 
 METAL_NETLIST         ?= build/metal/6_final.v
 METAL_CONTROL_NETLIST ?= build/spare/6_final.v
@@ -15,7 +17,7 @@ METAL_EQ_DIR          ?= $(dir $(METAL_NETLIST))equivalence
 METAL_CONTROL_DIR     ?= $(dir $(METAL_NETLIST))equivalence_control
 METAL_EQ_BUDGET       ?= 1800
 METAL_EQ_THREADS      ?= $(THREADS)
-REV2_EQ_DIR           := $(REV2_OUT)/flow/equivalence
+REV2_EQ_DIR           := $(REV2_OUT)/equivalence
 METAL_EQ_FILES        := tools/metal_eqcheck_job.yaml tools/metal_equivalence.mk
 
 .PHONY: rev2-equivalence metal-equivalence metal-equivalence-control
