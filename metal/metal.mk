@@ -5,6 +5,7 @@
 METAL_OUT          ?= build/metal
 METAL_PATCH        := metal/patch.tsv
 METAL_ROUTE_LAYERS := M2-M3
+export SCRATCH_HOOKS = tools/scratch_hooks.tcl
 
 .PHONY: metal
 
@@ -31,18 +32,28 @@ $(METAL_OUT)/apply/metal_edited.def: $(STAMPS)/metal_apply.hash | $(CORNER_FILES
 	    $(PNR_RUN) metal/apply.tcl)
 
 # ---------------------------------------------------------------- route
-# The changed nets are routed again, on M2 and M3, with every other net held.
+# The changed nets keep their wiring. What served a lost pin alone is
+# removed below M4, and only the new nets and the branches to gained pins
+# are routed, on M2 and M3, with every other wire held.
 $(STAMPS)/metal_route.hash: $(METAL_OUT)/apply/metal_edited.def FORCE
-	$(call stamp,metal_route,$(THREADS) $(METAL_ROUTE_LAYERS),$< $(METAL_OUT)/apply/route_nets.txt eco/route_nets.tcl \
-	    scripts/def_splice.py $(BACKEND_COMMON))
+	$(call stamp,metal_route,$(THREADS) $(METAL_ROUTE_LAYERS),$< $(SPARE_OUT)/6_final.def \
+	    $(METAL_OUT)/apply/route_nets.txt metal/windows.tsv metal/route_branches.tcl scripts/metal_wiring.py \
+	    $(SCRATCH_HOOKS) $(BACKEND_COMMON))
 
 $(METAL_OUT)/route/spliced.def: $(STAMPS)/metal_route.hash | $(CORNER_FILES)
-	$(call metal_stage,$(METAL_OUT)/route,metal_route,ROUTE_DEF=$(METAL_OUT)/apply/metal_edited.def \
-	    ROUTE_NET_FILE=$(METAL_OUT)/apply/route_nets.txt \
+	@mkdir -p $(METAL_OUT)/route/reports
+	$(PYTHON) scripts/metal_wiring.py prune $(SPARE_OUT)/6_final.def $(METAL_OUT)/apply/metal_edited.def \
+	    $(METAL_OUT)/apply/route_nets.txt metal/windows.tsv $(METAL_OUT)/route/pruned.def $(METAL_OUT)/route/plan.tsv \
+	    $(METAL_OUT)/route/reports/pruned.txt
+	$(call metal_stage,$(METAL_OUT)/route,metal_route,ROUTE_DEF=$(METAL_OUT)/route/pruned.def \
+	    ROUTE_PLAN=$(METAL_OUT)/route/plan.tsv ANCHOR_LENGTH=36 ANCHOR_GAP=144 \
 	    ROUTE_LAYERS=$(METAL_ROUTE_LAYERS) BACKEND_CORNERS=slow FLOW_OUT=$(METAL_OUT)/route \
-	    FLOW_REPORTS=$(METAL_OUT)/route/reports $(PNR_RUN) eco/route_nets.tcl)
-	$(PYTHON) scripts/def_splice.py $(METAL_OUT)/apply/metal_edited.def $(METAL_OUT)/route/nets_routed.def \
-	    $(METAL_OUT)/apply/route_nets.txt $@
+	    FLOW_REPORTS=$(METAL_OUT)/route/reports $(PNR_RUN) metal/route_branches.tcl)
+	$(PYTHON) scripts/metal_wiring.py splice $(METAL_OUT)/route/pruned.def $(METAL_OUT)/route/branches_routed.def \
+	    $(METAL_OUT)/route/plan.tsv $(METAL_OUT)/route/spliced_unchecked.def $(METAL_OUT)/route/reports/spliced.txt
+	$(PYTHON) scripts/metal_wiring.py check $(METAL_OUT)/route/spliced_unchecked.def \
+	    $(METAL_OUT)/apply/route_nets.txt | tee $(METAL_OUT)/route/reports/connected.txt
+	mv $(METAL_OUT)/route/spliced_unchecked.def $@
 
 # ---------------------------------------------------------------- revision
 $(STAMPS)/metal_finish.hash: $(METAL_OUT)/route/spliced.def FORCE

@@ -35,13 +35,13 @@ sdc  = ["constraints/rmsc_shift.sdc"]
 # ================================================================ frozen base
 
 # The change is wired onto spares of the spare revision by moving pins
-# between nets, and only the 22 changed nets are routed again, on M2 and
-# M3 with M1 for pin access. The wires that those nets had on M4 and M5
-# go with them, so M1 to M5 and V1 to V4 change and every mask above stays.
+# between nets. The changed nets keep their wiring, lose only what served a
+# moved pin below M4, and gain new wiring on M2 and M3 with M1 for pin
+# access, so only M1 to M3 and V1 to V2 change.
 [frozen]
 start  = "build/spare/6_final.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "metal-only change of register revision 2 on the spares of the spare revision"
 
 # ================================================================ goals
