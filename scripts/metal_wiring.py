@@ -220,6 +220,7 @@ class Layout:
         self.nets_span = section(self.lines, "NETS")
         self.nets = {}
         for name, first, last in statements(self.lines, *self.nets_span):
+            name = unescape(name)
             if wanted is None or name in wanted:
                 self.nets[name] = (first, last)
 
@@ -657,9 +658,8 @@ def command_prune(base_path, edited_path, list_path, windows_path, out_path, pla
     unknown = set(windows) - set(names)
     if unknown:
         raise WiringError(f"window on net {sorted(unknown)[0]}, which the change does not touch")
-    escaped = set(names) | {name.replace("[", "\\[").replace("]", "\\]") for name in names}
-    base = Layout(base_path, library, escaped)
-    edited = Layout(edited_path, library, escaped)
+    base = Layout(base_path, library, set(names))
+    edited = Layout(edited_path, library, set(names))
     replaced, plan, report = {}, [], []
     report.append(f"{'net':<28} {'pins':>5} {'lost':>5} {'gained':>6} {'shapes':>7} {'removed':>8}"
                   f" {'removed um':>11} {'stub um':>8} {'parts':>6}")
@@ -825,8 +825,7 @@ def used_vias(texts):
 def command_check(layout_path, list_path):
     library = Library([TECH_LEF] + CELL_LEFS)
     names = read_names(list_path)
-    escaped = set(names) | {name.replace("[", "\\[").replace("]", "\\]") for name in names}
-    layout = Layout(layout_path, library, escaped)
+    layout = Layout(layout_path, library, set(names))
     failures = []
     foreign = {}
     nets = {}
