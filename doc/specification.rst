@@ -811,25 +811,42 @@ decoding.
 16.2 Wiring and masks
 ---------------------
 
-The 22 nets whose pins change are routed again on M2 and M3, with M1 for
-pin access, in a session in which every other net is held as special
-wiring, and their wiring is spliced into the layout. All new wiring lies
-on M1 to M3. The router routes a changed net whole, so nine of these nets,
-six of which only gained a pin, lose the wires that they had on M4 and
-five the wires on M5. The masks change as follows.
+The 22 nets whose pins change keep their wiring. Where a pin leaves a net,
+the wiring on M1 to M3 that served that pin alone is removed, and wiring
+from V3 up stays as a dead-end branch of the net, whose load the extracted
+timing includes. The router then adds only what the change needs, on M2
+and M3 with M1 for pin access, in a session in which every other wire is
+held as special wiring:
+
+- a net without wiring (a new net, or one whose only other pin left) is
+  routed whole,
+- a net that gains a spare input is joined to that pin by a net of its
+  own, which holds the new pin and a short block pin laid on the net's
+  kept M2 or M3 wire nearest to it. In the session the kept wire has a
+  144 nm gap under the block pin, so the router sees no short with its
+  parent. The join's wiring is added to the net's own, where it lands on
+  the kept wire.
+
+One net needed more. The kept junction of ``net949`` covers the only access
+tracks of the B pins of ``u_regfile._1018_`` and ``u_regfile._1023_``,
+which move to ``eco_rev2_stripes_reset``, so its M2 and M3 wiring inside a
+0.27 um window there is removed as well and its three parts are joined on
+M2 and M3 like a gained pin (``metal/windows.tsv``). The masks change as
+follows.
 
 ==================  =============  ================================================
 Masks               State          Reason
 ==================  =============  ================================================
 base layers         kept           no cell changes
-M1, V1, M2, V2, M3  changed        new wiring of the 22 nets
-V3, M4              changed        old M4 wiring of 9 nets removed
-V4, M5              changed        old M5 wiring of 5 nets removed
-V5 to V8, M6 to M9  kept           no wire of the change reaches them
+M1, V1, M2          changed        new wiring, and wiring of moved pins removed
+V2, M3              changed        as M1 to M2, in 21 of the 22 nets
+V3 to V8, M4 to M9  kept           no wire of the change reaches them
 ==================  =============  ================================================
 
-``scripts/mask_diff.py`` compares the two routed layouts mask by mask. A
-patch that touches only nets wired on M1 to M3 keeps V3 to M5 as well, but
-it needs 23 spares, 11 of them 62 to 133 um from their logic, and misses
-setup by 1,154 ps at SS (run m01). The eight-gate patch is therefore the
-one made.
+``scripts/mask_diff.py`` compares the two routed layouts mask by mask, and
+``scripts/metal_wiring.py check`` proves every changed net connected
+through its own shapes with no shape on a pin of another changed net. The
+sign-off's ``[frozen]`` table holds V3 to M9. A patch that touches only
+nets wired on M1 to M3 needs 23 spares, 11 of them 62 to 133 um from their
+logic, and misses setup by 1,154 ps at SS (run m01), so the eight-gate
+patch is the one made.

@@ -11,7 +11,8 @@ export SCRATCH_HOOKS = tools/scratch_hooks.tcl
 
 metal: $(METAL_OUT)/reports/final_func_corners.txt $(METAL_OUT)/reports/final_shift_corners.txt \
        $(METAL_OUT)/6_final.gds $(METAL_OUT)/reports/routed_die.png $(METAL_OUT)/reports/masks.txt \
-       $(METAL_OUT)/1_synth.v $(METAL_OUT)/reports/changed_paths.txt metal-equivalence
+       $(METAL_OUT)/1_synth.v $(METAL_OUT)/reports/changed_paths.txt $(METAL_OUT)/reports/metal_zoom.png \
+       metal-equivalence
 
 # A step of the metal revision, logged in its own folder
 define metal_stage
@@ -101,6 +102,10 @@ $(METAL_OUT)/6_final.gds: $(STAMPS)/metal_gds.hash
 $(METAL_OUT)/reports/routed_die.png: $(STAMPS)/metal_gds.hash
 	$(call metal_stage,$(METAL_OUT),metal_routed_picture,FLOW_OUT=$(METAL_OUT) FLOW_REPORTS=$(METAL_OUT)/reports \
 	    $(PICTURE_RUN) flow/routed_picture.tcl)
+
+$(METAL_OUT)/reports/metal_zoom.png: $(STAMPS)/metal_gds.hash metal/picture.tcl
+	$(call metal_stage,$(METAL_OUT),metal_zoom_picture,FLOW_OUT=$(METAL_OUT) FLOW_REPORTS=$(METAL_OUT)/reports \
+	    METAL_NETS=$(METAL_OUT)/apply/route_nets.txt $(PICTURE_RUN) metal/picture.tcl)
 
 # ---------------------------------------------------------------- views
 $(eval $(call view_rules,$(METAL_OUT),$(ECO_PERIOD_PS)))

@@ -85,7 +85,7 @@ rmsc_metal,power_mw,126.128
 rmsc_metal,setup_slack_ns,0.054604
 rmsc_metal,synth_cells,85793
 rmsc_metal,timed_endpoints,67260
-rmsc_metal,wire_length_um,771314
+rmsc_metal,wire_length_um,771321
 rmsc_spare,bench_latency_cycles,10324
 rmsc_spare,bench_passes,3
 rmsc_spare,bench_pixels_per_clock,0.996594
