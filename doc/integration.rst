@@ -21,7 +21,8 @@ edges, clocks and function are the same. The spare revision
 fill sites (specification, section 15, and run p01), with the same
 function, timing and views. The metal revision (``rmsc_metal``) is the
 spare revision with register revision 2 made on its metal and via layers
-(specification, section 16, and run m01). It reads REVISION 0x02 in ID and
+(specification, section 16, and runs m01 and m02), which changes only the
+masks M1 to M3 and V1 to V2. It reads REVISION 0x02 in ID and
 differs from the others only as section 3.3 of the interface states. The
 revisions run at the clock rates below.
 
@@ -33,7 +34,7 @@ Base                960 MHz      480 MHz         s04
 1.1 GHz grade       1.1 GHz      550 MHz         s08
 Compact             1.0 GHz      500 MHz         s10
 Spare               1.0 GHz      500 MHz         s12
-Metal               1.0 GHz      500 MHz         s13
+Metal               1.0 GHz      500 MHz         s16
 ==================  ===========  ==============  ===============
 
 The 1.1 GHz grade runs ``clk`` at 909 ps and ``axil_clk`` at 1,818 ps. The
@@ -134,14 +135,12 @@ clock trees must be balanced to it. Its scan shift mode gives the same
 crossing hold slacks as its functional mode in run s10.
 
 The spare and metal revisions keep every clock wire and every cell on a
-crossing of the 1.0 GHz revision, and their views give the same crossing
-hold slacks at FF within 0.3 ps (runs p01 and m01); at SS the metal
-revision's hold from ``axil_clk`` to ``clk`` rises by 0.8 ps. The spare
-revision's limits are those of the 1.0 GHz revision, 40.5 ps with ``clk``
-late and 59.6 ps with ``axil_clk`` late; the metal revision's are 40.5 ps
-and 59.5 ps. In the metal revision the setup from ``axil_clk`` to ``clk`` at SS
-falls from +137.0 to +109.4 ps through the new HEIGHT logic, which still
-leaves it above both limits.
+crossing of the 1.0 GHz revision, and their views give crossing hold
+slacks at FF at or above the 1.0 GHz revision's (runs p01 and m02). Their
+limits are therefore those of the 1.0 GHz revision, 40.5 ps with ``clk``
+late and 59.6 ps with ``axil_clk`` late. In the metal revision the setup
+from ``axil_clk`` to ``clk`` at SS falls from +137.0 to +102.1 ps through
+the new HEIGHT logic, which still leaves it above both limits.
 
 1.2 Clock pins
 --------------
@@ -665,3 +664,32 @@ session on their views therefore warns of 54 unclocked register pins, all
 of them ``spare_*_flop0/CLK``. The warning can be waived by that name, and
 the project's own SDC check does so only where every pin in it is such a
 clock. The spares are not on any scan chain.
+
+10. Metal fixes
+===============
+
+A later functional fix on the spare or metal revision is made on its metal
+and via layers alone, from the 972 spares of the spare revision, of which
+964 are left after register revision 2. Every cluster holds 18 spares and a
+tie-low cell (specification, section 15). The fix is made in four steps,
+each a make stage on the routed database.
+
+1. The patch is a table of pin moves (``connect``, instance, pin, net),
+   generated against the routed netlist by ``scripts/metal_patch.py`` and
+   proved equal to the fixed RTL's synthesis with the control on the
+   unpatched netlist failing.
+2. The changed nets keep their wiring. Only wiring on M1 to M3 that served
+   a moved pin alone is removed, and wiring from V3 up stays as a dead-end
+   branch.
+3. The router adds, on M2 and M3, the new nets and one join for each net
+   that gained pins or fell into parts, with every other wire held. A kept
+   wire that covers the only access of a moved pin is named, with its
+   reason, in ``metal/windows.tsv`` and routed again within a small window.
+4. The spliced layout is checked for connectivity and design rules,
+   extracted and timed, compared mask by mask with its start, and signed
+   off with a ``[frozen]`` table that holds V3 to M9.
+
+Register revision 2 changed M1, V1, M2, V2 and M3 and nothing above
+(specification, section 16.2, and run m02). A fix whose spares lie farther
+than about 20 um from its logic needs buffers that the spare plan does not
+hold near the register file (run m01, section 4).

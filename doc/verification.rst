@@ -350,7 +350,10 @@ closed reserved track, uncovered block metal and a pin on the wrong edge
 or layer in a LEF, a misspelled port in an SDC, an edited table or a
 missing arc in a Liberty view, and two pins swapped on an edge, a pin moved
 to another edge or a missing pin against the pin order table
-(``tests/checks/test_pin_order_check.py``).
+(``tests/checks/test_pin_order_check.py``). ``tests/checks/test_metal_wiring.py``
+shows the metal change's connectivity check failing on an open net and on
+a wire left on a pin that moved to another net, and its pruning failing
+on a window over a net that the change does not touch.
 
 The scan-shift check cannot detect two flops that changed places within
 one chain, because the chain report gives only the first and last flop of
