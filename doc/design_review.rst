@@ -439,4 +439,37 @@ test or run that covers it.
      - CI runs the lock, design, bench, coverage and mutant checks of
        ``design_rev2.json`` in the background beside the flow steps.
      - CI time in the README
-
+   * - M6
+     - The metal change of register revision 2 altered nine masks (M1 to
+       M5, V1 to V4) although every new wire lay on M1 to M3, because the
+       router rerouted each changed net whole and nine nets lost their old
+       M4 and M5 wiring (run m01, section 4).
+     - high
+     - The changed nets keep their wiring. Only wiring on M1 to M3 that
+       served a moved pin alone is removed, and the router adds new nets
+       and joins to the kept wiring on M2 and M3, with every other wire
+       held (specification, section 16.2). ``signoff/rmsc_metal.toml``
+       freezes V3 to M9.
+     - run m02: ``scripts/mask_diff.py`` finds only M1, V1, M2, V2 and M3
+       changed, ``scripts/metal_wiring.py check`` finds all 22 nets
+       connected, and run s16 signs the layout off with ``--record``
+   * - M7
+     - The README had grown to 315 lines of run history, release notes and
+       attempt tables, where the statement of work asks for a short README
+       with a results table.
+     - medium
+     - The README keeps the design, one picture, the targets against the
+       results of the six revisions, the ECO rounds, the build and sign-off
+       commands, the tools and the status. The run history moved to
+       release notes, section 9, and the open items to section 10.
+     - README of release 1.4
+   * - M8
+     - Every release run printed a make warning that the revision 2 proof
+       rule overrode the generic proof rule for the same stamp, and the own
+       checks of the six revisions ran one after another, keeping run s15
+       waiting 21 minutes after its last sign-off.
+     - low
+     - The revision 2 synthesis proof has a folder of its own. The own
+       checks run in two streams beside the sign-off, each logged apart.
+     - ``make -n synth`` on the revision 2 copy prints the warning with
+       the old rule and none with the new; run s17

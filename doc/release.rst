@@ -3,11 +3,123 @@
 .. ===========================================================================
 
 ==================================
-RMSC Remosaic Engine: Release 1.3
+RMSC Remosaic Engine: Release 1.4
 ==================================
 
 1. Release
 ==========
+
+Release 1.4 hands the ``rmsc`` block to chip integration in the six
+revisions of release 1.3. Five of them are unchanged. The metal revision
+makes register revision 2 with the same function, spares, pin moves and
+proofs as in release 1.3, but its wiring is made anew so that only the
+masks M1, V1, M2, V2 and M3 differ from the spare revision, against nine
+masks before (specification, section 16.2, and run m02).
+
+Release 1.4 is commit a5513c8, and the release run (run s17) was made on
+that commit itself: ``make signoff`` in a fresh clone of a5513c8 with an
+empty build folder, at the fixed thread count of 8. It built the six
+revisions from the committed files to GDS and views, ran the project's own
+checks of all six in two streams beside the metal revision's whole
+sign-off, and compared the five unchanged revisions' 240 input files and
+routed DEFs with release 1.3. The builds and views took 44 minutes and the sign-off 50, and the own
+checks ended 13 minutes after it: 107 minutes in all, with exit status 0
+and no make warning. The sign-off passed its record check against the
+rows of run s16. The commits after a5513c8 change
+only documents and run records.
+
+2. Contents
+===========
+
+The release holds the items of release 1.3 and those below.
+
+==============================  ==================================================
+Item                            Where
+==============================  ==================================================
+pruning, planning, splicing     ``scripts/metal_wiring.py``, with its tests in
+and connectivity check          ``tests/checks/test_metal_wiring.py``
+routing of new nets and joins   ``metal/route_branches.tcl``,
+                                ``tools/scratch_hooks.tcl``
+rip-up window                   ``metal/windows.tsv``
+zoomed picture                  ``metal/picture.tcl``, ``runs/m02_zoom.png``
+frozen masks V3 to M9           ``signoff/rmsc_metal.toml``
+checksums of release 1.3's      ``runs/release_1.3_inputs.sha256``,
+inputs and routed DEFs          ``runs/release_1.3.sha256``
+==============================  ==================================================
+
+3. Results
+==========
+
+The metal revision's figures in release 1.3 and in this release are
+listed below.
+
+=================================  ========================  ========================
+Figure                             Release 1.3 (m01, s15)    Release 1.4 (m02, s17)
+=================================  ========================  ========================
+sign-off verdict                   SIGNOFF PASS, 30          SIGNOFF PASS, 30
+function                           register revision 2       register revision 2
+spares used, pin moves             8, 36                     8, 36
+masks changed                      M1 to M5, V1 to V4        M1 to M3, V1 to V2
+wire removed from changed nets     222.4 um, 110.5 on M4/M5  16.7 um, on M2 and M3
+wire added, M2 and M3              524.7 um                  326.4 um
+setup slack, func, SS              +54.6 ps                  +54.6 ps
+hold slack, func, FF               +7.5 ps                   +7.5 ps
+changed paths, setup SS / hold FF  +109.3 / +59.5 ps         +101.9 / +58.1 ps
+power at the workload, SS          126.1 mW                  126.1 mW
+IR drop, SS, worst rail            2.20%                     2.20%
+SLVT share (own checks)            17.47%                    17.47%
+crossing window, ``clk`` /         40.5 / 59.5 ps            40.5 / 59.6 ps, as the
+``axil_clk`` late at most                                    spare revision
+own checks                         30 of 30 pass             30 of 30 pass
+=================================  ========================  ========================
+
+The routed DEFs of the release run have the checksums below.
+
+==================  ================================================================  ===================
+Revision            SHA-256 of the routed DEF                                         Against release 1.3
+==================  ================================================================  ===================
+Base                129a8dcd47e1ea7e4f55b5204208b043c5b419a9207fb95da0c869cca03d94de  equal
+1.0 GHz revision    388fb13646b22ec975425efaecf02ffbd0a70ee32bfd6c13cf597c28c82eee42  equal
+1.1 GHz grade       737e41a24bf72b561ee07d512abeaa2499833ab911df3cf8057e794f6774e6f8  equal
+Compact derivative  636288e1876875466eec5074e4a263060b8cd4f8d258992cbd359591dd346dd3  equal
+Spare revision      df8450b7e9affea3844366f0777ed6c57e90b605166b6e7f14ee6eb1fe92ff97  equal
+Metal revision      0c6957872edf0d37faac89f9e7d8991e2ab4e3c68c88931fe7822b0d3373bc37  new, as in run m02
+==================  ================================================================  ===================
+
+``runs/release_1.4.sha256`` holds the six checksums in the form that
+``sha256sum -c`` reads. The five unchanged revisions are not signed off
+again in this run, because their inputs and routed DEFs equal release
+1.3's, which runs s11 and s15 signed off. ``make signoff-all`` signs off
+all six.
+
+4. Not run or not judged
+========================
+
+The items of release 1.3 hold, with the changes below.
+
+- The sign-off's DRC deck draws 219 of the 1,092 windows of 10 um, so not
+  all of the metal change's wiring is drawn through it. The router's rule
+  check of the finish stage covers the whole spliced layout, and found no
+  violation (run m02).
+- The scratch routing session counts violations against gaps and open
+  parent nets that the layout does not have, so its count is not judged.
+
+5. Known limits
+===============
+
+The metal revision keeps 0.81 um of dead-end wiring from M3 up on two
+reset nets, and one window of ``net949``'s M2 and M3 wiring was routed
+again, because it covered the only access of two moved pins (run m02).
+Its HEIGHT paths lose 7.4 ps of setup against release 1.3 and keep
++101.9 ps at SS. The known limits of release 1.3 in section 6.5 hold,
+except the nine masks and the serial own checks, which this release
+closes.
+
+6. Release 1.3
+==============
+
+6.1 Release
+-----------
 
 Release 1.3 hands the ``rmsc`` block to chip integration in six
 revisions: the four revisions of release 1.2, unchanged, and two new ones
@@ -28,8 +140,8 @@ last sign-off: 153 minutes in all, with exit status 0. Both sign-offs
 passed their record check against the rows of runs s12 and s13. The
 commits after ad43278 change only documents and run records.
 
-2. Contents
-===========
+6.2 Contents
+------------
 
 The release holds the items of release 1.2 and those below.
 
@@ -54,8 +166,8 @@ inputs and routed DEFs          ``runs/release_1.2.sha256``
 ``make spare`` and ``make metal`` build the two new databases, and ``make
 views`` writes the views of all six into ``build/*/views``.
 
-3. Results
-==========
+6.3 Results
+-----------
 
 The figures of the two new revisions in the release run are listed below.
 
@@ -100,8 +212,8 @@ signed off again in this run, because their inputs and routed DEFs equal
 release 1.2's, which run s11 signed off. ``make signoff-all`` signs off
 all six.
 
-4. Not run or not judged
-========================
+6.4 Not run or not judged
+-------------------------
 
 The items of release 1.2 below hold for the two new revisions too, with
 the items that follow them.
@@ -119,8 +231,8 @@ the items that follow them.
 - The low-net variant of the metal patch, which would change five masks,
   was timed only by the flow and not signed off (run m01).
 
-5. Known limits
-===============
+6.5 Known limits
+----------------
 
 The metal change alters nine masks, because the router routes each changed
 net whole and nine existing nets lose their old wiring on M4 and M5 (run
@@ -149,7 +261,7 @@ and two side by side exceeded the machine's 47 GB. The own checks of the
 six revisions run one after another beside them, so ``make signoff``
 waited 21 minutes for them after its last sign-off.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 hands the ``rmsc`` block to chip integration in four
@@ -209,7 +321,7 @@ Base                129a8dcd47e1ea7e4f55b5204208b043c5b419a9207fb95da0c869cca03d
 Compact derivative  636288e1876875466eec5074e4a263060b8cd4f8d258992cbd359591dd346dd3  new, as in run s10
 ==================  ================================================================  ===================
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is commit 514461b. It handed off the base, the 1.0 GHz
@@ -223,7 +335,7 @@ was run was not the release's own. Its routed DEFs are those whose
 checksums ``runs/release_1.1.sha256`` holds, and run s11 built them again
 byte for byte.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is commit 1e44364. It handed off the base and the 1.0 GHz
@@ -231,3 +343,353 @@ revision, signed off by ``make signoff`` from a clean clone of commit
 8cdfd1a (run s06, 106 minutes, SIGNOFF PASS for both with the record check
 passing). Its routed DEFs are those whose checksums
 ``runs/release_1.0.sha256`` holds.
+
+10. Run history
+===============
+
+Every figure of the six revisions names the run that made it, and the run
+records are kept in ``runs/``. This section gives the commit of each run,
+the sign-off runs behind each revision and the status of each release as
+it was made.
+
+10.1 Runs and commits
+---------------------
+
+The runs were made on the commits below.
+
+==============================  ========================================================
+Run                             Commit
+==============================  ========================================================
+e00, s04                        7ecff25 (RTL b715ee3, layout scripts of 9ab5666)
+e01, s05                        d10a7cd
+s05p                            9cfc2c5
+s06                             8cdfd1a (release 1.0 is 1e44364, the same design files)
+s07                             5b6004a
+g00, g01, s08                   267dccb
+own checks of the grade         cf9981c
+s09                             cf9981c (release 1.1 is 514461b, whose grade scripts
+                                differ only in comments and report precision)
+c01, s10                        6920e04
+own checks, compact derivative  36ce688
+s11                             a1ba3f2 (release 1.2)
+p01, s12                        cd55aa1
+m01, s13                        088ef76
+m01, low-net variant            940c0a8
+own checks, spare and metal     8e08ade
+s14                             8e08ade (metal sign-off again on a70873a)
+s15                             ad43278 (release 1.3)
+m02, s16                        c04d3ea
+s17                             a5513c8 (release 1.4)
+==============================  ========================================================
+
+10.2 Sign-off runs
+------------------
+
+Run s04 is the recorded whole sign-off of the base, run s05 that of the
+1.0 GHz revision, whose only ECO round is run e01, and run s08 that of the
+1.1 GHz grade, whose only round is run g01. Run s05 failed only its power
+check on the workload's period, so run s07 signed off the 1.0 GHz revision
+again with ``--record``, and run s05p gives the power and IR drop of the
+s05 layout with the workload at 1.0 ns. Run s10 is the recorded whole
+sign-off of the compact derivative, laid out in its one attempt, run c01.
+Runs s12 and s13 are those of the spare and metal revisions, whose figures
+are the sign-off's unless the run is p01 or m01. Run s16 is the recorded
+sign-off of the metal revision in five masks, laid out in run m02.
+
+The release runs are ``make signoff`` from a clean checkout. Run s06 of
+release 1.0 signed off the base and the 1.0 GHz revision again with the
+same figures as s04 and s05. Run s09 of release 1.1 signed off all three
+revisions again with the same figures as s04, s05 and s08. Run s11 of
+release 1.2 signed off all four revisions again with the same figures as
+s04, s05, s08 and s10, and run s15 of release 1.3 signed off the spare and
+metal revisions again with the same figures as s12 and s13. Run s17 of
+release 1.4 signed off the metal revision again with the same figures as
+s16. The verdicts
+of each revision are listed below. Every one is SIGNOFF PASS.
+
+==================  ============================  ========================================
+Revision            Recorded sign-off             Release runs
+==================  ============================  ========================================
+Base                s04                           s06, s09 and s11, 29 checks with the
+                                                  record check
+1.0 GHz revision    s05, then s07 with 29 checks  s06, s09 and s11, 30 checks with the
+                                                  record and frozen checks
+1.1 GHz grade       s08, 29 checks                s09 and s11, 30 checks with the record
+                                                  and frozen checks
+Compact derivative  s10, 28 checks                s11, 29 checks with the record check
+Spare revision      s12, 29 checks                s15, 30 checks with the record check
+Metal revision      s13, 29 checks, then s16 in   s15, 30 checks with the record check,
+                    five masks, 29 checks         then s17, 30 checks
+==================  ============================  ========================================
+
+The touched share of the ECO rounds is counted over all rounds of the
+1.0 GHz revision and recorded for the grade. The spare and metal revisions
+keep the 1.0 GHz revision's outline, pins, clock trees and limits, and the
+metal change keeps the base layers, V5 to V8 and M6 to M9 in run m01 and
+V3 to V8 and M4 to M9 in run m02.
+
+10.3 Compact derivative
+-----------------------
+
+The compact derivative was laid out in one attempt, judged at placement
+and global route before it was routed. Its figures are the flow's but for
+the last line, which is the sign-off's.
+
+=====================  ==========================================================  ======
+Stage of attempt 1     Figures                                                     Run
+=====================  ==========================================================  ======
+floorplan              die 78,625 um2, channels 15.14 and 22.10 to 22.15 um,       c01
+                       pixel pins in the band, base grid
+placed, ideal clocks   setup +32.6 ps, 68.3%                                       c01
+global route           no overflow, M5 near full in the pass channels              c01
+routed, flow's timing  setup +49.7 ps at SS, hold +9.7 ps at FF, 0 markers         c01
+sign-off               SIGNOFF PASS, setup +63.4 ps, hold +8.2 ps, IR 1.79%        s10
+=====================  ==========================================================  ======
+
+10.4 Status at each release
+---------------------------
+
+The spare revision (run p01) holds 972 LVT spares in 54 clusters on former
+fill sites of the routed 1.0 GHz revision, with no other cell or wire
+changed. Its whole sign-off with ``--record`` (run s12) ended in SIGNOFF
+PASS with 29 checks. The metal revision (run m01) makes register revision 2
+with eight of those spares and 36 pin moves on the metal and via layers
+alone, proved equal to the patched RTL through its synthesis. Its whole
+sign-off with ``--record`` on the second design file (run s13) ended in
+SIGNOFF PASS with 29 checks. The released RTL, testbench and model are
+unchanged, and the change lives in patches in ``eco/rev2``. The project's
+own checks pass on both layouts (30 of 30).
+
+The release run of release 1.3 (run s15, 153 minutes) rebuilt all six
+routed DEFs byte for byte (``runs/release_1.3.sha256``), found the 225
+released input files and the four released DEFs equal to release 1.2,
+passed the own checks of all six (183 of 183), and signed off the spare
+and metal revisions whole with 30 checks each, the record check passing
+against the rows of runs s12 and s13. An earlier run of the same target on
+commit 8e08ade (run s14) failed only the metal revision's record check,
+because that commit predates the row of run s13.
+
+The metal revision was laid out again in run m02, so that only M1 to M3
+and V1 to V2 differ from the spare revision, and its whole sign-off with
+``--record`` (run s16) ended in SIGNOFF PASS with 29 checks. The release
+run of release 1.4 (run s17, 107 minutes) rebuilt all six routed DEFs
+(``runs/release_1.4.sha256``), found the five unchanged ones and their 240
+input files equal to release 1.3, passed the own checks of all six (183 of
+183) and signed off the metal revision with 30 checks, the record check
+passing against the rows of run s16.
+
+The compact derivative reached its slot of 80,000 um2 at 1.0 GHz in its
+first attempt (run c01). Its whole sign-off with ``--record`` (run s10)
+ended in SIGNOFF PASS with 28 checks, and the project's own checks, with
+the released pin order, pass on its layout (33 of 33).
+
+The release run of release 1.2 (run s11, 188 minutes) rebuilt the four
+layouts, and the whole sign-off of each ended in SIGNOFF PASS with the
+record check passing. The base passed 29 checks, the 1.0 GHz revision and
+the 1.1 GHz grade 30 each, since their frozen checks count from the base,
+and the compact derivative 29. The routed DEFs of the three released
+revisions are byte for byte those of release 1.1, and that of the
+derivative is the one that run s10 signed off
+(``runs/release_1.2.sha256``). The grade reached 1.1 GHz with its first
+ECO round (run g01). The project's own checks pass on all four layouts.
+They cover scan shift through all 16 chains, four-state reset of the RTL
+and both netlists, SLVT share, utilization, clock spread, reserved M7
+tracks, and the LEF, SDC and Liberty views, and on the derivative its pin
+edges and order. Release 1.1 is commit 514461b (run s09 on commit
+cf9981c), and release 1.0 is commit 1e44364.
+
+11. Open items and known limits
+===============================
+
+The open items and known limits of the six revisions are listed below.
+
+- The own checks of the six revisions run in two streams beside the metal
+  revision's sign-off in ``make signoff``. The release run waited 13 minutes
+  for them after the sign-off, against 21 with two sign-offs in run s15
+  (run s17).
+- The spare plan's rule for reachable pins was tuned on this layout, and
+  the router proves a spare's pins reachable only for the pins it routes.
+  The farthest logic cell is about 54 um from a spare of each kind, at the
+  ends of the macro channels (specification, section 15.2).
+- The 54 spare flops are registers with tied-off clock pins, so a timing
+  session on the spare and metal views warns of 54 unclocked register
+  pins, all of them spare clocks (integration notes, section 9).
+- The sign-off's DRC windows of the spare and metal revisions do not cover
+  every cluster (runs s12, s13 and s16). The router's rule check of the
+  metal revision's finish stage covers its whole spliced layout (run m02).
+- The metal revision keeps 0.81 um of dead-end wiring from M3 up on
+  ``net947`` and ``net949``, which served only the moved reset pins, and
+  one window of ``net949``'s M2 and M3 wiring was routed again because it
+  covered the only access of two moved pins (run m02).
+- The 1.0 GHz revision needed no timing fix. The routed base fails no
+  endpoint at 1.0 GHz in the sign-off's timing (run e00). Its one round
+  pads the clock crossings, so that ``clk`` may arrive up to 40.5 ps after
+  ``axil_clk`` at the pins, against 5.2 ps in the base (integration notes,
+  section 1.1).
+- The grade's static IR drop is 2.42% on ``VDD`` against the limit of 2.5%
+  (run s08), so this grid leaves little room for a faster grade.
+- The compact derivative's placed utilization is 68.9%, near the 70% that
+  the project's own utilization check allows, and its global route needed
+  three extra iterations to clear a first overflow of 35,585 tracks, with
+  M5 near full along the pass channels (run c01). A later change that adds
+  logic to it has little routing room in the channels.
+- The derivative's congestion maps come from the open tool's global route
+  of its DEF, which derates M5 more than the router does, so the maps'
+  percentages are not the router's (run c01).
+- The compact derivative had no round on its clock crossings, so ``clk``
+  may arrive at most 19.3 ps after ``axil_clk`` at its pins and
+  ``axil_clk`` at most 23.3 ps after ``clk``, against 40.5 and 59.6 ps for
+  the 1.0 GHz revision (integration notes, section 1.1, review row C8).
+  Its ``clk`` pin loads 11.2 fF at SS against 4.0 fF (review row C9).
+- The derivative's pin order table was taken from the base's routed DEF,
+  so the pin order own check is run on the derivative only.
+- Mutants 10, 91 and 93 survive the mutant check and stay undecided by
+  proof, after proofs of 900 s and of 14,400 s at one thread. The longer
+  proofs ended with no answer after about 9,800 s (verification, section
+  3). The check's limits are met without them.
+- The sign-off's rtl check rests on random cycles for 2,049 compare points
+  of the normalizing products in the base and the 1.0 GHz revision, and
+  for 2,051 in the grade, because the base's repair rebuilt those products
+  and the grade's round resized cells in them. Its equiv check and the
+  project's ECO proofs prove the routed netlists in full.
+- The frozen check's touched share of the grade (0.38%) counts 18 cells
+  twice, as resized and as moved. The distinct cells touched number 352
+  (run s08).
+- The 1.0 GHz round left the taps placed rather than fixed, and the
+  grade's round moved one tap by 0.216 um. The tap rule still holds
+  (review row G6).
+- M8 runs only over the macros, and the rows are fed from the M9 straps
+  (specification, section 11.3).
+- The block is 86,000 cells against the estimate of 50,000, because a pass
+  is 26,000 cells and not the estimated 12,000 (specification, section
+  12).
+- DRC is judged by the sign-off on 219 of the die's 1,092 windows of 10
+  um, as it draws them. The macros are black boxes in DRC and LVS, and
+  every figure that rests on their typical-only timing and power views is
+  an estimate.
+- In a plain OpenSTA session the shift constraints leave the gated flops
+  untimed (integration notes, section 9).
+- CI (``bash .ci/run``) passed in 19 min 56 s on a clean clone of commit
+  401cb4b with an empty home folder, at a thread count of 4, alone on the
+  machine, in 20 min 49 s on commit c5c7b05 beside the builds of run s14
+  at 8 threads, and in 19 min 18 s on commit a5513c8 beside the builds of
+  run s17. The source-only checks of register revision 2 (lock,
+  design, bench, coverage and mutants on ``design_rev2.json``, 6 minutes)
+  run beside the flow steps. It took 14 min 48 s alone on commit 2dae4f0,
+  before the derivative's and the second design file's checks were added.
+- Whole sign-offs run one after another, because one peaks at about 25 GB
+  and two side by side exceeded the machine's 47 GB. ``make signoff``
+  signs off the metal revision and compares the five unchanged ones with
+  release 1.3. ``make signoff-all`` signs off all six, for about five
+  hours.
+
+12. Repository and build targets
+================================
+
+12.1 Folders
+------------
+
+The folders of the repository hold the items below.
+
+================  ==============================================================
+Folder            Contents
+================  ==============================================================
+``rtl/``          SystemVerilog RTL, one module per file
+``tb/``           self-checking testbench and simulation models
+``model/``        bit-exact Python reference model
+``tests/``        model tests, generated test vectors (``tests/cases``), own
+                  checks, mutant patches
+``constraints/``  SDC for the modes ``func`` and ``shift``
+``flow/``         floorplan, power grid, placement and later stages, one Tcl
+                  script a stage, and the views
+``eco/``          timing ECO rounds of the 1.0 GHz revision
+``grade/``        timing ECO rounds of the 1.1 GHz grade
+``compact/``      settings, floorplan, pin script and pin order of the compact
+                  derivative
+``spare/``        spare mix, cluster grid, insertion and picture of the spare
+                  revision
+``metal/``        metal patch of register revision 2 (generated by
+                  ``scripts/metal_patch.py``) and its stages
+``eco/rev2/``     RTL, testbench and model patches of register revision 2,
+                  applied to a copy under ``build/rev2``
+``tools/``        tool-specific scripts and make includes, with the tool
+                  versions
+``signoff/``      sign-off configurations of the six revisions, locked limits
+                  and open items
+``doc/``          specification, interface, microarchitecture, review,
+                  verification, integration notes, release
+``runs/``         run table, run records, layout pictures and report excerpts
+================  ==============================================================
+
+12.2 Build targets
+------------------
+
+The targets of the root ``Makefile`` are listed below.
+
+========================  ============================================================
+Command                   What it does
+========================  ============================================================
+``make place``            synthesis, floorplan, global and detailed placement into
+                          ``build/flow``
+``make final``            clock trees, routing, final timing, GDS and the routed
+                          picture of the base
+``make eco``              the 1.0 GHz revision from the routed base into
+                          ``build/eco``, each round proved equal to the RTL
+``make grade``            the 1.1 GHz grade from the 1.0 GHz revision into
+                          ``build/grade``, each round proved equal to the RTL
+``make grade-start``      the 1.0 GHz revision timed at 909 ps, with its failing
+                          endpoints sorted into classes
+``make compact``          the compact derivative from the base's synthesized netlist
+                          to GDS and its routed picture, in ``build/compact`` (``make
+                          compact-place`` through placement, ``make
+                          compact-congestion`` the clock trees and the congestion
+                          maps)
+``make spare``            the spare revision from the routed 1.0 GHz revision into
+                          ``build/spare`` (``make spare-plan`` the plan and its
+                          figures alone)
+``make metal``            register revision 2 on the spare revision's metal layers
+                          into ``build/metal``, with its proof, the mask comparison,
+                          the paths through the patch and the zoomed picture
+``make rev2-sources``     the patched copy of the RTL, testbench and model under
+                          ``build/rev2``
+``make rev2-synth``       its synthesis
+``make rev2-bench``       its bench runs through ``design_rev2.json``
+``make views``            hand-off views of the six revisions in ``build/flow/views``,
+                          ``build/eco/views``, ``build/grade/views``,
+                          ``build/compact/views``, ``build/spare/views`` and
+                          ``build/metal/views``
+``make crossing-slacks``  worst slacks between ``clk`` and ``axil_clk`` from a
+                          revision's views (``CROSSING_FLOW``, default the grade)
+``make own-checks``       the project's own checks on the base (``OWN_FLOW=build/eco
+                          OWN_PERIOD=1000`` for the 1.0 GHz revision,
+                          ``OWN_FLOW=build/grade OWN_PERIOD=909`` for the grade,
+                          ``OWN_FLOW=build/compact OWN_PERIOD=1000
+                          OWN_PIN_ORDER=compact/pin_order.txt OWN_FLOORPLAN_PCT=67``
+                          for the derivative, ``OWN_FLOW=build/spare OWN_PERIOD=1000``
+                          for the spare revision, and for the metal revision the
+                          settings ``OWN_METAL`` of the Makefile)
+``make signoff``          the six revisions from a clean checkout to GDS and views,
+                          the own checks of all six in two streams, the whole
+                          sign-off of the metal revision, and the comparison of the
+                          five unchanged revisions' 240 input files and routed DEFs
+                          with release 1.3 (``runs/release_1.3_inputs.sha256``,
+                          ``runs/release_1.3.sha256``)
+``make signoff-all``      as ``make signoff``, with all six whole sign-offs, for a
+                          change that touches the released inputs
+``make release-inputs``   writes the checksums of the released inputs from the release
+                          1.3 commit
+``make bench``            every testbench run in both simulators
+``make ci``               the CI set: sign-off design, bench, coverage and mutant
+                          checks, model and check tests, the flow through global
+                          placement with its equivalence proof, the early sign-off and
+                          the floorplan target check, the same early sign-off and
+                          target check on the compact derivative's placement, and
+                          beside them the source-only checks of register revision 2
+``bash .ci/run``          installs what CI needs, then runs ``make ci``
+========================  ============================================================
+
+The flow runs at the default ``THREADS=8``. The stages' content stamps
+record the thread count, so a call with another count rebuilds the layouts
+from synthesis on. ``build/`` may be a link to a folder outside the
+checkout. Test vectors are made by ``python3 tests/cases/generate.py`` from
+the model and are committed.

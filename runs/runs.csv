@@ -42,3 +42,4 @@ s14-metal,a70873a,metal sign-off again in the build of run s14,54.6,0.0,7.5,0,0,
 s15,ad43278,make signoff of release 1.3 from a clean checkout,54.6,0.0,7.5,0,0,102060,13372.8,98145,153 minutes; six routed DEFs equal to release 1.2 and to runs s12 and s13; 225 released inputs equal; own checks 183 of 183; SIGNOFF PASS for rmsc_spare and rmsc_metal with 30 checks each and the record check passing; release 1.3
 m02,c04d3ea,metal change: register revision 2 in five masks,43.9,0.0,9.1,0,0,102060,13366.1,97992,same patch as m01; changed nets keep their wiring; 16.7 um removed on M2 and M3; 326.4 um added on M2 and M3 by 19 routed nets and joins; one rip-up window on net949; masks M1 to M3 and V1 to V2 changed; patch paths +101.9 ps setup at SS and +58.1 ps hold at FF
 s16,c04d3ea,sign-off of the metal revision in five masks,54.6,0.0,7.5,0,0,102060,13372.8,98145,SIGNOFF PASS with 29 checks and --record; frozen V3 to V8 and M4 to M9 from the spare revision (18 items); IR 2.20%; power 126.1 mW; wire length 771321 um
+s17,a5513c8,make signoff of release 1.4 from a clean checkout,54.6,0.0,7.5,0,0,102060,13372.8,98145,107 minutes with no make warning; five unchanged routed DEFs and 240 input files equal to release 1.3; metal DEF equal to run m02; own checks 183 of 183 in two streams; SIGNOFF PASS for rmsc_metal with 30 checks and the record check passing; release 1.4
