@@ -139,6 +139,7 @@ include tools/equivalence.mk
 include flow/backend.mk
 include eco/eco.mk
 include eco/rev2/rev2.mk
+include p4/p4.mk
 include tools/eco_equivalence.mk
 include tools/metal_equivalence.mk
 include flow/views.mk
