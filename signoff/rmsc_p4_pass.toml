@@ -11,9 +11,14 @@ design  = "design_p4_pass.json"
 
 # ================================================================ layout
 
+# The routed layout by default. The grid and its drop are also judged on
+# the placed layout with -D layout=4_place.
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/p4_pass/1_synth.v"
-def   = "build/p4_pass/6_final.def"
+def   = "build/p4_pass/$layout.def"
 gds   = "build/p4_pass/6_final.gds"
 
 # ================================================================ modes
@@ -73,13 +78,13 @@ modes     = ["func"]
 output_ns = [0.0, 0.480]
 load_ff   = 5.0
 
-# Scan shift mode: the tester's budgets at 100 MHz, as at the top.
+# Scan shift mode: the tester's budgets at 100 MHz, as at the top. clk has
+# no driving cell in either mode, as the timing views are written.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
 # ================================================================ goals
