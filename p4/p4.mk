@@ -54,3 +54,15 @@ $(P4_OUT)/sources.done: $(P4_STAMPS)/sources.hash
 # Every run of design_p4.json, in Verilator and the second simulator
 p4-bench: p4-sources
 	BENCH_BUILD=$(P4_BENCH) $(P4_OUT)/tb/run_bench.sh
+
+# ---------------------------------------------------------------- levels
+# The hardened pass in build/p4_pass, by its own make file
+P4_PASS_MAKE = $(MAKE) --no-print-directory -f p4/pass.mk THREADS=$(THREADS) P4_OUT=$(P4_OUT)
+
+.PHONY: p4-pass p4-pass-place
+
+p4-pass-place: p4-sources
+	+$(P4_PASS_MAKE) place picture
+
+p4-pass: p4-sources
+	+$(P4_PASS_MAKE) final views

@@ -1,0 +1,121 @@
+# ===========================================================================
+# top.mk: the four-pass derivative's top rmsc_p4 with its four passes
+# ===========================================================================
+# Run from the project's root as make -f p4/top.mk, after make p4-sources
+# and the pass's views. Each stage starts from the database that the stage
+# before it saved, and reruns only when the content of its inputs changed.
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := place
+
+THREADS       ?= 8
+BUILD         ?= build/p4_top
+P4_OUT        ?= build/p4
+GDS_RUN       := klayout -b -r
+
+include p4/top_settings.mk
+include tools/tools.mk
+include tools/p4_tools.mk
+export PNR_HOOKS = tools/p4_top_hooks.tcl
+
+REPORTS       := $(BUILD)/reports
+LOGS          := $(BUILD)/logs
+STAMPS        := $(BUILD)/stamps
+LIB_DIR       := $(BUILD)/lib
+
+RTL_FILES     := $(P4_OUT)/rtl/rmsc_pkg.sv $(filter-out $(P4_OUT)/rtl/rmsc_pkg.sv,$(sort $(wildcard $(P4_OUT)/rtl/*.sv)))
+SDC_FUNC      := constraints/rmsc_p4_func.sdc
+SDC_SHIFT     := constraints/rmsc_p4_shift.sdc
+SYNTH_LIBS    := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(LVT_LIBS) $(SLVT_LIBS) $(DRIVER_LIBS)))
+RAW_LIBS      := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACRO_LIB_NAMES)))
+PASS_LIB       = $(PASS_VIEWS)/rmsc_p4_pass_$(1).lib
+MACRO_LIBS    := $(RAW_LIBS) $(call PASS_LIB,slow)
+LIBERTY_FILES := $(SYNTH_LIBS) $(MACRO_LIBS)
+FAST_LIBERTY_FILES    := $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(RAW_LIBS:.lib=_fast.lib) $(call PASS_LIB,fast)
+TYPICAL_LIBERTY_FILES := $(subst _SS_,_TT_,$(SYNTH_LIBS)) $(RAW_LIBS:.lib=_typical.lib) $(call PASS_LIB,typical)
+CORNER_FILES  := $(LIBERTY_FILES) $(FAST_LIBERTY_FILES) $(TYPICAL_LIBERTY_FILES)
+PASS_VIEW_FILES := $(PASS_VIEWS)/rmsc_p4_pass.lef $(foreach corner,slow typical fast,$(call PASS_LIB,$(corner)))
+
+export FLOW_OUT       = $(BUILD)
+export FLOW_REPORTS   = $(REPORTS)
+export FLOW_THREADS   = $(THREADS)
+export SDC_HELPER_DIR = /opt/signoff
+export BACKEND_HOOKS  = tools/backend_hooks.tcl
+export RTL_FILES SDC_FUNC SDC_SHIFT SYNTH_LIBS MACRO_LIBS LIBERTY_FILES FAST_LIBERTY_FILES TYPICAL_LIBERTY_FILES
+
+# Scripts that every stage reads, beside its own
+COMMON        := flow/load.tcl flow/checks.tcl flow/timing.tcl p4/stage_timing.tcl p4/top_checks.tcl \
+                 flow/constraints.tcl flow/settings.mk p4/top_settings.mk tools/tools.mk tools/pnr_hooks.tcl \
+                 tools/p4_top_hooks.tcl
+FLOORPLAN_TCL := p4/top_floorplan.tcl p4/top_pins.tcl p4/top_pdn.tcl flow/taps.tcl flow/m7_reserve.tcl \
+                 flow/scan_swap.tcl
+
+.PHONY: synth floorplan place_global place picture FORCE
+
+synth:        $(BUILD)/1_synth.v
+floorplan:    $(BUILD)/2_floorplan.odb
+place_global: $(BUILD)/3_global_place.odb
+place:        $(BUILD)/4_place.odb
+picture:      $(REPORTS)/placed_die.png
+
+# ---------------------------------------------------------------- stamps
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "$(2)"; sha256sum $(3); } | sha256sum > $(STAMPS)/$(1).new
+	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash
+endef
+
+define run_stage
+	@mkdir -p $(REPORTS) $(LOGS)
+	@echo "== $(1)"
+	@start=$$(date +%s); $(2) 2>&1 | tee $(LOGS)/$(1).log > /dev/null || { tail -20 $(LOGS)/$(1).log; echo "== $(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/run_times.txt
+endef
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,synth,$(THREADS) $(SYNTH_TOP) $(SYNTH_BLOCKS) $(SYNTH_UNITS),$(RTL_FILES) $(SDC_FUNC) \
+	    $(call PASS_LIB,slow) tools/p4_synth.tcl tools/p4_tools.mk flow/settings.mk p4/top_settings.mk)
+
+$(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v FORCE
+	$(call stamp,floorplan,$(THREADS),$< $(SDC_FUNC) $(COMMON) $(FLOORPLAN_TCL) $(PASS_VIEW_FILES) \
+	    $(PASS_SYNTH_COUNTS))
+
+$(STAMPS)/place_global.hash: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,place_global,$(THREADS),$< $(SDC_FUNC) $(COMMON) p4/top_global_place.tcl p4/top_scan_stitch.tcl)
+
+$(STAMPS)/place.hash: $(BUILD)/3_global_place.odb FORCE
+	$(call stamp,place,$(THREADS),$< $(SDC_FUNC) $(COMMON) p4/top_detail_place.tcl)
+
+$(STAMPS)/picture.hash: $(BUILD)/4_place.def FORCE
+	$(call stamp,picture,,$< flow/picture.tcl)
+
+# ---------------------------------------------------------------- libraries
+$(LIB_DIR)/%_fast.lib: $(LIB_DIR)/%.lib
+	@sed '1s/^library *( *\([A-Za-z0-9_]*\) *)/library(\1_fast)/' $< > $@
+
+$(LIB_DIR)/%_typical.lib: $(LIB_DIR)/%.lib
+	@sed '1s/^library *( *\([A-Za-z0-9_]*\) *)/library(\1_typical)/' $< > $@
+
+$(LIB_DIR)/%.lib:
+	@mkdir -p $(LIB_DIR)
+	@if [ -f $(KIT_LIB_DIR)/$*.lib.gz ]; then gunzip -c $(KIT_LIB_DIR)/$*.lib.gz > $@; else cp $(KIT_LIB_DIR)/$*.lib $@; fi
+
+# ---------------------------------------------------------------- synthesis and placement
+$(BUILD)/1_synth.v: $(STAMPS)/synth.hash | $(LIBERTY_FILES)
+	$(call run_stage,synth,$(P4_SYNTH_RUN))
+	@cat $(REPORTS)/synth_counts.txt
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(LIBERTY_FILES)
+	$(call run_stage,floorplan,$(PNR_SDC_ENV) $(PNR_RUN) p4/top_floorplan.tcl)
+
+$(BUILD)/3_global_place.odb $(BUILD)/3_global_place.v &: $(STAMPS)/place_global.hash | $(LIBERTY_FILES)
+	$(call run_stage,place_global,$(PNR_SDC_ENV) $(PNR_RUN) p4/top_global_place.tcl)
+
+$(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(STAMPS)/place.hash | $(LIBERTY_FILES)
+	$(call run_stage,place,$(PNR_SDC_ENV) $(PNR_RUN) p4/top_detail_place.tcl)
+
+$(REPORTS)/placed_die.png: $(STAMPS)/picture.hash
+	$(call run_stage,picture,$(PICTURE_RUN) flow/picture.tcl)
+
+FORCE:
