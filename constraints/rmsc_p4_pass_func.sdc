@@ -37,14 +37,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
 # ================================================================ port environment
 
-# Every input but clk is driven by a port buffer of the block or the top
-# beside it. The clock pin has no driving cell, because the timing views
-# would count that cell into every arc.
-set driven_inputs [get_ports {
-  reset scan_en scan_in[*]
-  in_valid in_sos in_eol in_last_line in_virtual in_data[*] in_cfg[*]
-}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $driven_inputs
+# Every input is driven by a buffer of the top or of the pass beside it.
+# The timing views are written without driving cells, which a model would
+# count into every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers, so they
@@ -55,24 +51,25 @@ set clk_inside [at_mean_arrival clk]
 # ================================================================ stream input
 
 # The launching register is the previous block's output register, clocked
-# at the same mean arrival. The maximum is its clock-to-output and the
-# abutment wire. The minimum of 0 ps stands below their least delay of
-# about 15 ps, which leaves that much hold margin for the launching
+# at the same mean arrival. The maximum covers its clock-to-output, which
+# the output budget below holds to 170 ps, and the wire across the gap
+# between the blocks. The minimum of 0 ps stands below their least delay
+# of about 15 ps, which leaves that much hold margin for the launching
 # block's clock tree, whose variation this run does not see.
 set stream_inputs [get_ports {
   in_valid in_sos in_eol in_last_line in_virtual in_data[*] in_cfg[*]
 }]
-set_input_delay {*}$clk_inside -max 150 $stream_inputs
+set_input_delay {*}$clk_inside -max 200 $stream_inputs
 set_input_delay {*}$clk_inside -min 0   $stream_inputs
 
 # ================================================================ stream output
 
-# The next block's input logic takes 850 ps of the period, which leaves
-# the output register and its wire to the pin 120 ps after uncertainty.
+# The next block's input logic takes 800 ps of the period, which leaves
+# the output register and its wire to the pin 170 ps after uncertainty.
 set stream_outputs [get_ports {
   out_valid out_sos out_eol out_last_line out_virtual out_data[*] out_cfg[*]
 }]
-set_output_delay {*}$clk_inside -max 850 $stream_outputs
+set_output_delay {*}$clk_inside -max 800 $stream_outputs
 set_output_delay {*}$clk_inside -min 0   $stream_outputs
 
 # ================================================================ reset

@@ -35,12 +35,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
 # ================================================================ port environment
 
-# No driving cell on clk, as in the functional file
-set driven_inputs [get_ports {
-  reset scan_en scan_in[*]
-  in_valid in_sos in_eol in_last_line in_virtual in_data[*] in_cfg[*]
-}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $driven_inputs
+# Every input is driven by a buffer of the top or of the pass beside it.
+# The timing views are written without driving cells, which a model would
+# count into every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -51,13 +51,16 @@ COMMON        := flow/load.tcl flow/checks.tcl flow/timing.tcl p4/stage_timing.t
 FLOORPLAN_TCL := p4/top_floorplan.tcl p4/top_pins.tcl p4/top_pdn.tcl flow/taps.tcl flow/m7_reserve.tcl \
                  flow/scan_swap.tcl
 
-.PHONY: synth floorplan place_global place picture FORCE
+.PHONY: synth floorplan place_global place picture cts route final FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
 place_global: $(BUILD)/3_global_place.odb
 place:        $(BUILD)/4_place.odb
 picture:      $(REPORTS)/placed_die.png
+cts:          $(BUILD)/5_cts.odb
+route:        $(BUILD)/6_route.odb
+final:        $(REPORTS)/final_func_corners.txt $(BUILD)/6_final.gds $(REPORTS)/routed_die.png
 
 # ---------------------------------------------------------------- stamps
 define stamp
@@ -90,6 +93,31 @@ $(STAMPS)/place.hash: $(BUILD)/3_global_place.odb FORCE
 $(STAMPS)/picture.hash: $(BUILD)/4_place.def FORCE
 	$(call stamp,picture,,$< flow/picture.tcl)
 
+BACKEND       := $(COMMON) flow/corners.tcl flow/backend_timing.tcl flow/tree_constraints.tcl \
+                 flow/open_inputs.tcl flow/clock_report.tcl p4/top_clocks.tcl $(BACKEND_HOOKS)
+
+$(STAMPS)/cts.hash: $(BUILD)/4_place.odb FORCE
+	$(call stamp,cts,$(THREADS) $(CTS_SINK_SLEW) $(CTS_MAX_SKEW) $(CTS_MACRO_BUFFER) $(CTS_BALANCE_BUFFER) \
+	    $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN),$< $(SDC_FUNC) $(BACKEND) $(PASS_VIEW_FILES) p4/top_cts.tcl)
+
+$(STAMPS)/route.hash: $(BUILD)/5_cts.odb FORCE
+	$(call stamp,route,$(THREADS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) \
+	    $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_TIME_LIMIT) $(FILL_CELLS),$< $(SDC_FUNC) \
+	    $(BACKEND) p4/top_route.tcl flow/check_m7_routes.py)
+
+$(STAMPS)/finish.hash: $(BUILD)/6_route.odb FORCE
+	$(call stamp,finish,$(THREADS) $(CUT_RESISTANCE),$< $(BACKEND) flow/finish.tcl)
+
+$(STAMPS)/gds.hash: $(BUILD)/6_final.def FORCE
+	$(call stamp,gds,$(CELL_GDS) $(GDS_BLACK_BOXES),$< $(CELL_GDS) flow/gds.py $(KLAYOUT_TECH))
+
+$(STAMPS)/final_timing.hash: $(BUILD)/6_final.odb $(BUILD)/6_final.spef FORCE
+	$(call stamp,final_timing,$(THREADS),$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND) \
+	    $(PASS_VIEW_FILES) p4/top_final_timing.tcl)
+
+$(STAMPS)/routed_picture.hash: $(BUILD)/6_final.def FORCE
+	$(call stamp,routed_picture,$(PICTURE_WIDTH),$< flow/routed_picture.tcl)
+
 # ---------------------------------------------------------------- libraries
 $(LIB_DIR)/%_fast.lib: $(LIB_DIR)/%.lib
 	@sed '1s/^library *( *\([A-Za-z0-9_]*\) *)/library(\1_fast)/' $< > $@
@@ -117,5 +145,32 @@ $(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(STAMPS)/place.hash | $(LIBERTY_FI
 
 $(REPORTS)/placed_die.png: $(STAMPS)/picture.hash
 	$(call run_stage,picture,$(PICTURE_RUN) flow/picture.tcl)
+
+# ---------------------------------------------------------------- back end
+$(BUILD)/5_cts.odb $(BUILD)/5_cts.def &: $(STAMPS)/cts.hash | $(CORNER_FILES)
+	$(call run_stage,cts,$(PNR_SDC_ENV) BACKEND_CORNERS="slow typical fast" $(PNR_RUN) p4/top_cts.tcl)
+	@sed -n '1,12p' $(REPORTS)/cts_clocks.txt
+	@cat $(REPORTS)/cts_pass_clocks.txt
+
+$(BUILD)/6_route.odb $(BUILD)/6_route.def &: $(STAMPS)/route.hash | $(CORNER_FILES)
+	$(call run_stage,route,$(PNR_SDC_ENV) BACKEND_CORNERS="slow fast" $(PNR_RUN) p4/top_route.tcl)
+	@$(PYTHON) flow/check_m7_routes.py $(BUILD)/6_route.def $(TECH_LEF) | tee $(REPORTS)/route_m7_check.txt \
+	    || { rm -f $(BUILD)/6_route.odb $(BUILD)/6_route.def; exit 1; }
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(STAMPS)/finish.hash | $(CORNER_FILES)
+	$(call run_stage,finish,BACKEND_CORNERS=slow $(PNR_RUN) flow/finish.tcl)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.hash
+	$(call run_stage,gds,$(GDS_RUN) flow/gds.py)
+
+$(REPORTS)/final_func_corners.txt $(REPORTS)/final_shift_corners.txt &: $(STAMPS)/final_timing.hash | $(CORNER_FILES)
+	$(call run_stage,final_func,FINAL_MODE=func FINAL_SDC=$(SDC_FUNC) FINAL_CHECKS="timed setup hold limits" \
+	    BACKEND_CORNERS="slow typical fast" $(PNR_RUN) p4/top_final_timing.tcl)
+	$(call run_stage,final_shift,FINAL_MODE=shift FINAL_SDC=$(SDC_SHIFT) FINAL_CHECKS="timed setup hold" \
+	    BACKEND_CORNERS="slow fast" $(PNR_RUN) p4/top_final_timing.tcl)
+	@sed -n '1,10p' $(REPORTS)/final_func_corners.txt
+
+$(REPORTS)/routed_die.png: $(STAMPS)/routed_picture.hash
+	$(call run_stage,routed_picture,$(PICTURE_RUN) flow/routed_picture.tcl)
 
 FORCE:

@@ -39,7 +39,7 @@ sdc  = ["constraints/rmsc_p4_pass_shift.sdc"]
 [[timing.port]]
 name      = "in_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.150]
+input_ns  = [0.0, 0.200]
 driver    = "BUFx2_ASAP7_75t_L"
 
 # A stream output leaves its register for the next block's input logic,
@@ -47,7 +47,7 @@ driver    = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name      = "out_*"
 modes     = ["func"]
-output_ns = [0.0, 0.850]
+output_ns = [0.0, 0.800]
 load_ff   = 5.0
 
 # The core reset comes from the top's synchronizer along the south channel
@@ -78,13 +78,19 @@ modes     = ["func"]
 output_ns = [0.0, 0.480]
 load_ff   = 5.0
 
-# Scan shift mode: the tester's budgets at 100 MHz, as at the top. clk has
-# no driving cell in either mode, as the timing views are written.
+# The clock pin is driven by a buffer of the top's tree.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_L"
+
+# Scan shift mode: the tester's budgets at 100 MHz, as at the top.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
 # ================================================================ goals
