@@ -119,15 +119,9 @@ set_output_delay {*}$clk_outside -min 0   $scan_outputs
 # so that no endpoint is left unconstrained. The maximum delay then bounds
 # the path to one period of the sampling clock, and the hold check is cut,
 # because the synchronizer takes any arrival time.
-#
-# rst_n also reaches the passes' reset pins, up to 360 um away, through the
-# synchronizer's test bypass. Synthesis builds the bypass with a consensus
-# term, so the timer keeps that arc although test_mode is held low here.
-# The bypass serves only scan test, where the tester holds rst_n for many
-# shift periods, so the bound is two clk periods.
 set_input_delay {*}$clk_outside -max 420 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0   [get_ports rst_n]
-set_max_delay -ignore_clock_latency [expr {2.0 * $clk_period}] -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # axil_rst_n alike, on axil_clk

@@ -97,7 +97,7 @@ BACKEND       := $(COMMON) flow/corners.tcl flow/backend_timing.tcl flow/tree_co
                  flow/open_inputs.tcl flow/clock_report.tcl p4/top_clocks.tcl $(BACKEND_HOOKS)
 
 $(STAMPS)/cts.hash: $(BUILD)/4_place.odb FORCE
-	$(call stamp,cts,$(THREADS) $(CTS_SINK_SLEW) $(CTS_MAX_SKEW) $(CTS_MACRO_BUFFER) $(CTS_BALANCE_BUFFER) \
+	$(call stamp,cts,$(THREADS) $(CTS_SINK_SLEW) $(CTS_MAX_SKEW) $(CTS_MACRO_BUFFER) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_STEP) \
 	    $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN),$< $(SDC_FUNC) $(BACKEND) $(PASS_VIEW_FILES) p4/top_cts.tcl)
 
 $(STAMPS)/route.hash: $(BUILD)/5_cts.odb FORCE

@@ -57,7 +57,8 @@ proc mean_top_arrival {corner} {
 }
 
 # Each pass early of the top's mean by more than half a buffer gets delay
-# buffers at its clk pin, one at a time.
+# buffers at its clk pin, one at a time. A buffer's delay is taken as at
+# least CTS_BALANCE_STEP, so a pass close to the mean gets none.
 proc balance_passes {corner} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set target [mean_top_arrival $corner]
@@ -68,7 +69,7 @@ proc balance_passes {corner} {
         set x [expr {double([$box xMin]) / $dbu}]
         set y [expr {double([$box yMin]) / $dbu - 2.0}]
         set gap [expr {$target - [lindex [dict get [pass_arrivals $corner] [string map {\\ {}} $name]] 2]}]
-        set step 0.0
+        set step $::env(CTS_BALANCE_STEP)
         set chain 0
         while {$gap > $step / 2.0 && $chain < 40} {
             insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins [get_pins $pin_name] \
@@ -76,7 +77,7 @@ proc balance_passes {corner} {
             incr chain
             estimate_parasitics -placement
             set left [expr {$target - [lindex [dict get [pass_arrivals $corner] [string map {\\ {}} $name]] 2]}]
-            set step [expr {$gap - $left}]
+            set step [expr {max($gap - $left, $::env(CTS_BALANCE_STEP))}]
             set gap $left
         }
         puts [format "Pass balance: %s, %d buffers at clk, registers %.1f ps from the top's mean at the %s corner" \

@@ -214,6 +214,25 @@ foreach inst [$block getInsts] {
         [expr {min($core_uy, double([$box yMax]) / $dbu + $halo)}]]
 }
 
+# ---------------------------------------------------------------- status events
+# The output stage's done event crosses the die to the status unit, and
+# the passes leave it only the south channel. The status unit is fenced
+# into the channel's west end, so the event's estimated wire runs where
+# its route will.
+set status_box [list $core_lx $core_ly [expr {$first_x - $halo}] $pass_y]
+set region [odb::dbRegion_create $block status_events]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $status_box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region status_events]
+set fenced 0
+foreach inst [$block getInsts] {
+    if {[string match u_status.* [string map {\\ {}} [$inst getName]]]} {
+        $group addInst $inst
+        incr fenced
+    }
+}
+puts [format "Status unit: %d cells fenced into x %.3f to %.3f um, y %.3f to %.3f um" $fenced {*}[lmap index {0 2 1 3} {lindex $status_box $index}]]
+
 # ---------------------------------------------------------------- parts
 source p4/top_pins.tcl
 source flow/taps.tcl

@@ -37,6 +37,7 @@ export CTS_SINK_SLEW      = 60
 export CTS_MAX_SKEW       = 30
 export CTS_MACRO_BUFFER   = BUFx6f_ASAP7_75t_L
 export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_STEP   = 16
 export CTS_SETUP_MARGIN   = 50
 export CTS_HOLD_MARGIN    = 15
 
