@@ -3,9 +3,9 @@
 # ===========================================================================
 # AXI4-Lite on the north edge over the west end, where the register file
 # stands. Pixel input west and pixel output east, in the middle of the
-# rows that the stream crosses. Scan inputs south-west, scan outputs
-# south-east, with the clock, resets and test pins between the west end
-# and the first pass.
+# rows that the stream crosses. Scan inputs and outputs south-west, where
+# the chains start into pass 0 and end on the west end's flops, with the
+# clock, resets and test pins between them and the first pass.
 
 proc ports_matching {patterns} {
     set names {}
@@ -36,12 +36,10 @@ if {$placed != $total} {
 
 # ---------------------------------------------------------------- edges
 set west_end [expr {$first_x - $halo}]
-set east_start [expr {$first_x + 3 * $slice + $pass_width + $halo}]
 set_io_pin_constraint -pin_names $north_ports -region [format "top:%.3f-%.3f" [expr {$core_lx + 1.0}] $west_end]
-set_io_pin_constraint -pin_names $scan_inputs -region [format "bottom:%.3f-%.3f" [expr {$core_lx + 1.0}] \
-    [expr {$west_end - 12.0}]]
+set_io_pin_constraint -pin_names [concat $scan_inputs $scan_outputs] -region [format "bottom:%.3f-%.3f" \
+    [expr {$core_lx + 1.0}] [expr {$west_end - 12.0}]]
 set_io_pin_constraint -pin_names $control_ports -region [format "bottom:%.3f-%.3f" [expr {$west_end - 10.0}] $west_end]
-set_io_pin_constraint -pin_names $scan_outputs -region [format "bottom:%.3f-%.3f" $east_start [expr {$core_ux - 1.0}]]
 set_io_pin_constraint -pin_names $west_ports -region left:*
 set_io_pin_constraint -pin_names $east_ports -region right:*
 

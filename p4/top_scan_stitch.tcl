@@ -1,11 +1,13 @@
 # ===========================================================================
 # top_scan_stitch.tcl: the top's flops stitched into the passes' chains
 # ===========================================================================
-# Chain i runs from scan_in[i] through a strip of the west end's flops to
-# scan_in[i] of pass 0, through the four passes, and from scan_out[i] of
-# pass 3 through a strip of the east end's flops to scan_out[i]. Within a
-# strip the AXI4-Lite flops come first, so a chain changes clock once,
-# between two edges that the shift mode times together.
+# Chain i runs from scan_in[i] through the four passes, as the RTL joins
+# them, and from scan_out[i] of pass 3 through a strip of the east end's
+# flops and then a strip of the west end's flops to scan_out[i], south-west.
+# The passes' chain inputs so keep their RTL drivers, which the
+# equivalence check compares. Within a strip the AXI4-Lite flops come
+# last, so a chain changes clock once, between two edges that the shift
+# mode times together.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -73,11 +75,12 @@ dict for {end members} $ends {
         set part [lrange $members [expr {round($strip * $size)}] [expr {round(($strip + 1) * $size) - 1}]]
         set axil [lsearch -all -inline -index 2 $part axil_clk]
         set core [lsearch -all -inline -not -index 2 $part axil_clk]
-        dict set orders $end $strip [concat [strip_order $axil] [strip_order $core]]
+        dict set orders $end $strip [concat [strip_order $core] [strip_order $axil]]
     }
 }
 
-# The strips go to the chains in the order of their pins along the edge.
+# The strips go to the chains in the order of their pins along the edge:
+# the east strips by pass 3's chain outputs, the west strips by the ports.
 proc pins_by_x {inst_or_port names} {
     set places {}
     foreach name $names {
@@ -94,34 +97,26 @@ set indices {}
 for {set index 0} {$index < $chain_count} {incr index} {
     lappend indices $index
 }
-set west_chains [lmap name [pins_by_x port [lmap index $indices {set _ "scan_in\[$index\]"}]] {
+set east_chains [lmap name [pins_by_x [dict get $passes 3] [lmap index $indices {set _ "scan_out\[$index\]"}]] {
     regexp {\[([0-9]+)\]} $name -> index; set index}]
-set east_chains [lmap name [pins_by_x port [lmap index $indices {set _ "scan_out\[$index\]"}]] {
+set west_chains [lmap name [pins_by_x port [lmap index $indices {set _ "scan_out\[$index\]"}]] {
     regexp {\[([0-9]+)\]} $name -> index; set index}]
+set west_strip {}
+foreach index $west_chains strip $indices {
+    dict set west_strip $index $strip
+}
 
 # ---------------------------------------------------------------- stitching
 set lengths {}
-for {set strip 0} {$strip < $chain_count} {incr strip} {
-    set index [lindex $west_chains $strip]
-    set pass_in [[dict get $passes 0] findITerm "scan_in\[$index\]"]
-    $pass_in disconnect
-    set previous [net_of_port "scan_in\[$index\]"]
-    foreach inst [dict get $orders west $strip] {
-        [$inst findITerm SI] connect $previous
-        set previous [output_net $inst QN]
-    }
-    $pass_in connect $previous
-    dict set lengths $index west [llength [dict get $orders west $strip]]
-}
-
-for {set strip 0} {$strip < $chain_count} {incr strip} {
-    set index [lindex $east_chains $strip]
+foreach index $east_chains east $indices {
+    set west [dict get $west_strip $index]
     set pass_out [[dict get $passes 3] findITerm "scan_out\[$index\]"]
     set port_net [net_of_port "scan_out\[$index\]"]
     $pass_out disconnect
     set previous [odb::dbNet_create $block "pass_scan_out_$index"]
     $pass_out connect $previous
-    foreach inst [dict get $orders east $strip] {
+    set order [concat [dict get $orders east $east] [dict get $orders west $west]]
+    foreach inst $order {
         [$inst findITerm SI] connect $previous
         set previous [output_net $inst QN]
     }
@@ -143,21 +138,22 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_${index}_buffer"]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $port_net
-        set last [lindex [dict get $orders east $strip] end]
+        set last [lindex $order end]
         if {$last ne ""} {
             lassign [$last getLocation] x y
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
         }
     }
-    dict set lengths $index east [llength [dict get $orders east $strip]]
+    dict set lengths $index east [llength [dict get $orders east $east]]
+    dict set lengths $index west [llength [dict get $orders west $west]]
 }
 global_connect
 
 set report [open $::env(FLOW_REPORTS)/scan_chains.txt w]
-puts $report [format "%-6s %9s %9s" chain west_flops east_flops]
+puts $report [format "%-6s %9s %9s" chain east_flops west_flops]
 foreach index $indices {
-    puts $report [format "%-6d %9d %9d" $index [dict get $lengths $index west] [dict get $lengths $index east]]
+    puts $report [format "%-6d %9d %9d" $index [dict get $lengths $index east] [dict get $lengths $index west]]
 }
 close $report
 puts "Scan: $chain_count chains through the four passes, [llength [dict get $ends west]] west and [llength [dict get $ends east]] east flops"
