@@ -66,3 +66,20 @@ p4-pass-place: p4-sources
 
 p4-pass: p4-sources
 	+$(P4_PASS_MAKE) final views
+
+# The four-pass top in build/p4_top, by its own make file, on the pass's
+# views
+P4_TOP_MAKE = $(MAKE) --no-print-directory -f p4/top.mk THREADS=$(THREADS) P4_OUT=$(P4_OUT)
+
+.PHONY: p4-top-place p4-top p4-own-checks
+
+p4-top-place: p4-pass
+	+$(P4_TOP_MAKE) place picture
+
+p4-top: p4-pass
+	+$(P4_TOP_MAKE) final
+
+# What sign-off does not judge at the hierarchy; the IR sum reads both
+# levels' sign-off runs.
+p4-own-checks: p4-top
+	+$(P4_TOP_MAKE) own-checks

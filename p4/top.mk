@@ -17,6 +17,7 @@ GDS_RUN       := klayout -b -r
 include p4/top_settings.mk
 include tools/tools.mk
 include tools/p4_tools.mk
+include tools/sim.mk
 export PNR_HOOKS = tools/p4_top_hooks.tcl
 
 REPORTS       := $(BUILD)/reports
@@ -51,7 +52,7 @@ COMMON        := flow/load.tcl flow/checks.tcl flow/timing.tcl p4/stage_timing.t
 FLOORPLAN_TCL := p4/top_floorplan.tcl p4/top_pins.tcl p4/top_pdn.tcl flow/taps.tcl flow/m7_reserve.tcl \
                  flow/scan_swap.tcl
 
-.PHONY: synth floorplan place_global place picture cts route final FORCE
+.PHONY: synth floorplan place_global place picture cts route final own-checks FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
@@ -172,5 +173,56 @@ $(REPORTS)/final_func_corners.txt $(REPORTS)/final_shift_corners.txt &: $(STAMPS
 
 $(REPORTS)/routed_die.png: $(STAMPS)/routed_picture.hash
 	$(call run_stage,routed_picture,$(PICTURE_RUN) flow/routed_picture.tcl)
+
+# ---------------------------------------------------------------- own checks
+# What sign-off does not judge at a hierarchy, on the routed levels and on
+# the two sign-off runs. A script prints one RESULT line per figure that
+# it judges. A run that ends without one, or with an exit code that its
+# lines do not explain, is entered as FAIL, so that a crash never reads as
+# a pass.
+P4_PASS_BUILD   ?= build/p4_pass
+OWN_OUT         ?= build/own_checks_p4
+OWN_REPORT      ?= $(REPORTS)/own_checks.txt
+SIGNOFF_TOP     ?= build/signoff/rmsc_p4
+SIGNOFF_PASS    ?= build/signoff/rmsc_p4_pass
+KIT_LEFS         = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                   $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+
+define own_check
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	  $(2) > $(OWN_OUT)/$(1).log 2>&1; status=$$?; \
+	  grep '^RESULT ' $(OWN_OUT)/$(1).log > $(OWN_OUT)/$(1).result; \
+	  if [ ! -s $(OWN_OUT)/$(1).result ] || { [ $$status -ne 0 ] && ! grep -q ' FAIL$$' $(OWN_OUT)/$(1).result; }; then \
+	    echo "RESULT $(1) exit=$$status - FAIL" >> $(OWN_OUT)/$(1).result; \
+	  fi; \
+	  awk '{ printf "%-28s %-30s %-6s %s\n", $$2, $$3, $$4, $$5 }' $(OWN_OUT)/$(1).result | tee -a $(OWN_REPORT).new; \
+	  echo "   $$(( $$(date +%s) - start )) s, log in $(OWN_OUT)/$(1).log"
+endef
+
+own-checks: | $(CORNER_FILES)
+	@mkdir -p $(OWN_OUT) $(dir $(OWN_REPORT))
+	@rm -f $(OWN_REPORT).new
+	$(call own_check,flat_netlists,$(PYTHON) p4/flatten.py $(BUILD)/1_synth.v $(P4_PASS_BUILD)/1_synth.v \
+	    $(OWN_OUT)/flat_synth.v && $(PYTHON) p4/flatten.py $(BUILD)/6_final.v $(P4_PASS_BUILD)/6_final.v \
+	    $(OWN_OUT)/flat_final.v && echo "RESULT flat_netlists written=2 2 PASS")
+	$(call own_check,hierarchy_timing,$(PYTHON) p4/hierarchy_check.py --top $(BUILD) --pass-layout $(P4_PASS_BUILD) \
+	    --liberty slow "$(SYNTH_LIBS) $(RAW_LIBS)" --liberty fast "$(subst _SS_,_FF_,$(SYNTH_LIBS)) $(RAW_LIBS:.lib=_fast.lib)" \
+	    --pass-macro slow $(P4_PASS_BUILD)/lib/fakeram7_256x256.lib \
+	    --pass-macro fast $(P4_PASS_BUILD)/lib/fakeram7_256x256_fast.lib \
+	    --pass-view slow $(call PASS_LIB,slow) --pass-view fast $(call PASS_LIB,fast) --work $(OWN_OUT)/hierarchy)
+	$(call own_check,ir_sum,$(PYTHON) p4/ir_sum.py $(SIGNOFF_TOP)/ir $(SIGNOFF_PASS)/report.json)
+	$(call own_check,m7_assembled,$(PYTHON) p4/m7_assembled.py $(BUILD)/6_final.def $(P4_PASS_BUILD)/6_final.def)
+	$(call own_check,levels,$(PYTHON) p4/level_figures.py $(BUILD)/6_final.def $(P4_PASS_BUILD)/6_final.def \
+	    --pass-lef $(PASS_VIEWS)/rmsc_p4_pass.lef --top-chains $(REPORTS)/scan_chains.txt \
+	    --pass-chains $(P4_PASS_BUILD)/reports/scan_chains.txt --lef $(KIT_LEFS))
+	$(call own_check,scan_shift,$(PYTHON) scripts/scan_shift.py $(OWN_OUT)/flat_final.v --chains '' \
+	    --out $(OWN_OUT)/scan_shift)
+	$(call own_check,reset_unknowns,$(PYTHON) p4/reset_check.py rtl $(OWN_OUT)/flat_synth.v \
+	    $(OWN_OUT)/flat_final.v --out $(OWN_OUT)/reset)
+	$(call own_check,clock_spread,$(PYTHON) scripts/clock_spread.py $(REPORTS)/final_clocks.txt)
+	@mv $(OWN_REPORT).new $(OWN_REPORT)
+	@echo "Own checks: $(OWN_REPORT)"
+	@! grep -q ' FAIL$$' $(OWN_REPORT)
 
 FORCE:

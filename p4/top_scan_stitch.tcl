@@ -112,7 +112,23 @@ foreach index $east_chains east $indices {
     set west [dict get $west_strip $index]
     set pass_out [[dict get $passes 3] findITerm "scan_out\[$index\]"]
     set port_net [net_of_port "scan_out\[$index\]"]
+    set net [$pass_out getNet]
     $pass_out disconnect
+    # Buffers that placement put between the pass's pin and the port's own
+    # buffer go, since the chain's end now feeds that buffer.
+    while {$net ne "NULL" && $net ne $port_net} {
+        set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+        set load_inst [[lindex $loads 0] getInst]
+        set outputs [lmap pin [$load_inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+        if {[llength $loads] != 1 || [llength $outputs] != 1 || [llength [$net getBTerms]]} {
+            flow_fail "scan_out\[$index\] of pass 3 reaches its port through more than buffers"
+        }
+        set next [[lindex $outputs 0] getNet]
+        if {$next eq $port_net} break
+        odb::dbInst_destroy $load_inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
     set previous [odb::dbNet_create $block "pass_scan_out_$index"]
     $pass_out connect $previous
     set order [concat [dict get $orders east $east] [dict get $orders west $west]]
