@@ -134,6 +134,9 @@ def main():
 
         def rename(net, outside=outside, instance=instance):
             if net in outside:
+                bit = re.fullmatch(r"(.+)\[(\d+)\]", outside[net])
+                if bit and bit.group(1) in top_widths:
+                    return f"{escaped(bit.group(1))}[{bit.group(2)}]"
                 return escaped(outside[net])
             return escaped(f"{instance}.{net}")
 
