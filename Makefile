@@ -165,12 +165,21 @@ PLACED_DEF    := $(BUILD)/4_place.def
 bench:
 	BENCH_BUILD=build/bench tb/run_bench.sh
 
-# The source-only checks of register revision 2 run beside the flow steps.
-ci: rev2-sources
+# The source-only checks of register revision 2 and of the four-pass
+# derivative run beside the flow steps. The derivative's pass is laid out
+# to its views, which its top's placement reads, and both levels' placed
+# layouts get the early sign-off.
+P4_PASS_OUT   ?= build/p4_pass
+P4_TOP_OUT    ?= build/p4_top
+
+ci: rev2-sources p4-sources
 	@mkdir -p $(CI_OUT)
 	status=0; \
 	    signoff run signoff/rmsc_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_rev2 \
 	        > $(CI_OUT)/function_rev2.log 2>&1 & rev2=$$!; \
+	    { signoff run signoff/rmsc_p4.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_p4 \
+	        && signoff run signoff/rmsc_p4_pass.toml --only lock,design,bench,coverage,mutants \
+	        --out $(CI_OUT)/function_p4_pass; } > $(CI_OUT)/function_p4.log 2>&1 & p4=$$!; \
 	    $(MAKE) ci-flow place bench compact-place || status=1; \
 	    signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function || status=1; \
 	    python3 -m pytest -q tests/model tests/checks || status=1; \
@@ -178,8 +187,13 @@ ci: rev2-sources
 	    python3 scripts/check_targets.py $(PLACED_DEF) --settings flow/settings.mk || status=1; \
 	    signoff run signoff/rmsc_compact.toml --early $(COMPACT_OUT)/4_place.def --out $(CI_OUT)/compact_early || status=1; \
 	    python3 scripts/check_targets.py $(COMPACT_OUT)/4_place.def --settings compact/settings.mk || status=1; \
+	    $(MAKE) p4-top-place || status=1; \
+	    signoff run signoff/rmsc_p4_pass.toml --early $(P4_PASS_OUT)/4_place.def --out $(CI_OUT)/p4_pass_early || status=1; \
+	    signoff run signoff/rmsc_p4.toml --early $(P4_TOP_OUT)/4_place.def --out $(CI_OUT)/p4_early || status=1; \
 	    wait $$rev2 || status=1; \
 	    echo "Register revision 2, source-only checks:"; tail -12 $(CI_OUT)/function_rev2.log; \
+	    wait $$p4 || status=1; \
+	    echo "Four-pass derivative, source-only checks:"; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(CI_OUT)/function_p4.log; \
 	    exit $$status
 
 # ---------------------------------------------------------------- sign-off

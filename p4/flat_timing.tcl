@@ -148,5 +148,23 @@ foreach pass $passes {
     }
     figure output_need $pass $need
 }
+# ---------------------------------------------------------------- clock pins
+# Worst slack of each kind of crossing between the two clocks, and the load
+# of each clock pin, for the integration notes.
+foreach {from to} {axil_clk clk clk axil_clk} {
+    foreach {side check} {max setup min hold} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side]
+        if {[llength $paths]} {
+            figure crossing_$check $from/$to [get_property [lindex $paths 0] slack]
+        }
+    }
+}
+foreach port {clk axil_clk} {
+    with_output_to_variable text [list report_net -digits 3 $port]
+    # The report gives the rising and falling load as a range, low-high.
+    if {[regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        figure pin_load $port [expr {$high eq "" ? $low : max($low, $high)}]
+    }
+}
 close $out
 puts "== done"

@@ -181,6 +181,16 @@ def main():
         result(f"pass_input_early_{corner}", "early_ps", min(early), INPUT_EARLY_PS, min(early) >= INPUT_EARLY_PS)
         result(f"pass_output_need_{corner}", "need_ps", max(need), OUTPUT_NEED_PS, max(need) <= OUTPUT_NEED_PS)
 
+    # ---------------------------------------------------------- clock pins, not judged
+    print()
+    print("Crossings between the clocks and clock pin loads, not judged here")
+    for mode in MODES:
+        for corner in CORNERS:
+            for (kind, name), value in sorted(results[("flat", mode, corner)].items()):
+                if kind.startswith("crossing_") or kind == "pin_load":
+                    unit = "fF" if kind == "pin_load" else "ps"
+                    print(f"{mode:<6} {corner:<6} {kind:<15} {name:<18} {value:>9.2f} {unit}")
+
     return 0 if all(verdict == "PASS" for verdict in verdicts) else 1
 
 

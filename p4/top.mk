@@ -52,7 +52,7 @@ COMMON        := flow/load.tcl flow/checks.tcl flow/timing.tcl p4/stage_timing.t
 FLOORPLAN_TCL := p4/top_floorplan.tcl p4/top_pins.tcl p4/top_pdn.tcl flow/taps.tcl flow/m7_reserve.tcl \
                  flow/scan_swap.tcl
 
-.PHONY: synth floorplan place_global place picture cts route final own-checks FORCE
+.PHONY: synth floorplan place_global place picture cts route final congestion own-checks FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
@@ -170,6 +170,12 @@ $(REPORTS)/final_func_corners.txt $(REPORTS)/final_shift_corners.txt &: $(STAMPS
 	$(call run_stage,final_shift,FINAL_MODE=shift FINAL_SDC=$(SDC_SHIFT) FINAL_CHECKS="timed setup hold" \
 	    BACKEND_CORNERS="slow fast" $(PNR_RUN) p4/top_final_timing.tcl)
 	@sed -n '1,10p' $(REPORTS)/final_func_corners.txt
+
+# The global route of the clocked database and its congestion maps, by the
+# compact derivative's script
+congestion: $(BUILD)/5_cts.def
+	$(call run_stage,congestion,$(PICTURE_RUN) compact/congestion.tcl)
+	@grep -E '^(M[0-9]|Total) ' $(LOGS)/congestion.log || true
 
 $(REPORTS)/routed_die.png: $(STAMPS)/routed_picture.hash
 	$(call run_stage,routed_picture,$(PICTURE_RUN) flow/routed_picture.tcl)
