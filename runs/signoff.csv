@@ -86,6 +86,38 @@ rmsc_metal,setup_slack_ns,0.054604
 rmsc_metal,synth_cells,85793
 rmsc_metal,timed_endpoints,67260
 rmsc_metal,wire_length_um,771321
+rmsc_p4,bench_latency_cycles,12390
+rmsc_p4,bench_passes,4
+rmsc_p4,bench_pixels_per_clock,0.996594
+rmsc_p4,cell_area_um2,1419.71
+rmsc_p4,core_area_um2,129860
+rmsc_p4,die_area_um2,133036
+rmsc_p4,excepted_endpoints,8
+rmsc_p4,exceptions,8
+rmsc_p4,hold_slack_ns,0.014029
+rmsc_p4,latency_slack_cycles,1
+rmsc_p4,max_delays_ns,3
+rmsc_p4,period_ns,1
+rmsc_p4,power_mw,159.336
+rmsc_p4,setup_slack_ns,0.007807
+rmsc_p4,synth_cells,7769
+rmsc_p4,timed_endpoints,10356
+rmsc_p4,wire_length_um,118543
+rmsc_p4_pass,bench_latency_cycles,12390
+rmsc_p4_pass,bench_passes,4
+rmsc_p4_pass,bench_pixels_per_clock,0.996594
+rmsc_p4_pass,cell_area_um2,4061.97
+rmsc_p4_pass,core_area_um2,25507.8
+rmsc_p4_pass,die_area_um2,25888.5
+rmsc_p4_pass,excepted_endpoints,0
+rmsc_p4_pass,exceptions,2
+rmsc_p4_pass,hold_slack_ns,0.013704
+rmsc_p4_pass,period_ns,1
+rmsc_p4_pass,power_mw,34.101
+rmsc_p4_pass,setup_slack_ns,0.060653
+rmsc_p4_pass,synth_cells,26559
+rmsc_p4_pass,timed_endpoints,19640
+rmsc_p4_pass,wire_length_um,229837
 rmsc_spare,bench_latency_cycles,10324
 rmsc_spare,bench_passes,3
 rmsc_spare,bench_pixels_per_clock,0.996594
