@@ -197,14 +197,16 @@ ci: rev2-sources p4-sources
 	    exit $$status
 
 # ---------------------------------------------------------------- sign-off
-# The six revisions to GDS and their views, the own checks of each, and the
-# whole sign-offs. Their failures are the next work, so every step runs
-# even when one before it fails. A whole sign-off peaks at about 25 GB, so
-# sign-offs run one after another, and the own checks run beside them.
-# make signoff signs off the spare and metal revisions and shows that the
-# four released revisions' inputs and routed DEFs equal those of release
-# 1.2, which stand on its sign-offs. make signoff-all signs off all six,
-# for a change that touches the released inputs.
+# Every level of the six released revisions and of the four-pass derivative
+# to GDS, with the views, the own checks of each and the whole sign-offs.
+# Their failures are the next work, so every step runs even when one before
+# it fails. A whole sign-off peaks at about 25 GB, so sign-offs run one after
+# another, and the own checks of the released revisions run beside them.
+# The derivative's own checks read its sign-off runs, so they come after.
+# make signoff signs off the derivative's pass and then its top, and shows
+# that the six released revisions' inputs and routed DEFs equal those of
+# release 1.4, which stand on its sign-offs. make signoff-all signs off all
+# eight levels, for a change that touches the released inputs.
 SIGNOFF_OUT         ?= build/signoff/full
 SIGNOFF_ECO_OUT     ?= build/signoff/eco
 SIGNOFF_GRADE_OUT   ?= build/signoff/grade
@@ -212,21 +214,18 @@ SIGNOFF_COMPACT_OUT ?= build/signoff/compact_full
 SIGNOFF_SPARE_OUT   ?= build/signoff/spare
 SIGNOFF_METAL_OUT   ?= build/signoff/metal
 SIGNOFF_LOGS        ?= build/signoff/logs
-RELEASE_COMMIT      := ad43278
-RELEASE_SUMS        := runs/release_1.3.sha256
-RELEASE_INPUTS      := runs/release_1.3_inputs.sha256
+RELEASE_COMMIT      := a5513c8
+RELEASE_NAME        := release 1.4
+RELEASE_SUMS        := runs/release_1.4.sha256
+RELEASE_INPUTS      := runs/release_1.4_inputs.sha256
 
-# Every file that the five unchanged revisions are built and judged from.
-# The revision 2 proof rules moved their first proof to a folder of its
-# own and serve the metal revision alone, so they are left out.
-RELEASED_PATHS      := rtl tb tests/cases tests/own tests/mutants design.json constraints flow \
-                       eco/eco.mk eco/eco_save.tcl eco/eco_timing.tcl eco/round1.tcl eco/finish_def.tcl \
-                       eco/route_nets.tcl grade compact spare \
+# Every file that the six released revisions are built and judged from
+RELEASED_PATHS      := rtl tb tests/cases tests/own tests/mutants design.json design_rev2.json constraints flow \
+                       eco grade compact spare metal \
                        'tools/*.mk' 'tools/*.tcl' 'tools/*.yaml' model scripts \
                        signoff/rmsc.toml signoff/rmsc_eco.toml signoff/rmsc_1100.toml \
-                       signoff/rmsc_compact.toml signoff/rmsc_spare.toml signoff/rmsc.limits.toml \
-                       signoff/rmsc_compact.limits.toml
-RELEASED_SKIP       := tools/metal_equivalence.mk
+                       signoff/rmsc_compact.toml signoff/rmsc_spare.toml signoff/rmsc_metal.toml \
+                       signoff/rmsc.limits.toml signoff/rmsc_compact.limits.toml
 
 OWN_ECO     = OWN_FLOW=$(ECO_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/own_checks_eco \
               OWN_REPORT=$(ECO_OUT)/reports/own_checks.txt
@@ -241,7 +240,8 @@ OWN_METAL   = OWN_FLOW=$(METAL_OUT) OWN_PERIOD=$(ECO_PERIOD_PS) OWN_OUT=build/ow
               OWN_REPORT=$(METAL_OUT)/reports/own_checks.txt \
               OWN_RTL_REPLACE="$(addprefix $(REV2_OUT)/rtl/,rmsc_pkg.sv rmsc_regfile.sv rmsc_input_stage.sv)"
 
-# The own checks run in two streams beside the sign-off, each logged apart
+# The own checks of the released revisions run in two streams beside the
+# sign-offs, each logged apart
 define own_checks_all
 ( own=0; \
 	      ( first=0; $(MAKE) own-checks || first=1; $(MAKE) own-checks $(OWN_ECO) || first=1; \
@@ -255,30 +255,38 @@ define own_checks_all
 	      exit $$own ) > $(SIGNOFF_LOGS)/own_checks.txt 2>&1
 endef
 
+# The derivative's pass and then its top, each whole and in the default
+# folder, where the top's levels check finds the pass's run; then the
+# derivative's own checks, which read both runs
+define signoff_p4
+signoff run signoff/rmsc_p4_pass.toml || status=1; \
+	    signoff run signoff/rmsc_p4.toml || status=1; \
+	    $(MAKE) --no-print-directory -f p4/top.mk THREADS=$(THREADS) own-checks || status=1
+endef
+
 define release_compare
-echo "Released inputs against release 1.3:"; \
+echo "Released inputs against $(RELEASE_NAME):"; \
 	    grep -v '^#' $(RELEASE_INPUTS) | sha256sum --quiet --strict -c - && \
 	        echo "$$(grep -vc '^#' $(RELEASE_INPUTS)) files equal" || status=1; \
-	    echo "Routed DEFs of the six revisions:"; \
-	    sha256sum $(BUILD)/6_final.def $(ECO_OUT)/6_final.def $(GRADE_OUT)/6_final.def $(COMPACT_OUT)/6_final.def \
-	        $(SPARE_OUT)/6_final.def $(METAL_OUT)/6_final.def; \
-	    echo "The five unchanged revisions against release 1.3:"; \
-	    grep -v ' $(METAL_OUT)/6_final.def$$' $(RELEASE_SUMS) | sha256sum -c - || status=1
+	    echo "Routed DEFs of the six released revisions against $(RELEASE_NAME):"; \
+	    sha256sum -c $(RELEASE_SUMS) || status=1; \
+	    echo "Routed DEFs of the four-pass derivative:"; \
+	    sha256sum $(P4_PASS_OUT)/6_final.def $(P4_TOP_OUT)/6_final.def
 endef
 
 .PHONY: signoff signoff-all release-inputs
 
-signoff: final eco grade compact spare metal views
+signoff: final eco grade compact spare metal views p4-top
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	    $(own_checks_all) & own_checks=$$!; \
-	    signoff run signoff/rmsc_metal.toml --out $(SIGNOFF_METAL_OUT) || status=1; \
+	    $(signoff_p4); \
 	    wait $$own_checks || status=1; \
 	    cat $(SIGNOFF_LOGS)/own_checks.txt; \
 	    $(release_compare); \
 	    exit $$status
 
-signoff-all: final eco grade compact spare metal views
+signoff-all: final eco grade compact spare metal views p4-top
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	    $(own_checks_all) & own_checks=$$!; \
@@ -288,16 +296,17 @@ signoff-all: final eco grade compact spare metal views
 	    signoff run signoff/rmsc_compact.toml --out $(SIGNOFF_COMPACT_OUT) || status=1; \
 	    signoff run signoff/rmsc_spare.toml --out $(SIGNOFF_SPARE_OUT) || status=1; \
 	    signoff run signoff/rmsc_metal.toml --out $(SIGNOFF_METAL_OUT) || status=1; \
+	    $(signoff_p4); \
 	    wait $$own_checks || status=1; \
 	    cat $(SIGNOFF_LOGS)/own_checks.txt; \
 	    $(release_compare); \
 	    exit $$status
 
-# Checksums of the released inputs as release 1.3 holds them, read from
-# the repository's history
+# Checksums of the released inputs as the last release holds them, read
+# from the repository's history
 release-inputs:
-	@{ echo "# generated by make release-inputs from commit $(RELEASE_COMMIT) (release 1.3)"; \
-	   git ls-tree -r --name-only $(RELEASE_COMMIT) -- $(RELEASED_PATHS) | grep -vxF $(addprefix -e ,$(RELEASED_SKIP)) | \
+	@{ echo "# generated by make release-inputs from commit $(RELEASE_COMMIT) ($(RELEASE_NAME))"; \
+	   git ls-tree -r --name-only $(RELEASE_COMMIT) -- $(RELEASED_PATHS) | \
 	   while read -r file; do \
 	       echo "$$(git show $(RELEASE_COMMIT):$$file | sha256sum | cut -d' ' -f1)  $$file"; done; } > $(RELEASE_INPUTS)
 	@grep -vc '^#' $(RELEASE_INPUTS)

@@ -14,8 +14,10 @@ requirements and the plan, and again after a second reading of the plan.
 Each finding below is a failing case worked through the plan. Rows A1 to A5
 and B4 are findings on the implementation after the base was signed off, and
 rows G1 to G6 findings of the 1.1 GHz grade, rows C1 to C11 findings of
-the compact derivative, and rows M1 to M5 findings of the plan for the
-spare and metal revisions, worked the same way. The table
+the compact derivative, rows M1 to M5 findings of the plan for the
+spare and metal revisions, and rows H1 to H8 findings of the plan for the
+four-pass derivative, worked the same way. Rows D1 to D7 are findings on
+the four-pass derivative's implementation. The table
 gives each finding's severity, the fix taken or the reason for none, and the
 test or run that covers it.
 
@@ -473,3 +475,132 @@ test or run that covers it.
        checks run in two streams beside the sign-off, each logged apart.
      - ``make -n synth`` on the revision 2 copy prints the warning with
        the old rule and none with the new; run s17
+   * - H1
+     - The four-pass patches built on the frozen revision 1 RTL would
+       process a stripe of HEIGHT 8,192, which the metal revision rejects
+       with ERR_SIZE, lose the STRIPES clear and report an older revision
+       than the part they replace.
+     - high
+     - The register revision 2 patches are applied first and the
+       four-pass patches on top (``p4/p4.mk``), so ID reads 0x524D0204.
+     - all 20 runs of ``design_p4.json`` passing in both simulators, the
+       revision 2 run among them, and the registers run reading the ID
+       (run s19)
+   * - H2
+     - A block share of 2.0% of IR drop would fail the pass, which read
+       2.20% in the flat layout's pass stretch with an ideal M9 feed.
+     - high
+     - The pass's share is 2.25% and the top's drop at the pass pins is
+       held to 0.25% by the project's own check. The pass follows the
+       compact layout's grid, and its drop was judged on its first layout.
+     - ``ir`` of run s18 (1.62%); ``ir_sum`` of the own checks (run d03)
+   * - H3
+     - The pass's inputs are not registered, so a path between two passes
+       is a register, the gap wire and the next pass's input logic, and
+       the receiving pass's run does not see OCV on the sending pass's
+       tree.
+     - medium
+     - The input budget is the sending pass's clock-to-output and the gap
+       wire, the output budget what the input logic leaves, and the
+       minimum input delay is 0 ps, below the least real arrival
+       (specification, section 17.3). No input register is added.
+     - ``hierarchy_timing`` of the own checks: budgets against the flat
+       arrivals, and flat hold at FF through every pass pin (run d03)
+   * - H4
+     - The limits' comments called the pass's 24,000 cells a ceiling,
+       although one pass synthesizes to about 26,000 cells.
+     - low
+     - The comments were corrected in the locked limits.
+     - ``size`` of runs s18 and s19
+   * - H5
+     - One timing view a corner serves both modes, so a view written with
+       ``scan_en`` held at 0 would have no ``scan_in`` arcs and the chain
+       joins between passes would go untimed.
+     - medium
+     - The views are written one corner a session from the functional
+       SDC with ``scan_en`` free and no driving cell
+       (``p4/pass_views.tcl``).
+     - the slow view's ``scan_in`` setup and hold arcs; the top's shift
+       mode in ``slack`` of run s19; flat timing in shift mode (run d03)
+   * - H6
+     - The pass's supply pins lie on M9, the top's own supply layer, so
+       the top cannot land on them by vias, and joined only in the south
+       channel each 294 um strap would be fed from one end.
+     - high
+     - The pass's straps are drawn at the top's pitch and phase, each
+       pass stands at a whole number of strap pitches, and the top draws
+       its straps and supply pins over the pass's at their full length.
+     - ``grid`` and ``ir`` of run s19; ``ir_sum`` of the own checks
+       (run d03)
+   * - H7
+     - The cell settings of both levels rest on the requirements'
+       estimates and none covers all levels.
+     - not changed
+     - The settings stay as locked. The cells of each level are counted
+       at synthesis and over both levels by the own checks.
+     - ``size`` of runs s18 and s19; ``levels`` of the own checks (run d03)
+   * - H8
+     - The core reset reaches the farthest pass about 356 um from the
+       synchronizer and fans out to every control register inside it, on
+       one budget for all copies.
+     - medium
+     - A register beside each pass's ``reset`` pin and a matching
+       register for the top's own units, so every unit leaves reset at
+       the same edge.
+     - the resets run of ``design_p4.json`` (reset at the fourth edge,
+       stray pixel at its last edge, two-cycle pulse); flat timing of the
+       reset paths at SS (run d03)
+   * - D1
+     - With 150 ps in and 850 ps out, a pass's output register has 120 ps
+       for its clock-to-output, and ``out_cfg`` from a shadow register
+       clocked 32 ps after the mean failed by 1.3 ps at the clock tree.
+     - medium
+     - 200 ps in and 800 ps out, which add up to the period
+       (specification, section 17.3).
+     - run d01; ``hierarchy_timing`` of the own checks (run d03)
+   * - D2
+     - Synthesis built the test bypass of the core reset with a third term
+       of ``rst_n`` and the synchronizer, so with ``test_mode`` held low
+       ``rst_n`` still reached the passes' reset pins: the top's timing
+       missed the one-period bound from ``rst_n`` by 93 ps at pass 3, and
+       the crossing check failed.
+     - high
+     - The gated pin is a kept wire, which synthesis builds as an AND with
+       ``test_mode`` that case analysis cuts.
+     - run d02; ``crossings`` and ``slack`` of run s19
+   * - D3
+     - The output stage's done event crosses the die to the status unit,
+       which placement put by the register file, so its estimated wire ran
+       over the passes and the clock tree stage stopped on its slew.
+     - medium
+     - The status unit is fenced into the south channel's west end.
+     - run d02
+   * - D4
+     - Chains stitched through the top's flops before pass 0 changed the
+       drivers of pass 0's chain inputs, which the equivalence checks
+       compare at the macro.
+     - high
+     - The chains run from ``scan_in`` through the passes as the RTL joins
+       them and end on the top's flops.
+     - ``equiv`` and ``rtl`` of run s19
+   * - D5
+     - Buffers that placement put between pass 3's chain outputs and the
+       ports were left with open inputs by the stitch, which the structure
+       check failed.
+     - medium
+     - The stitch removes them and feeds the port buffer from the chain's
+       end.
+     - ``structure`` of run s19
+   * - D6
+     - The pass abstract's bloated M9 obstruction covered its own supply
+       straps, so every strap of the top over a pass would short.
+     - high
+     - ``p4/abstract_m9.py`` drops the M9 obstruction once the layout
+       shows no signal wiring on M9.
+     - ``routing`` and ``lvs`` of run s19; tests of the script
+   * - D7
+     - The grid builder stops the top's core straps at the passes.
+     - high
+     - The top draws its straps and supply pins over the passes' straps
+       by script (``p4/top_pdn.tcl``).
+     - ``grid`` and ``ir`` of run s19

@@ -693,3 +693,88 @@ Register revision 2 changed M1, V1, M2, V2 and M3 and nothing above
 (specification, section 16.2, and run m02). A fix whose spares lie farther
 than about 20 um from its logic needs buffers that the spare plan does not
 hold near the register file (run m01, section 4).
+
+11. Four-pass derivative
+========================
+
+The four-pass derivative ``rmsc_p4`` (specification, section 17) has the
+ports, pin edges, port budgets and clocking of the released block, and is
+integrated in the same way. This section gives what differs. Its die is
+430.704 x 308.880 um. It holds the hardened pass ``rmsc_p4_pass`` four
+times, and the chip sees only the top: the passes' pins, straps and
+reserved tracks lie inside the top's outline.
+
+11.1 Pins
+---------
+
+The pins keep their edges, placed for the derivative's floorplan as listed
+below (routed DEF of run d02).
+
+=======================================  =====  ======  ===========================================
+Pins                                     Edge   Layer   Place (um)
+=======================================  =====  ======  ===========================================
+``s_axis_*`` (15)                        west   M4      y 153.132 to 166.572, 0.96 apart
+``m_axis_*`` (15)                        east   M4      y 153.132 to 166.572, 0.96 apart
+``s_axil_*``, ``axil_clk``,               north  M5      x 3.180 to 54.060, over the west end
+``axil_rst_n`` (108)
+``scan_in[*]``, ``scan_out[*]`` (32)     south  M5      x 39.084 to 42.060
+``clk``, ``rst_n``, ``test_mode``,       south  M5      x 44.076 to 54.060
+``scan_en``
+=======================================  =====  ======  ===========================================
+
+The pixel pins face the passes' stream pins, and the AXI4-Lite, scan and
+control pins stand over the west end, where the register file and the
+front units are placed. Every scan output now stands south-west, next to
+the scan inputs, because each chain ends on the west end's flops.
+
+11.2 Clocks and the crossing window
+-----------------------------------
+
+``axil_clk`` must be ``clk`` divided by 2 with aligned rising edges, as in
+section 1. The clock pin loads and the insertion delay to the top's own
+registers are listed below, from the flat timing of the assembled layout
+(own checks, run d03) and the top's clock report (run d02). The passes'
+registers are clocked within 8.4 ps of the top's mean ``clk`` arrival at
+every corner.
+
+=====================================  ==========  ==========  ==========
+Figure                                 SS          TT          FF
+=====================================  ==========  ==========  ==========
+``clk`` pin load                       3.71 fF     not taken   4.17 fF
+``axil_clk`` pin load                  0.92 fF     not taken   1.00 fF
+``clk`` insertion delay                355.4 ps    271.1 ps    223.4 ps
+``axil_clk`` insertion delay           337.9 ps    249.3 ps    196.8 ps
+=====================================  ==========  ==========  ==========
+
+The ``clk`` tree is deeper than the released block's (270.7 ps at SS),
+because the top's registers are balanced to the passes, whose own trees
+take 213.5 ps at SS behind their pins. The worst crossing slacks between
+the two clocks, from the same flat timing, are listed below.
+
+===============================  ==========  ==========
+Worst slack (ps)                 SS          FF
+===============================  ==========  ==========
+hold, ``axil_clk`` to ``clk``    +117.5      +39.3
+setup, ``clk`` to ``axil_clk``   +530.0      +706.1
+hold, ``clk`` to ``axil_clk``    +71.4       +48.9
+setup, ``axil_clk`` to ``clk``   +85.6       +313.9
+===============================  ==========  ==========
+
+``clk`` may therefore arrive late at its pin by at most 39.3 ps, and
+``axil_clk`` by at most 48.9 ps, both set by hold at FF. The shift mode
+gives the same crossing hold slacks. The derivative's limits lie about
+1 ps and 11 ps below the 1.0 GHz revision's.
+
+11.3 Power and supply pins
+--------------------------
+
+The supply pins are the top's M9 straps, at the released block's width,
+pitch and phase: VDD centred at x = 7.184 um and every 9.984 um, VSS
+4.992 um east of each. They run the core's height, over the passes too,
+where they lie on the passes' own straps. The chip's grid must feed every
+strap.
+
+Power is the sign-off's figure at the workload at SS, each pass counted
+with its own run's power. The static IR drop of the two levels adds, and
+is held within 2.5% per rail, 2.25% for the pass and 0.25% for the top at
+the pass pins (specification, section 17.5).

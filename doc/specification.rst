@@ -850,3 +850,220 @@ sign-off's ``[frozen]`` table holds V3 to M9. A patch that touches only
 nets wired on M1 to M3 needs 23 spares, 11 of them 62 to 133 um from their
 logic, and misses setup by 1,154 ps at SS (run m01), so the eight-gate
 patch is the one made.
+
+17. Four-pass derivative
+========================
+
+The four-pass derivative ``rmsc_p4`` is the part for the sensor's faster
+readout mode. It is register revision 2 of the metal revision (section 16)
+with four refinement passes instead of three, at 1.0 GHz, with the ports,
+pin edges, port budgets, Vt cap and targets of the released block. The
+four passes are identical and hold 93% of the cells and 16 of the 20
+macros, so the pass is hardened once as the block ``rmsc_p4_pass`` and
+placed four times in the top. The released RTL, testbench, model and
+scripts stay as they are. The derivative's changes are the patches of
+``p4/``, applied by ``make p4-sources`` on top of the register revision 2
+patches to a copy under ``build/p4``, which ``design_p4.json`` and
+``design_p4_pass.json`` name.
+
+17.1 Levels
+-----------
+
+The two levels and their files are listed below.
+
+================  ================  ==============================================  ===============================
+Level             Top module        Contents                                        Flow, configuration
+================  ================  ==============================================  ===============================
+``rmsc_p4``       ``rmsc``          input stage, raw window with four               ``p4/top.mk``,
+                                    ``fakeram_256x128``, white interpolation,        ``signoff/rmsc_p4.toml``
+                                    residual seed, register file, status, output
+                                    stage, four instances ``g_pass[0..3].u_pass``
+``rmsc_p4_pass``  ``rmsc_p4_pass``  one refinement pass with its three channels     ``p4/pass.mk``,
+                                    and four ``fakeram7_256x256``                   ``signoff/rmsc_p4_pass.toml``
+================  ================  ==============================================  ===============================
+
+The pass is laid out first and hands the top its views (LEF abstract, GDS,
+netlist, SPEF, and a Liberty model for each of the slow, typical and fast
+corners). The top reads them as a macro. ``make p4-pass``, ``make p4-top``
+and ``make p4-own-checks`` build the two levels and run the project's
+checks of the hierarchy.
+
+17.2 RTL
+--------
+
+The changes to register revision 2 are listed below.
+
+=========================  ==================================================================
+Item                       Derivative
+=========================  ==================================================================
+``PASSES``                 4
+ID                         0x524D0204
+CONTROL                    bits 7:4 bypass passes 0 to 3
+STRENGTH                   four 8-bit strengths, reset value 0x10101010
+pass module                ``rmsc_p4_pass``, no parameter, with ``scan_in[15:0]`` and
+                           ``scan_out[15:0]`` (the outputs tied low until the chains are
+                           stitched)
+configuration bundle       each pass reads its bypass bit and strength from the lowest
+                           per-pass fields and hands on the bundle with the per-pass
+                           fields rotated down by one pass, its own at the top
+core reset                 a register beside each pass's ``reset`` pin, and a matching
+                           register for the top's own units
+test bypass                a kept wire (``test_mode`` and the inverted pin) ORed with the
+                           synchronizer
+=========================  ==================================================================
+
+After four passes the rotated fields are back in their places, so the
+output stage reads the bundle as it came in. The core's units enter and
+leave reset at the fourth ``clk`` edge after ``rst_n`` changes, one edge
+later than in the released block, and every unit, the passes included, does
+so at the same edge. Data latency is unchanged.
+
+Synthesis builds the bypass ``test_mode ? ~rst_n : sample[1]`` as one gate
+with a third term of the pin and the synchronizer, so that the output is
+known where both arms agree. That term keeps the pin's path to every reset
+consumer live with ``test_mode`` held low, and the timer and the crossing
+search then follow ``rst_n`` into the passes' reset pins. Written with the
+gated pin as a kept wire, the bypass is built as an AND of the pin with
+``test_mode`` and an OR, which case analysis cuts as in the released block.
+
+At ``WIDTH`` = 2,048 and four passes the latency of section 3.3 is 12,390
+clocks, one clock inside the limit of 4,127 + 4 x 2,066 = 12,391, so the
+hierarchy adds no register stage. The six virtual lines of a stripe
+(2 + ``PASSES``) take six of the line times of the shortest blanking and
+end 7 clocks before the earliest legal next start.
+
+17.3 Pass budgets
+-----------------
+
+The pass's outputs leave its stream registers, but its inputs are not
+registered: ``in_valid`` enables about 300 assembly and shadow flops, and
+``in_data`` feeds the window. A path between two passes is therefore the
+previous pass's output register, its port buffer, the wire across the gap
+between the two outlines and the next pass's input logic. One set of
+budgets serves all four copies, pass 0 fed by the seed's registers and
+pass 3 feeding the output stage included. The budgets are set in the
+pass's configuration and constraints as listed below, and counted from the
+mean clock arrival at the pass's registers.
+
+=====================  ==========  ==========  ======================================================
+Ports                  Max (ps)    Min (ps)    Reason
+=====================  ==========  ==========  ======================================================
+``in_*``               200         0           the sending pass's clock-to-output (at most 170 ps,
+                                               below) and the gap wire; the minimum stands below
+                                               their least delay of about 15 ps, which leaves that
+                                               margin for the sending pass's tree
+``out_*``              800         0           the receiving pass's input logic, which the input
+                                               budget leaves 770 ps of the period
+``reset``              700         0           the top's synchronizer output along the south
+                                               channel, ending on one register
+``scan_en``            600         0           the top's pin (420 ps) and its buffer tree
+``scan_in*``           420         0           as the top's scan inputs
+``scan_out*``          480 out     0           as the top's scan outputs
+all, shift mode        3,000       0           the tester at 100 MHz
+=====================  ==========  ==========  ======================================================
+
+Input and output budgets add up to the period, so on a path between two
+passes that meet both, 30 ps less the gap wire's delay is left over. The
+first layout with 150 ps in and 850 ps out left the output registers 120 ps
+and failed by 1.3 ps at the clock tree, on ``out_cfg`` from a shadow
+register clocked 32 ps after the mean (run ``d01``). The project's own check
+holds the budgets against the flat arrivals (section 17.8). Hold at FF
+across a boundary is repaired inside the pass against the minimum of 0 ps.
+
+17.4 Outline
+------------
+
+The top's core is sized at 50% from the synthesized cells of all levels and
+the 20 macros, as listed below.
+
+=========================  ===============  ==============================================
+Quantity                   Value            Derivation
+=========================  ===============  ==============================================
+top's standard cells       1,054 um2        synthesized top, 7,769 cells
+pass's standard cells      3,391 um2        synthesized pass, 26,559 cells, four times
+macro area                 50,306 um2       4 x 16.72 x 84 plus 16 x 33.25 x 84 um
+core area needed           129,849 um2      (1,054 + 4 x 3,391 + 50,306) / 0.50
+core                       426.384 x        1.4:1, height rounded up to 2.16 um steps,
+                           304.560 um       width to whole sites
+die                        430.704 x        core plus a 2.16 um margin on every side,
+                           308.880 um       133,036 um2 at 1.394:1, goal 135,500 um2
+=========================  ===============  ==============================================
+
+The area needed lies 10 um2 below the next height step (129,860 um2).
+Five more square microns of synthesized cells would raise the core by one
+step, to a die of 433.728 x 311.040 um (134,906 um2, still within the
+goal), and the floorplan would take the south channel as the difference
+of the core and pass heights, 12.96 um.
+
+The pass's outline is the top's core height less a south channel of
+10.8 um (293.76 um), by 88.128 um. The passes stand in one row on the
+channel at a slice pitch of 89.856 um, nine M9 strap pitches of 9.984 um
+and 468 periods of the 0.192 um reserved-track grid, so the straps and the
+reserved M7 tracks of every copy fall on the top's. Each pass's outline is
+1.728 um narrower than its slice, and the top routes the stream joins
+across that gap on M4 between pins at equal heights, ``out_*`` on the east
+edge of one pass facing ``in_*`` on the west edge of the next, 0.96 um
+apart in the middle of the logic band, so the top's router reaches every
+stream pin from the gap.
+
+Inside the pass, line 0 is a facing pair at the north edge and line 1 a
+facing pair at the south edge, each macro against the pass's west or east
+edge, with a channel of 21.61 um between them and the logic band between
+the rows. ``clk``, ``reset``, ``scan_en`` and the 32 chain pins stand on
+the south edge, 2.47 um apart, chain ``i``'s input and output side by side
+and ``clk``, ``reset`` and ``scan_en`` in the middle, under the channel.
+
+In the top, the first pass stands at x = 56.064 um and the others every
+89.856 um. The raw line pairs take the west end, from the core's edge to
+pass 0's keep-out, with a channel of 16.44 um, line 0 and 1 north and line 2
+and 3 on the south channel. The front units and the register file are
+placed in the band between them, the output stage in the east end
+(14.78 um). The status unit is fenced into the south channel's west end,
+because the output stage's done event crosses the die to it and the passes
+leave that event only the channel: placed by the register file at the
+north-west, its estimated wire ran over the passes, and the clock-tree
+stage stopped on its slew (run ``d02``).
+
+17.5 Power grid
+---------------
+
+The pass's grid is the base's (section 11.3) with the pass macros alone:
+M1 and M2 rails, M9 straps of 1.6 um at 9.984 um (VDD to VSS 4.992 um) and
+M8 straps over the macros. Its M9 straps are its supply pins, nine of VDD
+and nine of VSS, the first centred 1.04 um into the pass. The abstract keeps
+them as pins and drops the bloated M9 obstruction, which would short every
+strap of the top (``p4/abstract_m9.py``).
+
+The top's grid is the base's with the raw macros alone. Its straps are
+centred at 7.184 um and every 9.984 um, and each pass is placed where its
+own straps fall under them. The grid builder stops the top's straps at the
+passes, so the top draws its straps and supply pins over each pass's at
+their full length, from the channel's strap ends to the core's top edge.
+Every pass is so fed along its straps, as in its own run. Sign-off's IR
+check of the top feeds the top over its M9 supply pins and counts each pass
+with its own run's power.
+
+17.6 Clocks
+-----------
+
+Each pass builds its own tree from its ``clk`` pin, with the base's
+settings. Its registers are clocked 217.3 ps after the pin at SS in its
+own run, which counts the driving cell of its constraints, and its timing
+views, written without that cell, carry the insertion delay as the clock
+tree path of ``clk`` (213.5 ps at SS, 162.9 ps at TT and 133.2 ps at FF,
+mean of least and greatest at the smallest slew). The top's tree builder takes the passes as sinks with that
+insertion delay and balances their registers against the top's own. A
+pass still early by more than half a delay buffer would get buffers at its
+pin (``CTS_BALANCE_STEP``, 16 ps). The axil_clk tree is brought to the mean
+arrival of clk by a buffer chain, as in the base.
+
+17.7 Scan
+---------
+
+Each pass has 16 chains of 270 or 271 flops, stitched by placement as in
+the base. The top's chain ``i`` runs from ``scan_in[i]`` through the four
+passes' chains ``i``, joined as the RTL joins them, and then through a
+strip of the east end's flops and a strip of the west end's flops to
+``scan_out[i]`` on the south edge. The passes' chain inputs so keep their
+RTL drivers, which the equivalence checks compare. The 16 chains hold
+1,208 to 1,213 flops each.

@@ -98,6 +98,92 @@ ID, and the run ``revision2`` on all three changes. The sign-off's
 bench, coverage and mutant checks of ``signoff/rmsc_metal.toml`` pass on
 the copy, with the same three surviving mutants as the released RTL.
 
+1.2 Four-pass derivative
+------------------------
+
+The four-pass derivative ``rmsc_p4`` is register revision 2 with four
+refinement passes. Its testbench is the revision 2 testbench with
+``p4/tb.patch``, and its vectors are made by the generator of
+``p4/cases.patch`` from the model with ``PASSES`` set to 4
+(``p4/model.patch``). ``make p4-sources`` applies the patches to a copy
+under ``build/p4`` and writes the vectors to ``build/p4/tests/cases``, where
+the testbench reads them. ``design_p4.json`` names the copy, and
+``make p4-bench`` runs its ten runs in both simulators.
+
+The testbench expects ID 0x524D0204 and takes the pass count from it, so
+the latency of every pixel is checked against 2 T + 14 + 4 (T + 10). The
+registers run covers CONTROL bits 7:4 and the four strengths with the reset
+value 0x10101010. The bypass run bypasses each of the four passes alone
+(``bypass_pass0`` to ``bypass_pass3``). In these four cases the passes have
+the strengths 12, 20, 32 and 6, because with equal strengths bypassing any
+one pass gives the same output, and a pass that took the bypass bit of
+another pass from the rotated configuration would go unseen. The
+back_to_back run holds seven stripes at the minimum blanking, and all four
+strengths change from each stripe to the next. The case ``b2b_6`` is new,
+and STRENGTH_0 of ``b2b_4`` is 24, which does not change that stripe's own
+output because its pass 0 is bypassed. The other cases keep their released
+settings, with a fourth strength where they set strengths.
+
+The core's units enter and leave reset at the fourth ``clk`` edge after
+``rst_n`` changes, one edge later than in the released design, because the
+core reset passes one more register after the synchronizer. The resets run
+checks this edge from both sides. The reset is asserted while the first
+output line is half out, and the output is compared with the lost stripe up
+to the edge at which the reset acts and must be idle from that edge on. A
+stray pixel at the last edge of the reset must be ignored, without
+ERR_START, and the next stripe starts at the first edge after the reset and
+leaves with the latency of the formula. The same sequence is then run with
+the shortest ``rst_n`` pulse of two ``clk`` cycles, with the lost stripe's
+pixels running on to the last edge of the reset. The ``axil_rst_n``
+sequence is that of the released testbench, with four strengths in the
+values written and read after the reset.
+
+The runs and their results on the RTL of ``p4/rtl.patch`` are listed below.
+
+============  ============================================  =========  ===========
+Run           Change for the derivative                     Verilator  Four-state
+============  ============================================  =========  ===========
+workload      four passes from ID, latency 12,390 clocks,   pass       pass
+              0.996594 pixels a clock
+resets        reset at the fourth edge, stray pixel at the  pass       pass
+              last edge of reset, two-cycle pulse
+registers     CONTROL bits 7:4, four strengths              pass       pass
+errors        none                                          pass       pass
+back_to_back  seven stripes, four strengths changed         pass       pass
+              between every two
+bypass        each of four passes alone, own strengths      pass       pass
+phases        none                                          pass       pass
+events        fourth strength in the case                   pass       pass
+saturation    last pass bypassed is pass 3                  pass       pass
+revision2     none                                          pass       pass
+============  ============================================  =========  ===========
+
+All 20 runs pass, and the workload's latency is within the limit of 12,391
+clocks. Each new check was seen failing on a copy of the RTL with one fault.
+Core units released one edge early fail the resets run on the broken output
+line and on ERR_START from the stray pixel, and units and passes released
+one edge late fail it on a pixel after the reset and on the lost next
+stripe. Per-pass fields left unrotated, or rotated up instead of down, fail
+the bypass and back_to_back runs, and pass markers without reset fail the
+two-cycle pulse. The reset register beside each pass cannot be seen at the
+ports. A copy whose passes take the core reset without it passes every
+run, because the passes are idle when the reset ends and their outputs at
+its start reach the output stage, which is reset at the same edge.
+
+With ``signoff/rmsc_p4.toml`` the bench passes 14 of 14 items. Coverage
+reaches 99.76% of lines and 99.70% of branches. The mutant check catches 30
+of 30 drawn over all modules, with one more proved equivalent, and 17 of 20
+in control logic. The three survivors are the kinds that the released RTL
+left (section 3): the white interpolation's virtual-line flag held at 0
+(93), pass 1 loading its assembly register on every cycle (95, released
+91), and the clock gate of pass 2 always open (99, of the kind of released
+mutant 10). The hardened pass, tested in place with seven of the runs,
+passes its bench and catches 29 of 30 mutants and 14 of 20 in control
+logic. Its seven survivors change only the reset values of ``out_sos``,
+``out_eol`` and ``flush``, the virtual flag, the closing of the pass's
+clock gate (two of them) and the reset of one marker stage, which a reset
+of two cycles or more clears. The control draw is at its bar of 14.
+
 2. Model tests
 ==============
 
@@ -107,6 +193,13 @@ and the unknown centre (R3), the third pass at a corner and the pass bypass
 (R7), the mirror rule (R13), the saturated residual (case S2) and the
 stripe-edge classifier (case S4). Each test was seen to fail on a
 deliberately broken copy of the model.
+
+The tests are written for three passes. Run against the four-pass model of
+``p4/model.patch``, 9 of the 33 fail on three-entry settings and on the
+third pass filling a corner, which with four passes any three passes do.
+No test covers the four-pass model on its own, and the derivative's model
+is checked only through the vectors that the testbench compares with the
+RTL.
 
 3. Mutants
 ==========

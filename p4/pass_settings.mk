@@ -58,4 +58,4 @@ export CELL_GDS            = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                              $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export GDS_BLACK_BOXES     = fakeram*
 export KLAYOUT_TECH        = $(PLATFORM_DIR)/KLayout/asap7.lyt
-export PICTURE_WIDTH       = 400
+export PICTURE_WIDTH       = 240

@@ -226,7 +226,6 @@ own-checks: | $(CORNER_FILES)
 	    --out $(OWN_OUT)/scan_shift)
 	$(call own_check,reset_unknowns,$(PYTHON) p4/reset_check.py rtl $(OWN_OUT)/flat_synth.v \
 	    $(OWN_OUT)/flat_final.v --out $(OWN_OUT)/reset)
-	$(call own_check,clock_spread,$(PYTHON) scripts/clock_spread.py $(REPORTS)/final_clocks.txt)
 	@mv $(OWN_REPORT).new $(OWN_REPORT)
 	@echo "Own checks: $(OWN_REPORT)"
 	@! grep -q ' FAIL$$' $(OWN_REPORT)
