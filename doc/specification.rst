@@ -1067,3 +1067,32 @@ strip of the east end's flops and a strip of the west end's flops to
 ``scan_out[i]`` on the south edge. The passes' chain inputs so keep their
 RTL drivers, which the equivalence checks compare. The 16 chains hold
 1,208 to 1,213 flops each.
+
+17.8 Results
+------------
+
+Both levels are signed off whole, the pass first (runs s18 and s19), and
+the project's own checks judge the hierarchy (run d03). The figures are
+listed below.
+
+=====================================  ============================================
+Figure                                 Four-pass derivative
+=====================================  ============================================
+die                                    430.704 x 308.880 um, 133,036 um2, 1.394:1
+pass outline                           88.128 x 293.760 um, 60.0% utilized
+utilization over both levels           52.7% of the top's core
+setup WNS at SS                        top +7.8 ps, pass +60.7 ps, flat +15.7 ps
+hold WNS at FF                         top +14.0 ps, pass +13.7 ps, flat +13.8 ps
+pass views against flat timing         at most 3.8 ps more optimistic
+pass budgets, flat                     inputs 15.1 to 181.7 ps, outputs need
+                                       at most 573.2 ps
+cells                                  top 7,769, pass 26,559 at synthesis;
+                                       113,898 logic cells over both levels
+SLVT share over both levels            17.42%
+power at the workload, SS              159.3 mW, of which each pass 34.1 mW
+IR drop                                pass 1.62%, top at the pass pins 0.001%,
+                                       sum 1.62%; top's own cells 1.80%
+latency, 2,048 pixels                  12,390 clocks (limit 12,391)
+chains                                 16 of 1,208 to 1,213 flops
+=====================================  ============================================
+

@@ -452,11 +452,48 @@ The scan-shift check cannot detect two flops that changed places within
 one chain, because the chain report gives only the first and last flop of
 each chain.
 
+4.1 Four-pass derivative
+------------------------
+
+The sign-off judges each level of the four-pass derivative alone, and the
+top by the pass's timing views. ``make p4-own-checks`` runs the scripts of
+``p4/`` for what that leaves out, listed below.
+
+=====================  ===============================================================
+Check                  Contents
+=====================  ===============================================================
+flat timing            the top's and the pass's netlists and SPEF assembled, both
+                       modes at SS and FF in OpenSTA, worst setup and hold slack
+pass views             the top timed with the pass's views against flat timing, on
+                       the paths through every stream and scan pin of each pass, the
+                       views at most 5 ps more optimistic
+pass budgets           latest and earliest flat arrival at each pass input after the
+                       mean clock arrival at its registers, within 200 ps and 0 ps,
+                       and the time behind each pass output within 800 ps
+IR sum                 the top's drop at every pass pin, from the top's sign-off run,
+                       within 0.25%, and with the pass's own drop within 2.5%
+reserved tracks        no wire, patch or via of either level on a reserved M7 track
+                       of the assembled layout, and each pass's tracks on the top's
+levels                 utilization of the top's core, SLVT share and chain lengths
+                       over both levels
+scan shift, reset      the checks of section 4 on netlists in which the pass's
+                       netlist stands in place of each pass
+=====================  ===============================================================
+
+``tests/checks/test_p4_checks.py`` shows each of these scripts but the
+timing one failing on a small bad input (a pass off the track grid, a wire
+on a reserved track, an IR drop over either share, pins of no pass, a
+connection of another width, SLVT over the cap, a flop off the chains),
+and the abstract check failing on signal wiring on M9 and on a supply
+without an M9 strap. The timing check was seen failing once on the
+layouts of run d03, with the pass's slow view given as its fast one.
+
 5. Sign-off
 ===========
 
-The block is one flat level, so the sign-off's timing is the flat timing
-of the whole block and no separate flat-timing script applies. Gate-level
+The released block is one flat level, so the sign-off's timing is the
+flat timing of the whole block and no separate flat-timing script applies.
+The four-pass derivative's flat timing is the own check of section 4.1. Gate-level
 simulation of the synthesized and routed netlists from random and all-ones
 starts, coverage, equivalence and the layout checks are run by the sign-off
 command. They are recorded with its runs in ``runs/``, which are ``s04`` for

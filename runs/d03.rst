@@ -8,8 +8,7 @@ Run d03: Own Checks of the Four-Pass Hierarchy
 
 ``make p4-own-checks`` judged what the sign-off does not judge at a
 hierarchy, on the routed layouts of runs d01 and d02 and on the sign-off
-runs s18 and s19, at commit 27454bd with the clock spread check taken out
-(below). All 30 results pass, in about 7 minutes, most of it the eight
+runs s18 and s19, with the checks of commit 97e53fd. All 30 results pass, in about 7 minutes, most of it the eight
 timing sessions, which run side by side.
 
 Flat timing
