@@ -218,3 +218,30 @@ Reset           Register file and AXI4-Lite port              Core and pixel por
 ==============  ============================================  ===================================================
 
 Both ports accept a transfer in the first cycle after their reset ends.
+
+7. Four-pass derivative
+=======================
+
+The four-pass derivative ``rmsc_p4`` implements register revision 2 with
+four refinement passes. Its ports, transfers, collisions and the effect of
+each reset are those of the sections above, with the differences listed
+below.
+
+==================  ==========================================  ==========================================
+Item                Released parts, revision 2                  Four-pass derivative
+==================  ==========================================  ==========================================
+ID                  0x524D0203                                  0x524D0204 (PASSES 4)
+CONTROL             bits 6:4 PASS_BYPASS, passes 0 to 2         bits 7:4 PASS_BYPASS, passes 0 to 3
+STRENGTH            bits 23:0, three strengths,                 bits 31:0, four strengths, STRENGTH_3 in
+                    reset value 0x00101010                      bits 31:24, reset value 0x10101010
+latency, 2,048      10,324 clocks                               12,390 clocks
+pixels
+``rst_n``           acts two ``clk`` cycles after the pin       acts three ``clk`` cycles after the pin,
+                                                                at the fourth ``clk`` edge
+==================  ==========================================  ==========================================
+
+The core reset passes one more register before every unit of the core, so
+``rst_n`` takes effect, and is released, one ``clk`` cycle later than in
+the released parts, at the same edge in every unit. ``axil_rst_n`` acts as
+in section 6. The pixel port accepts a stripe in the first cycle after the
+core reset ends, as before.
