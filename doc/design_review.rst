@@ -462,8 +462,8 @@ test or run that covers it.
      - medium
      - The README keeps the design, one picture, the targets against the
        results of the six revisions, the ECO rounds, the build and sign-off
-       commands, the tools and the status. The run history moved to
-       release notes, section 9, and the open items to section 10.
+       commands, the tools and the status. The run history and the open
+       items moved to the release notes.
      - README of release 1.4
    * - M8
      - Every release run printed a make warning that the revision 2 proof

@@ -43,3 +43,8 @@ s15,ad43278,make signoff of release 1.3 from a clean checkout,54.6,0.0,7.5,0,0,1
 m02,c04d3ea,metal change: register revision 2 in five masks,43.9,0.0,9.1,0,0,102060,13366.1,97992,same patch as m01; changed nets keep their wiring; 16.7 um removed on M2 and M3; 326.4 um added on M2 and M3 by 19 routed nets and joins; one rip-up window on net949; masks M1 to M3 and V1 to V2 changed; patch paths +101.9 ps setup at SS and +58.1 ps hold at FF
 s16,c04d3ea,sign-off of the metal revision in five masks,54.6,0.0,7.5,0,0,102060,13372.8,98145,SIGNOFF PASS with 29 checks and --record; frozen V3 to V8 and M4 to M9 from the spare revision (18 items); IR 2.20%; power 126.1 mW; wire length 771321 um
 s17,a5513c8,make signoff of release 1.4 from a clean checkout,54.6,0.0,7.5,0,0,102060,13372.8,98145,107 minutes with no make warning; five unchanged routed DEFs and 240 input files equal to release 1.3; metal DEF equal to run m02; own checks 183 of 183 in two streams; SIGNOFF PASS for rmsc_metal with 30 checks and the record check passing; release 1.4
+d01,a6d08c1,routed pass rmsc_p4_pass,47.5,0.0,13.8,0,0,25508,4004.9,31030,first floorplan cut off the south channel's VSS rail (core margin north and south added); 150/850 ps budgets failed by 1.3 ps at the clock tree on out_cfg (200/800 ps); driving cell on every input for sign-off; IR 1.62% on the first layout
+d02,e70c57f,routed top rmsc_p4,12.4,0.0,14.2,0,0,129860,1418.3,10502,passes at whole strap pitches with the top's straps drawn over theirs; raw pairs spanning the west end; status unit fenced into the channel; test bypass as a kept wire; chains through the passes first; die 133036 um2
+d03,97e53fd,own checks of the four-pass hierarchy,15.7,0.0,13.8,,,,,135046,30 of 30 pass; flat timing in both modes at SS and FF; views at most 3.8 ps optimistic; pass inputs 15.1 to 181.7 ps and outputs need at most 573.2 ps; IR sum 1.62%; SLVT 17.42% over both levels; 52.7% utilization over both levels
+s18,bae20c0,sign-off of rmsc_p4_pass,60.7,0.0,13.7,0,0,25508,4062.0,31034,SIGNOFF PASS with 29 checks; record check against the rows of an earlier --record run on the same layout; IR 1.62%; power 34.1 mW
+s19,27454bd,sign-off of rmsc_p4,7.8,0.0,14.0,0,0,129860,1419.7,10535,SIGNOFF PASS with 30 checks and the levels check; the run before wrote the record and failed only levels on a stale pass run; power 159.3 mW; IR of the top's cells 1.80%

@@ -7,8 +7,8 @@ Run s18: Sign-off of the Hardened Pass rmsc_p4_pass
 ====================================================
 
 The pass's layout of run d01 was judged whole with
-``signoff run signoff/rmsc_p4_pass.toml`` at 8 threads, in its default
-folder, where the top's levels check finds it. It ended in SIGNOFF PASS
+``signoff run signoff/rmsc_p4_pass.toml`` at 8 threads, on commit
+bae20c0, in its default folder, where the top's levels check finds it. It ended in SIGNOFF PASS
 with 29 checks in 8 minutes. An earlier whole run on the same layout, made
 with ``--record`` before the top's reset bypass changed (the bench's
 RTL, section 17.2 of the specification), wrote the pass's 17 figures to

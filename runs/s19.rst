@@ -7,8 +7,8 @@ Run s19: Sign-off of the Four-Pass Top rmsc_p4
 =================================================
 
 The top's layout of run d02 was judged whole with
-``signoff run signoff/rmsc_p4.toml`` at 8 threads, after the pass's run
-s18 in its default folder. It ended in SIGNOFF PASS with 30 checks in 10
+``signoff run signoff/rmsc_p4.toml`` at 8 threads, on commit 27454bd,
+after the pass's run s18 in its default folder. It ended in SIGNOFF PASS with 30 checks in 10
 minutes, the levels check finding run s18's PASS on the same GDS and RTL.
 The run before it, on the same layout, wrote the top's figures with
 ``--record`` and failed only ``levels``, because it found a stale pass run
