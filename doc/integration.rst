@@ -777,4 +777,17 @@ strap.
 Power is the sign-off's figure at the workload at SS, each pass counted
 with its own run's power. The static IR drop of the two levels adds, and
 is held within 2.5% per rail, 2.25% for the pass and 0.25% for the top at
-the pass pins (specification, section 17.5).
+the pass pins (specification, section 17.5). The figures are listed below,
+with every strap taken as an ideal feed, as in section 6.2.
+
+=====================================  ==============================
+Figure                                 Four-pass derivative
+=====================================  ==============================
+power at the workload, SS              159.3 mW (run s19)
+of which each pass                     34.1 mW (run s18)
+IR drop in a pass                      1.62%, 10.2 mV (run s18)
+IR drop of the top at the pass pins    0.001% (run d03)
+sum at the passes                      1.62% (run d03)
+IR drop of the top's own cells         1.80%, 11.3 mV (run s19)
+=====================================  ==============================
+
