@@ -3,11 +3,159 @@
 .. ===========================================================================
 
 ==================================
-RMSC Remosaic Engine: Release 1.4
+RMSC Remosaic Engine: Release 1.5
 ==================================
 
 1. Release
 ==========
+
+Release 1.5 hands chip integration the four-pass derivative ``rmsc_p4``
+beside the six revisions of release 1.4, which are unchanged. The
+derivative is register revision 2 of the metal revision with four
+refinement passes at 1.0 GHz, built as a hierarchy: the pass is hardened
+once as ``rmsc_p4_pass`` and placed four times in the top ``rmsc_p4``
+(specification, section 17).
+
+Release 1.5 is commit 2121c6f, and the release run (run s20) was made on
+that commit itself: ``make signoff`` in a fresh clone of 2121c6f with an
+empty build folder, at the fixed thread count of 8. It built every level of
+the six released revisions and of the derivative from the committed files to
+GDS and views, ran the own checks of the six released revisions in two
+streams beside the derivative's sign-offs, signed off the pass and then the
+top whole, ran the derivative's own checks on both runs, and compared the
+six released revisions' 254 input files and routed DEFs with release 1.4.
+The builds and views took 21 minutes, the pass's sign-off 7 and the top's
+10, the derivative's own checks 3, and the released revisions' own checks
+ended 4 minutes after them: 46 minutes in all (2,755 s), with exit status 0
+and no make warning. Both sign-offs passed their record check. The commits
+after 2121c6f change only documents and run records.
+
+2. Contents
+===========
+
+The release holds the items of release 1.4 and those below.
+
+==============================  ==================================================
+Item                            Where
+==============================  ==================================================
+four-pass RTL, testbench,       ``p4/rtl.patch``, ``p4/tb.patch``,
+model and vectors               ``p4/model.patch``, ``p4/cases.patch``, applied on
+                                register revision 2 by ``p4/p4.mk``
+design files                    ``design_p4.json``, ``design_p4_pass.json``
+sign-off configurations         ``signoff/rmsc_p4.toml``,
+and locked limits               ``signoff/rmsc_p4_pass.toml``,
+                                ``signoff/rmsc_p4.limits.toml``,
+                                ``signoff/rmsc_p4_pass.limits.toml``
+constraints                     ``constraints/rmsc_p4_func.sdc``,
+                                ``constraints/rmsc_p4_shift.sdc``,
+                                ``constraints/rmsc_p4_pass_func.sdc``,
+                                ``constraints/rmsc_p4_pass_shift.sdc``
+flows of both levels            ``p4/pass.mk``, ``p4/top.mk`` and their scripts,
+                                ``tools/p4_synth.tcl``, ``tools/p4_tools.mk``,
+                                ``tools/p4_top_hooks.tcl``
+own checks of the hierarchy     ``p4/hierarchy_check.py`` and the scripts it runs,
+                                ``p4/ir_sum.py``, ``p4/m7_assembled.py``,
+                                ``p4/level_figures.py``, ``p4/flatten.py``,
+                                ``p4/reset_check.py``, with their tests in
+                                ``tests/checks/test_p4_checks.py``
+checksums of release 1.4's      ``runs/release_1.4_inputs.sha256``,
+inputs and routed DEFs          ``runs/release_1.4.sha256``
+==============================  ==================================================
+
+3. Results
+==========
+
+The derivative's figures are listed below (runs s18, s19 and d03, and the
+release run s20).
+
+=================================  ==============================================
+Figure                             Four-pass derivative
+=================================  ==============================================
+sign-off verdict, pass             SIGNOFF PASS, 29 checks
+sign-off verdict, top              SIGNOFF PASS, 30 checks
+setup slack, func, SS              top +7.8 ps, pass +60.7 ps, flat +15.7 ps
+hold slack, func, FF               top +14.0 ps, pass +13.7 ps, flat +13.8 ps
+die                                430.704 x 308.880 um, 133,036 um2, 1.394:1
+utilization over both levels       52.7%
+IR drop, SS                        pass 1.62%, top at the pass pins 0.001%,
+                                   sum 1.62%, top's own cells 1.80%
+power at the workload, SS          159.3 mW
+SLVT share over both levels        17.42%
+cells                              top 7,769, pass 26,559 at synthesis,
+                                   113,898 logic cells over both levels
+crossing window, ``clk`` /         39.3 / 48.9 ps
+``axil_clk`` late at most
+own checks of the hierarchy        30 of 30 pass, and 183 of 183 of the six released revisions
+=================================  ==============================================
+
+The routed DEFs of the release run have the checksums below.
+
+==================  ================================================================  ===================
+Layout              SHA-256 of the routed DEF                                         Against release 1.4
+==================  ================================================================  ===================
+Base                129a8dcd47e1ea7e4f55b5204208b043c5b419a9207fb95da0c869cca03d94de  equal
+1.0 GHz revision    388fb13646b22ec975425efaecf02ffbd0a70ee32bfd6c13cf597c28c82eee42  equal
+1.1 GHz grade       737e41a24bf72b561ee07d512abeaa2499833ab911df3cf8057e794f6774e6f8  equal
+Compact derivative  636288e1876875466eec5074e4a263060b8cd4f8d258992cbd359591dd346dd3  equal
+Spare revision      df8450b7e9affea3844366f0777ed6c57e90b605166b6e7f14ee6eb1fe92ff97  equal
+Metal revision      0c6957872edf0d37faac89f9e7d8991e2ab4e3c68c88931fe7822b0d3373bc37  equal
+Four-pass pass      252a29b836505d4ca46c0755b518f895f92b6e8b137e30d72888f844414f6358  new, as in run d01
+Four-pass top       7cd4a94c071497f73befcec30069fd6c559d39b4e1bb87d2c1ca4791f7778218  new, as in run d02
+==================  ================================================================  ===================
+
+``runs/release_1.5.sha256`` holds the eight checksums in the form that
+``sha256sum -c`` reads. The six released revisions are not signed off
+again in this run, because their inputs and routed DEFs equal release
+1.4's, which runs s11, s15 and s17 signed off. ``make signoff-all`` signs
+off all eight levels.
+
+4. Not run or not judged
+========================
+
+The items of release 1.4 hold, with the changes below.
+
+- The sign-off times the top with the pass's views, and leaves out the
+  paths inside the passes. The own check of flat timing covers them, at SS
+  and FF in both modes, not at TT.
+- The top's LVS traces each pass to its pins only, since each pass's GDS
+  was judged in the pass's own run.
+- The DRC deck draws 54 of the pass's 270 windows and 273 of the top's
+  1,364.
+- The floorplan target script of CI (``scripts/check_targets.py``) holds
+  the base and the compact derivative. The derivative's levels are held by
+  the early sign-off and by the flow's own checks.
+- The released block's clock spread check reads the flat block's report
+  and does not apply to the top, whose clock balance against the passes
+  is judged by the sign-off's clocks check and reported by its flow.
+- The model tests are written for three passes, and the four-pass model is
+  checked only through the bench's vectors.
+
+5. Known limits
+===============
+
+- The top's worst setup path at SS is the base's bound from ``rst_n`` to
+  the synchronizer's first flop, +7.8 ps. It counts the pin's input delay
+  from the mean clock arrival, and the top's tree is deeper than the base's
+  because it is balanced to the passes' insertion delay.
+- The crossing window of the derivative is 39.3 ps with ``clk`` late and
+  48.9 ps with ``axil_clk`` late, 1.2 and 10.7 ps below the 1.0 GHz
+  revision's (integration notes, section 11.2).
+- The core area needed lies 10 um2 below the next height step. A larger
+  synthesized netlist would raise the core by one step, within the goal,
+  and widen the south channel (specification, section 17.4).
+- The bench cannot see the reset register beside each pass at the ports,
+  and the pass's control mutants reach 14 of 20, the bar itself
+  (verification, section 1.2).
+- The six virtual lines of a stripe end 7 clocks before the earliest legal
+  next start at the shortest blanking.
+- The known limits of release 1.4 in section 6.5 hold for the six released
+  revisions.
+
+6. Release 1.4
+==============
+
+6.1 Release
+-----------
 
 Release 1.4 hands the ``rmsc`` block to chip integration in the six
 revisions of release 1.3. Five of them are unchanged. The metal revision
@@ -28,8 +176,8 @@ and no make warning. The sign-off passed its record check against the
 rows of run s16. The commits after a5513c8 change
 only documents and run records.
 
-2. Contents
-===========
+6.2 Contents
+------------
 
 The release holds the items of release 1.3 and those below.
 
@@ -47,8 +195,8 @@ checksums of release 1.3's      ``runs/release_1.3_inputs.sha256``,
 inputs and routed DEFs          ``runs/release_1.3.sha256``
 ==============================  ==================================================
 
-3. Results
-==========
+6.3 Results
+-----------
 
 The metal revision's figures in release 1.3 and in this release are
 listed below.
@@ -92,8 +240,8 @@ again in this run, because their inputs and routed DEFs equal release
 1.3's, which runs s11 and s15 signed off. ``make signoff-all`` signs off
 all six.
 
-4. Not run or not judged
-========================
+6.4 Not run or not judged
+-------------------------
 
 The items of release 1.3 hold, with the changes below.
 
@@ -104,21 +252,21 @@ The items of release 1.3 hold, with the changes below.
 - The scratch routing session counts violations against gaps and open
   parent nets that the layout does not have, so its count is not judged.
 
-5. Known limits
-===============
+6.5 Known limits
+----------------
 
 The metal revision keeps 0.81 um of dead-end wiring from M3 up on two
 reset nets, and one window of ``net949``'s M2 and M3 wiring was routed
 again, because it covered the only access of two moved pins (run m02).
 Its HEIGHT paths lose 7.4 ps of setup against release 1.3 and keep
-+101.9 ps at SS. The known limits of release 1.3 in section 6.5 hold,
++101.9 ps at SS. The known limits of release 1.3 in section 7.5 hold,
 except the nine masks and the serial own checks, which this release
 closes.
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.3 hands the ``rmsc`` block to chip integration in six
@@ -140,7 +288,7 @@ last sign-off: 153 minutes in all, with exit status 0. Both sign-offs
 passed their record check against the rows of runs s12 and s13. The
 commits after ad43278 change only documents and run records.
 
-6.2 Contents
+7.2 Contents
 ------------
 
 The release holds the items of release 1.2 and those below.
@@ -166,7 +314,7 @@ inputs and routed DEFs          ``runs/release_1.2.sha256``
 ``make spare`` and ``make metal`` build the two new databases, and ``make
 views`` writes the views of all six into ``build/*/views``.
 
-6.3 Results
+7.3 Results
 -----------
 
 The figures of the two new revisions in the release run are listed below.
@@ -212,7 +360,7 @@ signed off again in this run, because their inputs and routed DEFs equal
 release 1.2's, which run s11 signed off. ``make signoff-all`` signs off
 all six.
 
-6.4 Not run or not judged
+7.4 Not run or not judged
 -------------------------
 
 The items of release 1.2 below hold for the two new revisions too, with
@@ -231,7 +379,7 @@ the items that follow them.
 - The low-net variant of the metal patch, which would change five masks,
   was timed only by the flow and not signed off (run m01).
 
-6.5 Known limits
+7.5 Known limits
 ----------------
 
 The metal change alters nine masks, because the router routes each changed
@@ -261,7 +409,7 @@ and two side by side exceeded the machine's 47 GB. The own checks of the
 six revisions run one after another beside them, so ``make signoff``
 waited 21 minutes for them after its last sign-off.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
 Release 1.2 hands the ``rmsc`` block to chip integration in four
@@ -321,7 +469,7 @@ Base                129a8dcd47e1ea7e4f55b5204208b043c5b419a9207fb95da0c869cca03d
 Compact derivative  636288e1876875466eec5074e4a263060b8cd4f8d258992cbd359591dd346dd3  new, as in run s10
 ==================  ================================================================  ===================
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 is commit 514461b. It handed off the base, the 1.0 GHz
@@ -335,8 +483,8 @@ was run was not the release's own. Its routed DEFs are those whose
 checksums ``runs/release_1.1.sha256`` holds, and run s11 built them again
 byte for byte.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 is commit 1e44364. It handed off the base and the 1.0 GHz
 revision, signed off by ``make signoff`` from a clean clone of commit
@@ -344,7 +492,7 @@ revision, signed off by ``make signoff`` from a clean clone of commit
 passing). Its routed DEFs are those whose checksums
 ``runs/release_1.0.sha256`` holds.
 
-10. Run history
+11. Run history
 ===============
 
 Every figure of the six revisions names the run that made it, and the run
@@ -352,7 +500,7 @@ records are kept in ``runs/``. This section gives the commit of each run,
 the sign-off runs behind each revision and the status of each release as
 it was made.
 
-10.1 Runs and commits
+11.1 Runs and commits
 ---------------------
 
 The runs were made on the commits below.
@@ -380,9 +528,15 @@ s14                             8e08ade (metal sign-off again on a70873a)
 s15                             ad43278 (release 1.3)
 m02, s16                        c04d3ea
 s17                             a5513c8 (release 1.4)
+d01                             baec5b9 to a6d08c1 (the pass's layouts and budgets)
+d02                             75b31c5 to e70c57f (the four-pass top's layouts)
+s18                             bae20c0
+s19                             27454bd
+d03                             97e53fd
+s20                             2121c6f (release 1.5)
 ==============================  ========================================================
 
-10.2 Sign-off runs
+11.2 Sign-off runs
 ------------------
 
 Run s04 is the recorded whole sign-off of the base, run s05 that of the
@@ -428,7 +582,7 @@ keep the 1.0 GHz revision's outline, pins, clock trees and limits, and the
 metal change keeps the base layers, V5 to V8 and M6 to M9 in run m01 and
 V3 to V8 and M4 to M9 in run m02.
 
-10.3 Compact derivative
+11.3 Compact derivative
 -----------------------
 
 The compact derivative was laid out in one attempt, judged at placement
@@ -446,7 +600,7 @@ routed, flow's timing  setup +49.7 ps at SS, hold +9.7 ps at FF, 0 markers      
 sign-off               SIGNOFF PASS, setup +63.4 ps, hold +8.2 ps, IR 1.79%        s10
 =====================  ==========================================================  ======
 
-10.4 Status at each release
+11.4 Status at each release
 ---------------------------
 
 The spare revision (run p01) holds 972 LVT spares in 54 clusters on former
@@ -478,6 +632,16 @@ input files equal to release 1.3, passed the own checks of all six (183 of
 183) and signed off the metal revision with 30 checks, the record check
 passing against the rows of run s16.
 
+The four-pass derivative was laid out as a hierarchy: its pass in run
+d01 and its top in run d02. The pass's whole sign-off (run s18) ended in
+SIGNOFF PASS with 29 checks, and the top's (run s19) with 30, its levels
+check finding the pass's run. The own checks of the hierarchy pass 30 of
+30 (run d03). The release run of release 1.5 (run s20) rebuilt every level in 46 minutes, found the
+six released revisions' 254 input files and routed DEFs equal to release
+1.4 and the derivative's DEFs equal to those of runs d01 and d02, passed
+the own checks of the six (183 of 183) and of the hierarchy (30 of 30), and
+signed off the pass with 29 checks and the top with 30.
+
 The compact derivative reached its slot of 80,000 um2 at 1.0 GHz in its
 first attempt (run c01). Its whole sign-off with ``--record`` (run s10)
 ended in SIGNOFF PASS with 28 checks, and the project's own checks, with
@@ -498,10 +662,22 @@ tracks, and the LEF, SDC and Liberty views, and on the derivative its pin
 edges and order. Release 1.1 is commit 514461b (run s09 on commit
 cf9981c), and release 1.0 is commit 1e44364.
 
-11. Open items and known limits
+12. Open items and known limits
 ===============================
 
-The open items and known limits of the six revisions are listed below.
+The open items and known limits of the six revisions and the four-pass
+derivative are listed below.
+
+- The four-pass derivative's known limits of section 5: the top's setup
+  slack of +7.8 ps at SS on the reset pin's bound, its crossing window of
+  39.3 and 48.9 ps, the core's 10 um2 to the next height step, the pass
+  bench's blind spot on the reset register and its control mutants at the
+  bar, and 7 clocks of margin after the virtual lines.
+- The four-pass model has no model tests of its own; the three-pass tests
+  fail 9 of 33 on it (verification, section 2).
+- ``make own-checks`` runs the released revisions' checks, and the
+  derivative's are run by ``make p4-own-checks``, which needs both of its
+  sign-off runs.
 
 - The own checks of the six revisions run in two streams beside the metal
   revision's sign-off in ``make signoff``. The release run waited 13 minutes
@@ -583,10 +759,10 @@ The open items and known limits of the six revisions are listed below.
   release 1.3. ``make signoff-all`` signs off all six, for about five
   hours.
 
-12. Repository and build targets
+13. Repository and build targets
 ================================
 
-12.1 Folders
+13.1 Folders
 ------------
 
 The folders of the repository hold the items below.
@@ -612,16 +788,19 @@ Folder            Contents
                   ``scripts/metal_patch.py``) and its stages
 ``eco/rev2/``     RTL, testbench and model patches of register revision 2,
                   applied to a copy under ``build/rev2``
+``p4/``           the four-pass derivative: its patches on register revision
+                  2, the flows of its pass and top, and the own checks of the
+                  hierarchy
 ``tools/``        tool-specific scripts and make includes, with the tool
                   versions
-``signoff/``      sign-off configurations of the six revisions, locked limits
+``signoff/``      sign-off configurations of the eight levels, locked limits
                   and open items
 ``doc/``          specification, interface, microarchitecture, review,
                   verification, integration notes, release
 ``runs/``         run table, run records, layout pictures and report excerpts
 ================  ==============================================================
 
-12.2 Build targets
+13.2 Build targets
 ------------------
 
 The targets of the root ``Makefile`` are listed below.
@@ -654,6 +833,16 @@ Command                   What it does
                           ``build/rev2``
 ``make rev2-synth``       its synthesis
 ``make rev2-bench``       its bench runs through ``design_rev2.json``
+``make p4-sources``       the four-pass copy under ``build/p4``, on register
+                          revision 2, with its vectors
+``make p4-bench``         its bench runs through ``design_p4.json``
+``make p4-pass``          the hardened pass to GDS and views in ``build/p4_pass``
+                          (``make p4-pass-place`` through placement)
+``make p4-top``           the four-pass top on the pass's views to GDS in
+                          ``build/p4_top`` (``make p4-top-place`` through
+                          placement)
+``make p4-own-checks``    the own checks of the hierarchy, on both levels and
+                          their sign-off runs
 ``make views``            hand-off views of the six revisions in ``build/flow/views``,
                           ``build/eco/views``, ``build/grade/views``,
                           ``build/compact/views``, ``build/spare/views`` and
@@ -668,23 +857,27 @@ Command                   What it does
                           for the derivative, ``OWN_FLOW=build/spare OWN_PERIOD=1000``
                           for the spare revision, and for the metal revision the
                           settings ``OWN_METAL`` of the Makefile)
-``make signoff``          the six revisions from a clean checkout to GDS and views,
-                          the own checks of all six in two streams, the whole
-                          sign-off of the metal revision, and the comparison of the
-                          five unchanged revisions' 240 input files and routed DEFs
-                          with release 1.3 (``runs/release_1.3_inputs.sha256``,
-                          ``runs/release_1.3.sha256``)
-``make signoff-all``      as ``make signoff``, with all six whole sign-offs, for a
+``make signoff``          every level from a clean checkout to GDS and views, the
+                          own checks of the six released revisions in two streams,
+                          the whole sign-offs of the four-pass pass and top and its
+                          own checks, and the comparison of the six released
+                          revisions' 254 input files and routed DEFs with release
+                          1.4 (``runs/release_1.4_inputs.sha256``,
+                          ``runs/release_1.4.sha256``)
+``make signoff-all``      as ``make signoff``, with all eight whole sign-offs, for a
                           change that touches the released inputs
-``make release-inputs``   writes the checksums of the released inputs from the release
-                          1.3 commit
+``make release-inputs``   writes the checksums of the released inputs from the
+                          release 1.4 commit
 ``make bench``            every testbench run in both simulators
 ``make ci``               the CI set: sign-off design, bench, coverage and mutant
                           checks, model and check tests, the flow through global
                           placement with its equivalence proof, the early sign-off and
                           the floorplan target check, the same early sign-off and
-                          target check on the compact derivative's placement, and
-                          beside them the source-only checks of register revision 2
+                          target check on the compact derivative's placement, the
+                          four-pass pass to its views and its top through
+                          placement with the early sign-off of both, and beside
+                          them the source-only checks of register revision 2 and
+                          of both four-pass levels
 ``bash .ci/run``          installs what CI needs, then runs ``make ci``
 ========================  ============================================================
 

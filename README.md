@@ -22,7 +22,7 @@ The four-pass derivative runs register revision 2 with four passes at
 The targets of the specification and the measured results of the six
 revisions and the four-pass derivative are listed below. Each figure names the run that made it, whose
 record is in [runs/](runs/). The commit of every run is listed in
-[the release notes](doc/release.rst), section 10.1. "Same RTL" means that the
+[the release notes](doc/release.rst), section 11.1. "Same RTL" means that the
 revision has the base's RTL and testbench, so the base's figure holds.
 
 | Target | Specification | Base, 960 MHz | 1.0 GHz revision | 1.1 GHz grade | Compact, 1.0 GHz | Spare, 1.0 GHz | Metal, 1.0 GHz | Four-pass, 1.0 GHz |
@@ -64,7 +64,7 @@ frozen check's, counted from the base, so the grade's count includes the
 
 The main targets are listed below. Every target and its settings, among
 them `THREADS` (8 by default), are given in [the release notes](doc/release.rst),
-section 12.2.
+section 13.2.
 
 | Command | What it does |
 |---|---|
@@ -81,8 +81,8 @@ section 12.2.
 | `make signoff-all` | as `make signoff`, with the whole sign-offs of all eight levels |
 
 `bash .ci/run` installs `make`, `pytest` and `numpy` and then runs `make ci`.
-CI passed in 19 min 18 s on a clean clone of commit a5513c8 with an empty
-home folder, at a thread count of 4, beside the builds of run s17.
+CI passed in 12 min 37 s on a clean clone of commit 2121c6f with an empty
+home folder, at a thread count of 4, beside the builds of run s20.
 
 ## Tools
 
@@ -94,12 +94,13 @@ and steps, in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-All six revisions are signed off under the same locked limits, with
-`signoff/pending` empty. The figures above hold for release 1.4, commit
-a5513c8, whose release run s17 (107 minutes) rebuilt all six routed DEFs,
-found the five unchanged ones and their 240 input files equal to release
-1.3's, passed the own checks of all six (183 of 183) and signed off the
-metal revision with 30 checks.
+All six revisions and both levels of the four-pass derivative are signed
+off under the locked limits, with `signoff/pending` empty. The figures
+above hold for release 1.5, commit 2121c6f, whose release run s20
+(46 minutes) rebuilt every level, found the six released revisions'
+routed DEFs and 254 input files equal to release 1.4's, passed the own
+checks of the six (183 of 183) and of the derivative's hierarchy (30 of
+30), and signed off the pass (29 checks) and then the top (30).
 
 Closed:
 
@@ -116,12 +117,17 @@ Closed:
   register revision 2
 - a release run that prints no make warning and runs the own checks
   beside the sign-off (run s17)
+- the four-pass derivative as a hierarchy: the pass hardened once and
+  placed four times, both levels signed off (runs s18, s19), flat timing,
+  budgets, IR sum and the other checks of the hierarchy (run d03)
 - the hand-off views of all six revisions and their checks, the
   integration notes and CI
 
-The open items include the metal revision's 0.81 um of dead-end wiring
+The open items include the four-pass top's +7.8 ps on the reset pin's
+bound and its narrower crossing window, the four-pass model's missing
+tests, the metal revision's 0.81 um of dead-end wiring
 and its one rip-up window, the spare plan's reach, the unclocked spare
 flops, the DRC windows, the compact derivative's narrow crossing window,
 three undecided mutants, the random compare points of the rtl check, and
 the run times of `make signoff` and CI. All of them are listed in
-[the release notes](doc/release.rst), section 11.
+[the release notes](doc/release.rst), section 12.
