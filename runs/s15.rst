@@ -43,7 +43,7 @@ Make warns while it reads the revision 2 synthesis rules that
 ``tools/metal_equivalence.mk`` overrides the recipe of the proof's stamp
 ``build/rev2/flow/equivalence/passed`` that ``tools/equivalence.mk``
 defines for every build folder. The overriding recipe is the one that ran
-(``eqcheck, revision 2 synthesis`` in the log); the warning was also
+(the equivalence stage of the revision 2 synthesis, in the log); the warning was also
 printed in run s14 and is left as it is.
 
 2. Sign-offs
