@@ -194,12 +194,41 @@ and the unknown centre (R3), the third pass at a corner and the pass bypass
 stripe-edge classifier (case S4). Each test was seen to fail on a
 deliberately broken copy of the model.
 
-The tests are written for three passes. Run against the four-pass model of
-``p4/model.patch``, 9 of the 33 fail on three-entry settings and on the
+These tests are written for three passes. Run against the four-pass model
+of ``p4/model.patch``, 9 of the 33 fail on three-entry settings and on the
 third pass filling a corner, which with four passes any three passes do.
-No test covers the four-pass model on its own, and the derivative's model
-is checked only through the vectors that the testbench compares with the
-RTL.
+
+``tests/model/test_model_p4.py`` checks the four-pass model. Each session
+applies ``p4/model.patch`` to a copy of ``model/`` in a temporary folder, as
+``make p4-sources`` does, and imports that copy, so a patch that no longer
+applies fails every test. Its 27 tests check the following.
+
+- Four passes, settings with four bypass bits and four strengths by
+  default, and three-entry settings refused.
+- The register words: STRENGTH resets to 0x10101010, pass *n*'s bypass is
+  CONTROL bit 4 + *n*, and strength *n* is byte *n* of STRENGTH (interface,
+  section 7).
+- Any three of the four passes fill every residual site at all 16 phases
+  on two stripe sizes. At the corner that needs three passes, one bypassed
+  pass of four still fills it, and any two bypassed passes leave it
+  unknown, so the output falls back to white.
+- With the bench's strengths 12, 20, 32 and 6, bypassing each pass alone
+  gives four different outputs, and with equal strengths the same output.
+  Each strength changes the output while its own pass runs, and leaves it
+  unchanged when that pass is bypassed.
+- With pass 3 bypassed, the derivative gives the released three-pass
+  model's output with the first three strengths, at four phases and with a
+  bypassed pass 0, and with pass 3 running it gives another output.
+- A saturated residual stays within 4,095 and known over four passes, with
+  none, pass 3, or passes 0 and 3 bypassed, and the block bypass ignores
+  the pass settings.
+
+All 27 pass. Each was seen failing on a broken copy, run from a scratch
+folder with the project's model, patch and test file: a patch that leaves
+``PASSES`` at 3 fails all 27; pass bypass bits at CONTROL bit 3 + *n* fail
+the register test; each pass taking the strength of the pass before fails
+5; a pass 3 that ignores its bypass bit fails 6; and a block that runs only
+three passes fails 6.
 
 3. Mutants
 ==========
