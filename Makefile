@@ -150,8 +150,21 @@ include spare/spare.mk
 include metal/metal.mk
 
 # ---------------------------------------------------------------- own checks
+# make own-checks judges one released revision, chosen by OWN_FLOW and the
+# other variables of flow/own_checks.mk. make own-checks OWN_LEVEL=rmsc_p4
+# runs the checks of the four-pass derivative's hierarchy instead, as make
+# p4-own-checks does.
+OWN_LEVEL     ?= rmsc
+ifeq ($(OWN_LEVEL),rmsc_p4)
+include tools/sim.mk
+.PHONY: own-checks
+own-checks: p4-own-checks
+else ifeq ($(OWN_LEVEL),rmsc)
 OWN_FLOW      = $(BUILD)
 include flow/own_checks.mk
+else
+$(error OWN_LEVEL is rmsc or rmsc_p4, not $(OWN_LEVEL))
+endif
 
 # ---------------------------------------------------------------- continuous integration
 # The sign-off groups that need only the sources (coverage among them, held

@@ -41,6 +41,7 @@ Item                            Where
 four-pass RTL, testbench,       ``p4/rtl.patch``, ``p4/tb.patch``,
 model and vectors               ``p4/model.patch``, ``p4/cases.patch``, applied on
                                 register revision 2 by ``p4/p4.mk``
+four-pass model tests           ``tests/model/test_model_p4.py``
 design files                    ``design_p4.json``, ``design_p4_pass.json``
 sign-off configurations         ``signoff/rmsc_p4.toml``,
 and locked limits               ``signoff/rmsc_p4_pass.toml``,
@@ -127,8 +128,6 @@ The items of release 1.4 hold, with the changes below.
 - The released block's clock spread check reads the flat block's report
   and does not apply to the top, whose clock balance against the passes
   is judged by the sign-off's clocks check and reported by its flow.
-- The model tests are written for three passes, and the four-pass model is
-  checked only through the bench's vectors.
 
 5. Known limits
 ===============
@@ -673,11 +672,9 @@ derivative are listed below.
   39.3 and 48.9 ps, the core's 10 um2 to the next height step, the pass
   bench's blind spot on the reset register and its control mutants at the
   bar, and 7 clocks of margin after the virtual lines.
-- The four-pass model has no model tests of its own; the three-pass tests
-  fail 9 of 33 on it (verification, section 2).
-- ``make own-checks`` runs the released revisions' checks, and the
-  derivative's are run by ``make p4-own-checks``, which needs both of its
-  sign-off runs.
+- The derivative's own checks, ``make own-checks OWN_LEVEL=rmsc_p4`` or
+  ``make p4-own-checks``, read both of its sign-off runs, so they run only
+  after those.
 
 - The own checks of the six revisions run in two streams beside the metal
   revision's sign-off in ``make signoff``. The release run waited 13 minutes
@@ -842,7 +839,8 @@ Command                   What it does
                           ``build/p4_top`` (``make p4-top-place`` through
                           placement)
 ``make p4-own-checks``    the own checks of the hierarchy, on both levels and
-                          their sign-off runs
+                          their sign-off runs (also ``make own-checks
+                          OWN_LEVEL=rmsc_p4``)
 ``make views``            hand-off views of the six revisions in ``build/flow/views``,
                           ``build/eco/views``, ``build/grade/views``,
                           ``build/compact/views``, ``build/spare/views`` and
@@ -856,7 +854,9 @@ Command                   What it does
                           OWN_PIN_ORDER=compact/pin_order.txt OWN_FLOORPLAN_PCT=67``
                           for the derivative, ``OWN_FLOW=build/spare OWN_PERIOD=1000``
                           for the spare revision, and for the metal revision the
-                          settings ``OWN_METAL`` of the Makefile)
+                          settings ``OWN_METAL`` of the Makefile);
+                          ``OWN_LEVEL=rmsc_p4`` for the four-pass derivative's
+                          hierarchy
 ``make signoff``          every level from a clean checkout to GDS and views, the
                           own checks of the six released revisions in two streams,
                           the whole sign-offs of the four-pass pass and top and its

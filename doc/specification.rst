@@ -885,8 +885,8 @@ Level             Top module        Contents                                    
 The pass is laid out first and hands the top its views (LEF abstract, GDS,
 netlist, SPEF, and a Liberty model for each of the slow, typical and fast
 corners). The top reads them as a macro. ``make p4-pass``, ``make p4-top``
-and ``make p4-own-checks`` build the two levels and run the project's
-checks of the hierarchy.
+and ``make p4-own-checks`` (or ``make own-checks OWN_LEVEL=rmsc_p4``) build
+the two levels and run the project's checks of the hierarchy.
 
 17.2 RTL
 --------

@@ -74,7 +74,7 @@ section 13.2.
 | `make spare`, `make metal` | the spare revision in `build/spare`, and register revision 2 on its metal layers in `build/metal` |
 | `make views` | the hand-off views of the six revisions in `build/*/views` |
 | `make p4-pass`, `make p4-top` | the four-pass derivative's pass to its views in `build/p4_pass`, then its top to GDS in `build/p4_top` |
-| `make own-checks`, `make p4-own-checks` | the project's own checks of one revision, and of the derivative's hierarchy |
+| `make own-checks` | the project's own checks of one revision; with `OWN_LEVEL=rmsc_p4` (or `make p4-own-checks`), of the derivative's hierarchy |
 | `make bench` | every testbench run in both simulators |
 | `make ci` | the CI set of checks, the test command of `.ci/run` |
 | `make signoff` | every level from a clean checkout, all own checks, the whole sign-offs of the derivative's pass and top, and the comparison of the six released revisions with release 1.4 |
@@ -124,8 +124,8 @@ Closed:
   integration notes and CI
 
 The open items include the four-pass top's +7.8 ps on the reset pin's
-bound and its narrower crossing window, the four-pass model's missing
-tests, the metal revision's 0.81 um of dead-end wiring
+bound and its narrower crossing window, the hardened pass's mutants at
+the bar, the metal revision's 0.81 um of dead-end wiring
 and its one rip-up window, the spare plan's reach, the unclocked spare
 flops, the DRC windows, the compact derivative's narrow crossing window,
 three undecided mutants, the random compare points of the rtl check, and
