@@ -16,8 +16,8 @@ refinement passes at 1.0 GHz, built as a hierarchy: the pass is hardened
 once as ``rmsc_p4_pass`` and placed four times in the top ``rmsc_p4``
 (specification, section 17).
 
-Release 1.5 is commit 2121c6f, and the release run (run s20) was made on
-that commit itself: ``make signoff`` in a fresh clone of 2121c6f with an
+Release 1.5 is commit c369eea, and the release run (run s21) was made on
+that commit itself: ``make signoff`` in a fresh clone of c369eea with an
 empty build folder, at the fixed thread count of 8. It built every level of
 the six released revisions and of the derivative from the committed files to
 GDS and views, ran the own checks of the six released revisions in two
@@ -25,10 +25,15 @@ streams beside the derivative's sign-offs, signed off the pass and then the
 top whole, ran the derivative's own checks on both runs, and compared the
 six released revisions' 254 input files and routed DEFs with release 1.4.
 The builds and views took 21 minutes, the pass's sign-off 7 and the top's
-10, the derivative's own checks 3, and the released revisions' own checks
-ended 4 minutes after them: 46 minutes in all (2,755 s), with exit status 0
+11, the derivative's own checks 3, and the released revisions' own checks
+ended 5 minutes after them: 47 minutes in all (2,798 s), with exit status 0
 and no make warning. Both sign-offs passed their record check. The commits
-after 2121c6f change only documents and run records.
+after c369eea change only documents and run records.
+
+An earlier release run (run s20) on commit 2121c6f gave the same DEFs,
+verdicts and own-check results in 2,755 s. Commit c369eea adds the
+four-pass model's tests and ``make own-checks OWN_LEVEL=rmsc_p4`` to it,
+and changes no input of a layout.
 
 2. Contents
 ===========
@@ -67,7 +72,7 @@ inputs and routed DEFs          ``runs/release_1.4.sha256``
 ==========
 
 The derivative's figures are listed below (runs s18, s19 and d03, and the
-release run s20).
+release run s21).
 
 =================================  ==============================================
 Figure                             Four-pass derivative
@@ -532,7 +537,8 @@ d02                             75b31c5 to e70c57f (the four-pass top's layouts)
 s18                             bae20c0
 s19                             27454bd
 d03                             97e53fd
-s20                             2121c6f (release 1.5)
+s20                             2121c6f (first release run of 1.5)
+s21                             c369eea (release 1.5)
 ==============================  ========================================================
 
 11.2 Sign-off runs
@@ -635,9 +641,10 @@ The four-pass derivative was laid out as a hierarchy: its pass in run
 d01 and its top in run d02. The pass's whole sign-off (run s18) ended in
 SIGNOFF PASS with 29 checks, and the top's (run s19) with 30, its levels
 check finding the pass's run. The own checks of the hierarchy pass 30 of
-30 (run d03). The release run of release 1.5 (run s20) rebuilt every level in 46 minutes, found the
-six released revisions' 254 input files and routed DEFs equal to release
-1.4 and the derivative's DEFs equal to those of runs d01 and d02, passed
+30 (run d03). The release run of release 1.5 (run s21) rebuilt every
+level in 47 minutes, found the six released revisions' 254 input files and
+routed DEFs equal to release 1.4 and the derivative's DEFs equal to those
+of runs d01 and d02, passed
 the own checks of the six (183 of 183) and of the hierarchy (30 of 30), and
 signed off the pass with 29 checks and the top with 30.
 

@@ -49,3 +49,4 @@ d03,97e53fd,own checks of the four-pass hierarchy,15.7,0.0,13.8,,,,,135046,30 of
 s18,bae20c0,sign-off of rmsc_p4_pass,60.7,0.0,13.7,0,0,25508,4062.0,31034,SIGNOFF PASS with 29 checks; record check against the rows of an earlier --record run on the same layout; IR 1.62%; power 34.1 mW
 s19,27454bd,sign-off of rmsc_p4,7.8,0.0,14.0,0,0,129860,1419.7,10535,SIGNOFF PASS with 30 checks and the levels check; the run before wrote the record and failed only levels on a stale pass run; power 159.3 mW; IR of the top's cells 1.80%
 s20,2121c6f,make signoff of release 1.5 from a clean checkout,7.8,0.0,14.0,0,0,129860,1419.7,10535,46 minutes with no make warning; every level rebuilt; six released routed DEFs and 254 input files equal to release 1.4; derivative DEFs equal to runs s18 and s19; own checks 183 of 183 and 30 of 30; SIGNOFF PASS for rmsc_p4_pass with 29 checks and rmsc_p4 with 30; CI passed in 12 min 37 s on the same commit; release 1.5
+s21,c369eea,make signoff of release 1.5 from a clean checkout,7.8,0.0,14.0,0,0,129860,1419.7,10535,47 minutes with no make warning; every level rebuilt; six released routed DEFs and 254 input files equal to release 1.4; derivative DEFs equal to runs s18 to s20; own checks 183 of 183 and 30 of 30; SIGNOFF PASS for rmsc_p4_pass with 29 checks and rmsc_p4 with 30; CI passed in 13 min 10 s on the same commit; release 1.5 (adds the four-pass model tests and make own-checks OWN_LEVEL=rmsc_p4 to s20)

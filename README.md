@@ -81,8 +81,8 @@ section 13.2.
 | `make signoff-all` | as `make signoff`, with the whole sign-offs of all eight levels |
 
 `bash .ci/run` installs `make`, `pytest` and `numpy` and then runs `make ci`.
-CI passed in 12 min 37 s on a clean clone of commit 2121c6f with an empty
-home folder, at a thread count of 4, beside the builds of run s20.
+CI passed in 13 min 10 s on a clean clone of commit c369eea with an empty
+home folder, at a thread count of 4, beside the builds of run s21.
 
 ## Tools
 
@@ -96,8 +96,8 @@ and steps, in [tools/README.rst](tools/README.rst).
 
 All six revisions and both levels of the four-pass derivative are signed
 off under the locked limits, with `signoff/pending` empty. The figures
-above hold for release 1.5, commit 2121c6f, whose release run s20
-(46 minutes) rebuilt every level, found the six released revisions'
+above hold for release 1.5, commit c369eea, whose release run s21
+(47 minutes) rebuilt every level, found the six released revisions'
 routed DEFs and 254 input files equal to release 1.4's, passed the own
 checks of the six (183 of 183) and of the derivative's hierarchy (30 of
 30), and signed off the pass (29 checks) and then the top (30).
