@@ -184,6 +184,36 @@ logic. Its seven survivors change only the reset values of ``out_sos``,
 clock gate (two of them) and the reset of one marker stage, which a reset
 of two cycles or more clears. The control draw is at its bar of 14.
 
+The pass's mutants are drawn in pass 0 (``dut.g_pass[0].u_pass``). No
+bench run was added for the seven survivors, because reading the RTL finds
+no stream at the ports that could show them. This reasoning is listed
+below; none of it is proved. For mutant 16 the draw does not say which of
+the condition's three bits it moves. A scratch copy with pass 0 changed
+and the seven runs passed with the valid bit or the last-line bit read at
+stage 5, and failed six runs with the end-of-line bit read there. A
+scratch copy that reads all three bits at stage 5 in every pass failed
+nine of the ten runs of the derivative's bench.
+
+========  ============================================  ==============================================
+Mutant    Change                                        Why the ports do not show it
+========  ============================================  ==============================================
+94, 99    ``out_sos`` or ``out_eol`` resets to 1        every reader takes them with ``out_valid``,
+                                                        which resets to 0
+103       ``flush`` resets to 1                         the one cycle of flush after the reset moves
+                                                        only the row and column counters, which the
+                                                        next stripe's first pixel sets again
+102       ``out_virtual`` held at 0                     the flag only tells the later passes which
+                                                        lines are virtual, and no virtual line leaves
+                                                        the last pass, so the output stage drops only
+                                                        lines wrongly flagged, as mutant 0 shows
+16        one bit of the gate's closing condition is    the condition then never holds at the end of a
+          read two stages early                         stripe, so the gate stays open, as in 98
+98        the clock gate never closes                   it changes only power
+101       one marker stage keeps its value in reset     the stage before it is reset, and its zero
+                                                        reaches this stage at the second cycle of
+                                                        the reset, which lasts two cycles or more
+========  ============================================  ==============================================
+
 2. Model tests
 ==============
 
