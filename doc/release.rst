@@ -155,6 +155,22 @@ The items of release 1.4 hold, with the changes below.
 - The known limits of release 1.4 in section 6.5 hold for the six released
   revisions.
 
+The derivative departs from the plan of its hierarchy in these points.
+
+- The pass's outline is 88.128 um wide in its slice of 89.856 um, and the
+  top joins the streams across the 1.728 um between the outlines
+  (specification, section 17.4).
+- The pass's input budget is 200 ps and its output budget 800 ps, against
+  the plan's estimate of about 150 ps in, since the first layout with 150
+  and 850 ps failed at the clock tree (specification, section 17.3). The
+  flat arrivals are 15.1 to 181.7 ps (run d03).
+- The pass's IR drop was judged on its first routed layout (1.62%, run
+  d01), not at placement, since the sign-off's IR check needs an extracted
+  layout.
+- The reset synchronizer's test bypass is built around a kept wire, and
+  the chains run through the four passes before the top's own flops
+  (specification, sections 17.2 and 17.7).
+
 6. Release 1.4
 ==============
 

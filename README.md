@@ -119,7 +119,8 @@ Closed:
   beside the sign-off (run s17)
 - the four-pass derivative as a hierarchy: the pass hardened once and
   placed four times, both levels signed off (runs s18, s19), flat timing,
-  budgets, IR sum and the other checks of the hierarchy (run d03)
+  budgets, IR sum and the other checks of the hierarchy (run d03), and
+  its model tests
 - the hand-off views of all six revisions and their checks, the
   integration notes and CI
 
