@@ -103,13 +103,17 @@ the source leaves at least 8 clocks with ``s_axis_tvalid`` low, so a line
 time is ``T = WIDTH + 8`` clocks in the sustained case, and 2,048 pixels take
 2,056 clocks.
 
-The block counts pixels. A line ends at its ``WIDTH``-th pixel, and
-``s_axis_tlast`` is only checked against that count.
+The block times each line from its first pixel. A line starts at the
+stripe's first pixel or at a pixel that follows an idle clock, and it lasts
+exactly ``WIDTH`` clocks, whatever the source sends in them. A line ends at
+its ``WIDTH``-th clock, and ``s_axis_tlast`` is checked against that clock.
+The stripe ends with the end of line ``HEIGHT - 1``. Section 7 gives what
+happens to lines that are short, long or early.
 
 After its last line a stripe needs a vertical blanking of at least
-``6 T + 8`` clocks with ``s_axis_tvalid`` low between the last pixel of one
-stripe and the first pixel of the next. This is 8 idle clocks after the last
-line followed by six whole line times. The input stage uses the first
+``6 T + 8`` clocks with ``s_axis_tvalid`` low between the end of the last
+line and the first pixel of the next stripe. This is 8 idle clocks after the
+last line followed by six whole line times. The input stage uses the first
 ``2 + PASSES`` of these line times to issue virtual lines (section 4.1).
 
 ``WIDTH`` is 4 to 2,048 and ``HEIGHT`` is at least 4, so that every colour is
@@ -346,22 +350,47 @@ The input stage flags each error below in STATUS and goes on as stated.
 ============  ==================================================  ==========================================
 Flag          Cause                                               Action
 ============  ==================================================  ==========================================
-ERR_LINE      ``s_axis_tlast`` missing on a line's last pixel,    counting goes on, pixels in the gap are
-              present on another pixel, or a pixel within 8       dropped and the stripe's data is not
-              clocks after a line's last pixel                    defined
-ERR_START     ``s_axis_tuser`` on a pixel other than a stripe's   the pixel is taken as ordinary data, or
-              first, or a pixel without it while no stripe is     dropped where no stripe is open
+ERR_LINE      ``s_axis_tlast`` missing on a line's ``WIDTH``-th   the stripe's data is not defined, and its
+              clock or present on another pixel, a clock of a     lines keep their structure as stated
+              line without a pixel, a pixel within 8 clocks       below
+              after a line's end, a pixel of an open stripe
+              that no line takes, or a stripe ended with fewer
+              than ``HEIGHT`` lines
+ERR_START     ``s_axis_tuser`` on a pixel that does not start a   the pixel is taken as data of its line,
+              stripe, or a pixel without it while no stripe is    or dropped where no line takes it
               open
-ERR_BLANK     ``s_axis_tuser`` earlier than ``6 T + 8`` clocks    the stripe is rejected
-              after the previous stripe's last pixel
-ERR_SIZE      ``s_axis_tuser`` while WIDTH is outside 4 to        the stripe is rejected
-              2,048 or HEIGHT is under 4
+ERR_BLANK     ``s_axis_tuser`` with fewer than ``6 T + 8`` idle   the stripe is rejected
+              clocks after the end of the previous accepted
+              stripe's last line (``T`` of that stripe), while
+              no stripe is open
+ERR_SIZE      ``s_axis_tuser`` that starts a stripe while WIDTH   the stripe is rejected
+              is outside 4 to 2,048 or HEIGHT is under 4
 ============  ==================================================  ==========================================
 
+A stripe is open from its first pixel to the end of its line
+``HEIGHT - 1``. A core reset closes it and ends the blanking.
+
+A line keeps its place in the stripe when it starts at least 4 idle clocks
+after the end of the line before. Within that bound a line may be short,
+long or up to 4 clocks early: a clock without a pixel is filled with data
+that is not defined, and pixels after the line's ``WIDTH``-th clock are
+dropped until the next line starts. Such a stripe leaves as ``HEIGHT``
+lines of ``WIDTH`` pixels, and the next stripe is unaffected. A line that
+starts less than 4 idle clocks after the end of the line before is not
+counted, so its pixels are dropped, or taken into the line before where it
+is still running, and the stripe counts one line less.
+
+A stripe that has counted fewer than ``HEIGHT`` lines is ended by the next
+``s_axis_tuser`` that comes at least ``6 T + 8`` idle clocks after the end
+of its last line, and that pixel starts the next stripe. Of such a stripe
+with ``R`` lines, the first ``R - 2 - PASSES`` lines leave, each of
+``WIDTH`` pixels, and the rest is not output. It is not counted in STRIPES,
+and BUSY follows the stripes that remain. An ``s_axis_tuser`` in an open
+stripe's line, or with fewer than ``6 T + 8`` clocks after the end of its
+last line, is ERR_START.
+
 The pixels of a rejected stripe are dropped without further flags until the
-next ``s_axis_tuser``, and nothing of it is output. A stripe with ERR_LINE or
-ERR_START keeps its structure at the output (``HEIGHT`` lines of ``WIDTH``
-pixels), so the next stripe is unaffected.
+next ``s_axis_tuser``, and nothing of it is output.
 
 In register revision 2 (*RMSC Remosaic Engine: Interface*, section 3.3)
 ERR_SIZE also rejects a stripe whose HEIGHT is over 8,191.
