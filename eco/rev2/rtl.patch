@@ -1,6 +1,6 @@
 --- a/rtl/rmsc_input_stage.sv
 +++ b/rtl/rmsc_input_stage.sv
-@@ -117,7 +117,8 @@
+@@ -134,7 +134,8 @@
    logic        virtual_end;
    logic [13:0] blank_clocks;
  
@@ -8,8 +8,8 @@
 +  assign size_ok = (reg_width >= 12'd4) && (reg_width <= 12'd2048) && (reg_height >= 16'd4) &&
 +                   (reg_height[15:13] == 3'd0);
  
-   assign starting = port_valid && port_user && !stripe_open;
-   assign accept   = starting && (blank == '0) && size_ok;
+   assign starting   = port_valid && port_user && (!stripe_open || (blank == '0 && !line_open));
+   assign accept     = starting && (blank == '0) && size_ok;
 --- a/rtl/rmsc_pkg.sv
 +++ b/rtl/rmsc_pkg.sv
 @@ -37,7 +37,7 @@
