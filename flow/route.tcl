@@ -54,6 +54,29 @@ report_corner_timing route_detailed "func, test pins free" "parasitics extracted
 
 flow_repair_routed $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) $rules
 
+# ---------------------------------------------------------------- room at markers
+# A marker that the router leaves between abutted cells comes from pins that
+# hem each other in on M2. Each cell named at a marker gets one site of room
+# on both sides, and the routing pass after the fillers wires the nets of
+# the moved cells again.
+set block [ord::get_db_block]
+set marked {}
+set report [open $::env(FLOW_REPORTS)/route_drc.rpt]
+while {[gets $report line] >= 0} {
+    foreach source [regexp -all -inline {inst:\S+} $line] {
+        lappend marked [$block findInst [string range $source 5 end]]
+    }
+}
+close $report
+set marked [lsort -unique $marked]
+if {[llength $marked] > 0} {
+    puts "Room of one site for [llength $marked] cells at router markers"
+    set_placement_padding -instances $marked -left 1 -right 1
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+}
+
 # ---------------------------------------------------------------- fillers
 # The rows are filled after the last repair, which needs their room. The
 # decaps carry M1 shapes of their own, so the router then checks the
