@@ -9,7 +9,7 @@
  
    localparam logic [1:0] RESP_OKAY   = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
-@@ -1421,6 +1421,7 @@
+@@ -1438,6 +1438,7 @@
      // Read-only registers
      axil_write(REG_ID, 32'hFFFF_FFFF);
      axil_write(REG_STATUS, 32'h0000_FFFF);
@@ -17,7 +17,7 @@
      check_all_registers("after writes to read-only registers");
      check_status(4'h0, 1'b0, "after a write to STATUS bits 15:0");
  
-@@ -1469,6 +1470,7 @@
+@@ -1486,6 +1487,7 @@
      raise_size_error(slot);
      check_status(FLAG_START | FLAG_SIZE, 1'b0, "stray pixel and size error");
      axil_write(REG_STATUS, 32'hFFFF_FFFF, 4'hB);
@@ -25,7 +25,7 @@
      check_status(FLAG_START | FLAG_SIZE, 1'b0, "W1C with strobe 2 low");
      axil_write(REG_STATUS, 32'h0, 4'hF);
      check_status(FLAG_START | FLAG_SIZE, 1'b0, "W1C with zeros");
-@@ -1688,6 +1690,296 @@
+@@ -1821,6 +1823,296 @@
    endtask
  
    // =========================================================================
@@ -322,7 +322,7 @@
    // Main
    // =========================================================================
  
-@@ -1783,6 +2075,14 @@
+@@ -1916,6 +2208,14 @@
    end
  
    initial begin
@@ -337,7 +337,7 @@
      errors        = 0;
      finished      = 1'b0;
      passes        = 3;
-@@ -1811,7 +2111,7 @@
+@@ -1944,7 +2244,7 @@
      read_passes();
  
      if (!(test inside {"workload", "resets", "registers", "errors", "back_to_back", "bypass",
