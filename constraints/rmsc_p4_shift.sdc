@@ -81,6 +81,13 @@ set axil_inputs [get_ports {
 set_input_delay {*}$axil_outside -max 3000 $axil_inputs
 set_input_delay {*}$axil_outside -min 0    $axil_inputs
 
+# Each reset synchronizer takes any arrival time, and in test_mode its
+# output is bypassed, so the hold check from its pin into its first stage is
+# cut as in the functional mode. Hold buffers there would sit on the wire
+# that the functional mode bounds, behind a leaf that can be late.
+set_false_path -hold -from [get_ports rst_n]      -to [get_cells u_reset_core.sample*]
+set_false_path -hold -from [get_ports axil_rst_n] -to [get_cells u_reset_axil.sample*]
+
 set axil_outputs [get_ports {
   s_axil_awready
   s_axil_wready

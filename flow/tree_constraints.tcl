@@ -19,11 +19,14 @@ source flow/open_inputs.tcl
 # the SDC, taken without clock latency, does not allow for.
 #
 # The shift mode times the hold of the reset pins like that of any other
-# input, which the functional SDC cuts. The flow keeps that check, so the
-# first stage of each synchronizer gets its hold repair.
+# input, which the functional SDC cuts, save into the synchronizers' first
+# stages. The flow keeps those checks, so the bypass paths get their hold
+# repair.
 if {[info exists ::env(RMSC_TEST_PINS_FREE)] && $::env(RMSC_TEST_PINS_FREE)} {
     set clk_period [get_property [get_clocks clk] period]
     set_max_delay -ignore_clock_latency [expr {2.0 * $clk_period}] -from [get_ports rst_n]
     set_max_delay -ignore_clock_latency [expr {4.0 * $clk_period}] -from [get_ports axil_rst_n]
     unset_path_exceptions -hold -from [get_ports {rst_n axil_rst_n}]
+    set_false_path -hold -from [get_ports rst_n]      -to [get_cells u_reset_core.sample*]
+    set_false_path -hold -from [get_ports axil_rst_n] -to [get_cells u_reset_axil.sample*]
 }
