@@ -112,9 +112,11 @@ STRENGTH    7:0     STRENGTH_0    strength of pass 0 (16 is unity)
 STRENGTH    15:8    STRENGTH_1    strength of pass 1
 STRENGTH    23:16   STRENGTH_2    strength of pass 2
 STATUS      0       BUSY          a stripe is accepted and its last pixel has not
-                                  left (RO)
+                                  left, or it ended short and the next start has
+                                  not come (RO)
 STATUS      15:8    STRIPES       stripes output completely, modulo 256 (RO)
-STATUS      16      ERR_LINE      line length or tlast error (W1C)
+STATUS      16      ERR_LINE      line length, line timing, tlast or line count
+                                  error (W1C)
 STATUS      17      ERR_START     tuser error or pixel outside a stripe (W1C)
 STATUS      18      ERR_BLANK     stripe started inside the blanking (W1C)
 STATUS      19      ERR_SIZE      stripe under 4 x 4 or wider than 2,048 (W1C)
@@ -189,14 +191,23 @@ STRIPES clear at the edge that counts a stripe      STRIPES reads 1 after that e
 (revision 2)                                        on the count before the edge and the stripe counted at
                                                     that edge is kept
 write while a stripe is in progress                 performed at once in the register file, and the core
-                                                    takes it at the next accepted stripe
+                                                    takes it at the next accepted stripe. STATUS does not
+                                                    show an acceptance while another stripe is in the
+                                                    block, so software times a stripe's settings from the
+                                                    source's tuser of the stripe before
+write performed at the edge at which ``s_axis``     the stripe and its size check take the new value, and a
+presents an accepted stripe's first pixel           write at a later edge reaches the next stripe
 write during ``axil_rst_n``                         not accepted (AWREADY and WREADY low)
-status event during ``axil_rst_n``                  lost
+status event during ``axil_rst_n``                  lost, while BUSY follows its definition
 two events of one kind in one ``axil_clk`` cycle    one flag set, while STRIPES counts each completed stripe
                                                     because two stripes never end within two ``clk`` cycles
 BUSY and STRIPES at a stripe's end                  BUSY clears no earlier than STRIPES counts the stripe,
                                                     and a read accepted 4 or more ``clk`` cycles after the
-                                                    last pixel sees both updated
+                                                    last pixel sees both updated. An error flag is seen by
+                                                    a read accepted 6 or more ``clk`` cycles after the
+                                                    pixel or clock that causes it, and BUSY by a read
+                                                    accepted 4 or more ``clk`` cycles after an accepted
+                                                    stripe's first pixel
 ==================================================  ===========================================================
 
 6. Resets
@@ -214,7 +225,9 @@ Reset           Register file and AXI4-Lite port              Core and pixel por
                                                               BUSY clear, input pixels ignored until the reset
                                                               ends, then a stripe must start with ``tuser``
 ``axil_rst_n``  registers to reset values, AWREADY, WREADY    unchanged, stripes in flight finish with their
-                and ARREADY low, BVALID and RVALID low        shadows, and events during the reset are lost
+                and ARREADY low, BVALID and RVALID low        shadows, and status events during the reset are
+                                                              lost, while BUSY, which the core keeps, follows
+                                                              its definition
 ==============  ============================================  ===================================================
 
 Both ports accept a transfer in the first cycle after their reset ends.

@@ -55,9 +55,14 @@ Signal         Width  Meaning
 Between the input stage and the raw window ``data`` is the 12-bit pixel
 after black level. From the seed on it is the 51-bit stored pixel (W in bits
 50:39, then D_R, D_G, D_B). The sideband bits are 0 whenever ``valid`` is
-low. Lines are ``WIDTH`` consecutive beats, and at least 8 idle clocks
-separate them at every unit, since each unit's flush beats replace the beats
-that its window geometry holds back.
+low. Lines are ``WIDTH`` consecutive beats at every unit, since each unit's
+flush beats replace the beats that its window geometry holds back. The input
+stage makes every line ``WIDTH`` beats long from its first pixel and leaves
+at least 4 idle clocks after it, which the pass's word tail needs (section
+6.2). A well-formed stripe has 8, and with fewer the gap's line-buffer
+accesses of section 6 fall into the next line, so only the data of that
+malformed stripe is lost. The raw window and each pass restart their line
+count at ``sos``, so a stripe that ended short leaves no state behind.
 
 3. Configuration chain
 ======================
@@ -106,11 +111,12 @@ place.
 5. Status events
 ================
 
-The input stage raises a one-cycle pulse when it accepts a stripe and for
-each of the four error flags. The output stage raises a pulse when the last
-pixel of a stripe leaves. ``rmsc_status_events`` holds each pulse for exactly
-two ``clk`` cycles for the register file, and counts stripes in flight
-(accepted and not yet output) for the BUSY bit.
+The input stage raises a one-cycle pulse when it accepts a stripe, when a
+start ends a stripe that counted too few lines, and for each of the four
+error flags. The output stage raises a pulse when the last pixel of a stripe
+leaves. ``rmsc_status_events`` holds the error and completion pulses for
+exactly two ``clk`` cycles for the register file, and counts stripes in
+flight (accepted and neither output nor ended short) for the BUSY bit.
 
 6. Line-buffer schedules
 ========================

@@ -359,10 +359,10 @@ ERR_LINE      ``s_axis_tlast`` missing on a line's ``WIDTH``-th   the stripe's d
 ERR_START     ``s_axis_tuser`` on a pixel that does not start a   the pixel is taken as data of its line,
               stripe, or a pixel without it while no stripe is    or dropped where no line takes it
               open
-ERR_BLANK     ``s_axis_tuser`` with fewer than ``6 T + 8`` idle   the stripe is rejected
-              clocks after the end of the previous accepted
-              stripe's last line (``T`` of that stripe), while
-              no stripe is open
+ERR_BLANK     ``s_axis_tuser`` with fewer than ``6 T + 8``        the stripe is rejected
+              clocks between the end of the previous accepted
+              stripe's last line (``T`` of that stripe) and it,
+              while no stripe is open
 ERR_SIZE      ``s_axis_tuser`` that starts a stripe while WIDTH   the stripe is rejected
               is outside 4 to 2,048 or HEIGHT is under 4
 ============  ==================================================  ==========================================
@@ -370,24 +370,28 @@ ERR_SIZE      ``s_axis_tuser`` that starts a stripe while WIDTH   the stripe is 
 A stripe is open from its first pixel to the end of its line
 ``HEIGHT - 1``. A core reset closes it and ends the blanking.
 
-A line keeps its place in the stripe when it starts at least 4 idle clocks
-after the end of the line before. Within that bound a line may be short,
-long or up to 4 clocks early: a clock without a pixel is filled with data
-that is not defined, and pixels after the line's ``WIDTH``-th clock are
-dropped until the next line starts. Such a stripe leaves as ``HEIGHT``
-lines of ``WIDTH`` pixels, and the next stripe is unaffected. A line that
-starts less than 4 idle clocks after the end of the line before is not
-counted, so its pixels are dropped, or taken into the line before where it
-is still running, and the stripe counts one line less.
+A line keeps its place in the stripe when its first pixel follows an idle
+clock and at least 4 clocks lie between the end of the line before and that
+pixel, whether pixels come in those clocks or not. Within that bound a line
+may be short, long or up to 4 clocks early: a clock without a pixel is
+filled with data that is not defined, and pixels after the line's
+``WIDTH``-th clock are dropped until the next line starts. Such a stripe
+leaves as ``HEIGHT`` lines of ``WIDTH`` pixels, and the next stripe is
+unaffected. A line that starts earlier, or with no idle clock before it, is
+not counted, so its pixels are dropped, or taken into the line before where
+it is still running, and the stripe counts one line less.
 
 A stripe that has counted fewer than ``HEIGHT`` lines is ended by the next
-``s_axis_tuser`` that comes at least ``6 T + 8`` idle clocks after the end
-of its last line, and that pixel starts the next stripe. Of such a stripe
-with ``R`` lines, the first ``R - 2 - PASSES`` lines leave, each of
-``WIDTH`` pixels, and the rest is not output. It is not counted in STRIPES,
-and BUSY follows the stripes that remain. An ``s_axis_tuser`` in an open
-stripe's line, or with fewer than ``6 T + 8`` clocks after the end of its
-last line, is ERR_START.
+``s_axis_tuser`` outside a line with at least ``6 T + 8`` clocks between the
+end of its last line and it, and that pixel starts the next stripe. Only
+then is the stripe known to be short, so ERR_LINE is set at that pixel and
+BUSY stays set until it. Of such a stripe with ``R`` lines, the first
+``R - 2 - PASSES`` lines leave (none where this is below 1), each of
+``WIDTH`` pixels with ``m_axis_tuser`` and ``m_axis_tlast`` as in a whole
+stripe and at its latency, and the rest is not output. The stripe is not
+counted in STRIPES. An ``s_axis_tuser`` in an open stripe's line, or with
+fewer than ``6 T + 8`` clocks after the end of its last line, is ERR_START
+and not ERR_BLANK.
 
 The pixels of a rejected stripe are dropped without further flags until the
 next ``s_axis_tuser``, and nothing of it is output.
