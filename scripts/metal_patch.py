@@ -220,11 +220,15 @@ class Netlist:
                 self.driver[name] = ("", name)
             else:
                 self.loads[name].append(("", name))
+        # A tie-low cell's net is a constant, so a spare input left on it is 0
+        self.constants = dict(CONSTANTS)
         for name, (master, pins) in self.instances.items():
             cell = self.cells.get(master)
             for pin, net in pins.items():
                 if cell is not None and pin in cell["outputs"]:
                     self.driver[net] = (name, pin)
+                    if master.startswith("TIELO"):
+                        self.constants[net] = 0
                 elif cell is not None:
                     self.loads[net].append((name, pin))
         self.flops = {}
@@ -267,8 +271,9 @@ class Netlist:
         while ready:
             name = ready.pop()
             order.append(name)
+            # A load with two pins on one net waits for that net once
             for net in set(self.outputs(name)):
-                for load, _ in self.loads[net]:
+                for load in {load for load, _ in self.loads[net]}:
                     if load in pending and pending[load] > 0:
                         pending[load] -= 1
                         if pending[load] == 0:
@@ -295,7 +300,7 @@ class Netlist:
             net = stack.pop()
             name = self.gate(net)
             if name is None:
-                if net not in CONSTANTS:
+                if net not in self.constants:
                     free.add(net)
             elif name not in cells:
                 cells.add(name)
@@ -360,9 +365,9 @@ def signatures(netlist, bias, seed, width=PATTERNS):
     generator = random.Random(seed)
     mask = (1 << width) - 1
     free = set(netlist.driver) | {net for net in netlist.loads}
-    free = {net for net in free if netlist.gate(net) is None and net not in CONSTANTS}
+    free = {net for net in free if netlist.gate(net) is None and net not in netlist.constants}
     values = random_values(sorted(free), width, bias, generator)
-    values.update(CONSTANTS)
+    values.update(netlist.constants)
     return netlist.evaluate(netlist.order, values, mask), mask
 
 
@@ -388,7 +393,7 @@ def prove(netlist, net, function, nets=None, expression=None):
     base = {var: truth_pattern(bit, width) for bit, var in enumerate(inner)}
     for chunk in range(1 << len(outer)):
         values = dict(base)
-        values.update(CONSTANTS)
+        values.update(netlist.constants)
         for bit, var in enumerate(outer):
             values[var] = mask if chunk >> bit & 1 else 0
         netlist.evaluate(cells, values, mask)
@@ -621,7 +626,9 @@ class Plan:
                         lambda v, m, bit=bit: registers.rdata_next(v, m, bit, 1))
         # Bit 9 of the old next value is 0 on an ID read, so XNOR with the
         # complement of that read sets it exactly then.
-        for bit, kind, meaning in ((8, "and2", "RDATA[8] cleared on an ID read"),
+        # Bit 8 takes an AO22 with its second pair left on the cluster's tie,
+        # because the HEIGHT limit takes the cluster's AND2.
+        for bit, kind, meaning in ((8, "ao22", "RDATA[8] cleared on an ID read"),
                                    (9, "xnor2", "RDATA[9] set on an ID read")):
             flop = f"u_regfile.rdata_q[{bit}]"
             self.add(f"rdata{bit}", kind, [netlist.d(flop), net],
@@ -701,12 +708,15 @@ class Plan:
         if not loads or any(not name for name, _ in loads):
             sys.exit("metal_patch: the HEIGHT check has no loads to move")
         # The limit joins the HEIGHT check before it meets the width checks,
-        # so the 1 GHz paths from the width register keep their length.
+        # so the 1 GHz paths from the width register keep their length. It is
+        # formed from the register bits alone and meets the check in one AND,
+        # because the check starts the acceptance path, which crosses from
+        # axil_clk in one clk period.
         low = [netlist.qn(f"u_regfile.height_q[{bit}]") for bit in (13, 14, 15)]
         upper = self.add("height_13_14", "nand2", [low[0], low[1]], [], "HEIGHT[13] or HEIGHT[14]")
-        fits = self.add("height_15_n", "nand2", [sorted(nets)[0], low[2]], [],
-                        "not (HEIGHT at least 4 and HEIGHT[15] low)")
-        self.add("height_ok", "nor2", [upper, fits], loads, "HEIGHT at least 4 and below 8,192")
+        high = self.add("height_15", "inv", [low[2]], [], "HEIGHT[15]")
+        fits = self.add("height_fits", "nor2", [upper, high], [], "HEIGHT below 8,192")
+        self.add("height_ok", "and2", [fits, sorted(nets)[0]], loads, "HEIGHT at least 4 and below 8,192")
 
 
 class LowPlan(Plan):
@@ -775,7 +785,9 @@ class LowPlan(Plan):
         address_n = self.add("id_address_n", "nand2", [high, low], [], "no ID address")
         accepted = self.add("id_accept", "nor2", [address_n, idle], [], "ID address read accepted")
         read_n = self.add("id_read_n", "nand2", [accepted, running], [], "no ID read accepted out of reset")
-        for bit, kind, meaning in ((8, "and2", "RDATA[8] cleared on an ID read"),
+        # Bit 8 takes an AO22 with its second pair left on the cluster's tie,
+        # because the HEIGHT limit takes the cluster's AND2.
+        for bit, kind, meaning in ((8, "ao22", "RDATA[8] cleared on an ID read"),
                                    (9, "xnor2", "RDATA[9] set on an ID read")):
             flop = f"u_regfile.rdata_q[{bit}]"
             self.add(f"rdata{bit}", kind, [netlist.d(flop), read_n],
@@ -1149,9 +1161,9 @@ def main():
         plan.stripes()
     else:
         plan = Plan(netlist)
+        plan.height()
         plan.identity()
         plan.stripes()
-        plan.height()
 
     registers = plan.registers
     size_nets = []
