@@ -502,11 +502,15 @@ def prune(net, remaining, windows):
     anchors |= {index for index in range(len(shapes)) if shapes[index]["kind"] != "via" and links[index] & high}
     lost = {("pin", index) for index, (name, boxes) in enumerate(all_pins) if name not in remaining}
     current = set(range(len(shapes))) | anchors
-    cleared = {index for index, shape in enumerate(shapes) if index not in anchors
+
+    # A window takes every low shape in it, also a wire under a kept V3,
+    # so that via must keep other metal on its lower layer.
+    cleared = {index for index, shape in enumerate(shapes) if index not in high
                and any(touch(window, box) for window in windows for box in shape["layers"].values())}
     if windows and not cleared:
         raise WiringError(f"net {net.name}: no wire of it lies in its rip-up window")
     current -= cleared
+    anchors -= cleared
     while True:
         # A via or wire on a lost pin goes where its neighbours stay joined without it
         for node in sorted(node for node in current if isinstance(node, int) and links[node] & lost):
