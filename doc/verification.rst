@@ -33,7 +33,8 @@ registers         reset values, fields, byte strobes, unmapped and read-only
                   edge, W1C swept across a hardware set
 errors            short and long lines, early and missing ``tuser``, starts one
                   clock inside and exactly at the blanking limit, stripes under
-                  4 x 4 and wider than 2,048
+                  4 x 4 and wider than 2,048, and stripes that lose the line
+                  timing, each followed by exact stripes (below)
 back_to_back      stripes at the minimum blanking with width, bypass and
                   strength changed between them, and writes while a stripe is
                   in flight
@@ -47,7 +48,7 @@ saturation        W 4,095 and R 0 everywhere, with every pass on and with the
                   columns 1 and ``WIDTH - 2`` and rows 1 and ``HEIGHT - 2``
 ================  ================================================================
 
-All 18 runs (nine in each simulator) pass on the RTL at commit b715ee3. The
+All 18 runs (nine in each simulator) pass on the RTL at commit 963f187. The
 Verilator build takes about 18 s with four jobs, and the nine Verilator runs
 take about 1 s together. The workload run gives the figures below (run
 ``b01``).
@@ -64,6 +65,34 @@ The ``phases`` run found one fault. An 8-pixel stripe after a wider stripe
 lost its first line in the raw line buffer, because the last beat of the
 line issued a read that took priority over the line's only write. The fault
 was fixed in the raw window (commit b715ee3).
+
+The errors run sends the malformed stripes below, each followed by stripes
+that must leave exactly (data, ``tuser``, ``tlast`` and the latency of
+every pixel), and checks that every output line of every stripe, the
+malformed one included, is ``WIDTH`` pixels on consecutive clocks, and the
+flags, BUSY and STRIPES after each.
+
+=========================  ======================  ===========================================
+Malformed stripe           Case, size              Expected of it
+=========================  ======================  ===========================================
+line 2 one pixel short     ``err_base``, 16 x 6    6 lines of 16, counted, ERR_LINE
+line 1 one clock early     ``err_base``, 16 x 6    6 lines of 16, counted, ERR_LINE
+line 5 not sent            ``err_base``, 16 x 6    nothing out (R - 2 - PASSES = 0), not
+                                                   counted, BUSY until the next start, ERR_LINE
+line 3 one clock early     ``b2b_0``, 24 x 6       6 lines of 24, counted, ERR_LINE
+line 4 after 4 idle        ``reset_lost``, 16 x    10 lines of 16, counted, ERR_LINE
+clocks                     10
+line 4 after 3 idle        ``reset_lost``, 16 x    the first 4 lines (3 with four passes), not
+clocks                     10                      counted, ERR_LINE
+=========================  ======================  ===========================================
+
+In the first three the next stripes come after 20,000 idle clocks and then
+at the minimum blanking. On the input stage before commit 963f187, which
+counted pixels, every one of these cases fails in both simulators and in
+the benches of register revision 2 and of the four-pass derivative: the
+stripe after a malformed one left 452 clocks after its first pixel instead
+of 164, or was taken into the malformed one and lost, and STRIPES stayed
+one or two short.
 
 1.1 Register revision 2
 -----------------------
@@ -170,14 +199,13 @@ ports. A copy whose passes take the core reset without it passes every
 run, because the passes are idle when the reset ends and their outputs at
 its start reach the output stage, which is reset at the same edge.
 
-With ``signoff/rmsc_p4.toml`` the bench passes 14 of 14 items. Coverage
-reaches 99.76% of lines and 99.70% of branches. The mutant check catches 30
-of 30 drawn over all modules, with one more proved equivalent, and 17 of 20
-in control logic. The three survivors are the kinds that the released RTL
-left (section 3): the white interpolation's virtual-line flag held at 0
-(93), pass 1 loading its assembly register on every cycle (95, released
-91), and the clock gate of pass 2 always open (99, of the kind of released
-mutant 10). The hardened pass, tested in place with seven of the runs,
+With ``signoff/rmsc_p4.toml`` the bench passes 14 of 14 items (run s25).
+Coverage reaches 99.76% of lines and 99.69% of branches. The mutant check
+catches 30 of 30 drawn over all modules and 17 of 20 in control logic. The
+three survivors are the kinds that the released RTL left (section 3): the
+white interpolation's virtual-line flag held at 0 (93), pass 1 loading its
+assembly register on every cycle (96, released 91), and the clock gate of
+pass 2 always open (98, of the kind of released mutant 10). The hardened pass, tested in place with seven of the runs,
 passes its bench and catches 29 of 30 mutants and 14 of 20 in control
 logic. Its seven survivors change only the reset values of ``out_sos``,
 ``out_eol`` and ``flush``, the virtual flag, the closing of the pass's
