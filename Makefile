@@ -216,10 +216,11 @@ ci: rev2-sources p4-sources
 # it fails. A whole sign-off peaks at about 25 GB, so sign-offs run one after
 # another, and the own checks of the released revisions run beside them.
 # The derivative's own checks read its sign-off runs, so they come after.
-# make signoff signs off the derivative's pass and then its top, and shows
-# that the six released revisions' inputs and routed DEFs equal those of
-# release 1.4, which stand on its sign-offs. make signoff-all signs off all
-# eight levels, for a change that touches the released inputs.
+# make signoff signs off all eight levels whole. make release-inputs
+# records the released inputs of a release, and make signoff-released
+# signs off the derivative alone and shows that the six revisions' inputs
+# and routed DEFs equal those of the release named below, which stand on
+# its sign-offs.
 SIGNOFF_OUT         ?= build/signoff/full
 SIGNOFF_ECO_OUT     ?= build/signoff/eco
 SIGNOFF_GRADE_OUT   ?= build/signoff/grade
@@ -287,19 +288,9 @@ echo "Released inputs against $(RELEASE_NAME):"; \
 	    sha256sum $(P4_PASS_OUT)/6_final.def $(P4_TOP_OUT)/6_final.def
 endef
 
-.PHONY: signoff signoff-all release-inputs
+.PHONY: signoff signoff-all signoff-released release-inputs
 
 signoff: final eco grade compact spare metal views p4-top
-	@mkdir -p $(SIGNOFF_LOGS)
-	status=0; \
-	    $(own_checks_all) & own_checks=$$!; \
-	    $(signoff_p4); \
-	    wait $$own_checks || status=1; \
-	    cat $(SIGNOFF_LOGS)/own_checks.txt; \
-	    $(release_compare); \
-	    exit $$status
-
-signoff-all: final eco grade compact spare metal views p4-top
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	    $(own_checks_all) & own_checks=$$!; \
@@ -309,6 +300,17 @@ signoff-all: final eco grade compact spare metal views p4-top
 	    signoff run signoff/rmsc_compact.toml --out $(SIGNOFF_COMPACT_OUT) || status=1; \
 	    signoff run signoff/rmsc_spare.toml --out $(SIGNOFF_SPARE_OUT) || status=1; \
 	    signoff run signoff/rmsc_metal.toml --out $(SIGNOFF_METAL_OUT) || status=1; \
+	    $(signoff_p4); \
+	    wait $$own_checks || status=1; \
+	    cat $(SIGNOFF_LOGS)/own_checks.txt; \
+	    exit $$status
+
+signoff-all: signoff
+
+signoff-released: final eco grade compact spare metal views p4-top
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	    $(own_checks_all) & own_checks=$$!; \
 	    $(signoff_p4); \
 	    wait $$own_checks || status=1; \
 	    cat $(SIGNOFF_LOGS)/own_checks.txt; \

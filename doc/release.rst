@@ -555,6 +555,11 @@ s19                             27454bd
 d03                             97e53fd
 s20                             2121c6f (first release run of 1.5)
 s21                             c369eea (release 1.5)
+r04, own checks                 963f187 (RTL) and e60d640 (layout scripts and
+                                constraints)
+m03                             3785665
+s22 to s29                      e60d640, the metal revision's s29 on 3785665
+d04                             e60d640
 ==============================  ========================================================
 
 11.2 Sign-off runs
@@ -684,17 +689,30 @@ tracks, and the LEF, SDC and Liberty views, and on the derivative its pin
 edges and order. Release 1.1 is commit 514461b (run s09 on commit
 cf9981c), and release 1.0 is commit 1e44364.
 
+After release 1.5 the input stage was repaired so that a malformed stripe
+no longer costs the next one (commit 963f187, specification, section 7).
+Every level was laid out again on the repaired RTL (runs r04 and m03), and
+each whole sign-off with ``--record`` ended in SIGNOFF PASS (runs s22 to
+s29). Two of the project's own checks fail and stand in
+``signoff/pending`` (section 12). No release run has been made on the
+repaired RTL.
+
 12. Open items and known limits
 ===============================
 
 The open items and known limits of the six revisions and the four-pass
 derivative are listed below.
 
-- The four-pass derivative's known limits of section 5: the top's setup
-  slack of +7.8 ps at SS on the reset pin's bound, its crossing window of
-  39.3 and 48.9 ps, the core's 10 um2 to the next height step, the pass
-  bench's blind spot on the reset register and its control mutants at the
-  bar, and 7 clocks of margin after the virtual lines.
+- The RTL changed after release 1.5 (commit 963f187), so the six
+  revisions and the four-pass derivative were laid out and signed off
+  again (runs r04, m03, s22 to s29), and no release run has yet been made
+  on the repaired RTL. Release 1.5's layouts, patch and rip-up window
+  stand at commit c369eea, and the metal revision's old patch and window
+  are kept in ``metal/release_1_5/``.
+- The four-pass derivative's known limits of section 5: the core's 10 um2
+  to the next height step, the pass bench's blind spot on the reset
+  register and its control mutants at the bar, and 7 clocks of margin
+  after the virtual lines.
 - The derivative's own checks, ``make own-checks OWN_LEVEL=rmsc_p4`` or
   ``make p4-own-checks``, read both of its sign-off runs, so they run only
   after those.
@@ -703,20 +721,22 @@ derivative are listed below.
   revision's sign-off in ``make signoff``. The release run waited 13 minutes
   for them after the sign-off, against 21 with two sign-offs in run s15
   (run s17).
-- The spare plan's rule for reachable pins was tuned on this layout, and
-  the router proves a spare's pins reachable only for the pins it routes.
-  The farthest logic cell is about 54 um from a spare of each kind, at the
-  ends of the macro channels (specification, section 15.2).
+- The spare plan's rule for reachable pins was tuned on the released
+  layout, and the router proves a spare's pins reachable only for the pins
+  it routes. The farthest logic cell is 56.3 um from a spare of each kind,
+  at the ends of the macro channels (run r04, specification, section
+  15.2).
 - The 54 spare flops are registers with tied-off clock pins, so a timing
   session on the spare and metal views warns of 54 unclocked register
   pins, all of them spare clocks (integration notes, section 9).
 - The sign-off's DRC windows of the spare and metal revisions do not cover
   every cluster (runs s12, s13 and s16). The router's rule check of the
   metal revision's finish stage covers its whole spliced layout (run m02).
-- The metal revision keeps 0.81 um of dead-end wiring from M3 up on
-  ``net947`` and ``net949``, which served only the moved reset pins, and
-  one window of ``net949``'s M2 and M3 wiring was routed again because it
-  covered the only access of two moved pins (run m02).
+- The metal revision's one rip-up window removes 0.38 um of ``_0833_``'s
+  M3 wiring, a dead end that covered the only M3 exit of a moved pin, and
+  the patch's acceptance path is its worst at +7.3 ps in the flow's timing
+  (run m03). The HEIGHT limit of revision 2 lies on the acceptance path,
+  which crosses from ``axil_clk`` in one ``clk`` period.
 - The 1.0 GHz revision needed no timing fix. The routed base fails no
   endpoint at 1.0 GHz in the sign-off's timing (run e00). Its one round
   pads the clock crossings, so that ``clk`` may arrive up to 40.5 ps after
@@ -724,10 +744,10 @@ derivative are listed below.
   section 1.1).
 - The grade's static IR drop is 2.42% on ``VDD`` against the limit of 2.5%
   (run s08), so this grid leaves little room for a faster grade.
-- The compact derivative's placed utilization is 68.9%, near the 70% that
+- The compact derivative's routed utilization is 69.0%, near the 70% that
   the project's own utilization check allows, and its global route needed
-  three extra iterations to clear a first overflow of 35,585 tracks, with
-  M5 near full along the pass channels (run c01). A later change that adds
+  two extra iterations to clear a first overflow of 39,172 tracks (run
+  r04), with M5 near full along the pass channels as in run c01. A later change that adds
   logic to it has little routing room in the channels.
 - The derivative's congestion maps come from the open tool's global route
   of its DEF, which derates M5 more than the router does, so the maps'
@@ -743,14 +763,14 @@ derivative are listed below.
   proof, after proofs of 900 s and of 14,400 s at one thread. The longer
   proofs ended with no answer after about 9,800 s (verification, section
   3). The check's limits are met without them.
-- The sign-off's rtl check rests on random cycles for 2,049 compare points
-  of the normalizing products in the base and the 1.0 GHz revision, and
-  for 2,051 in the grade, because the base's repair rebuilt those products
-  and the grade's round resized cells in them. Its equiv check and the
+- The sign-off's rtl check rests on random cycles for 2,051 of 48,612
+  compare points of the normalizing products in the base, the 1.0 GHz and
+  spare revisions, 2,048 in the compact derivative and 628 of 14,134 in the
+  four-pass pass, because the repairs rebuilt those products (runs s22 to
+  s29). Its equiv check and the
   project's ECO proofs prove the routed netlists in full.
-- The frozen check's touched share of the grade (0.38%) counts 18 cells
-  twice, as resized and as moved. The distinct cells touched number 352
-  (run s08).
+- The frozen check's touched share of the grade counts a cell that was
+  both resized and moved twice.
 - The 1.0 GHz round left the taps placed rather than fixed, and the
   grade's round moved one tap by 0.216 um. The tap rule still holds
   (review row G6).
@@ -881,14 +901,15 @@ Command                   What it does
                           ``OWN_LEVEL=rmsc_p4`` for the four-pass derivative's
                           hierarchy
 ``make signoff``          every level from a clean checkout to GDS and views, the
-                          own checks of the six released revisions in two streams,
-                          the whole sign-offs of the four-pass pass and top and its
-                          own checks, and the comparison of the six released
-                          revisions' 254 input files and routed DEFs with release
+                          own checks of the six revisions in two streams, the whole
+                          sign-offs of all eight levels one after another, and the
+                          four-pass derivative's own checks
+``make signoff-released`` as ``make signoff``, with the whole sign-offs of the
+                          four-pass pass and top alone, and the comparison of the
+                          six revisions' input files and routed DEFs with release
                           1.4 (``runs/release_1.4_inputs.sha256``,
-                          ``runs/release_1.4.sha256``)
-``make signoff-all``      as ``make signoff``, with all eight whole sign-offs, for a
-                          change that touches the released inputs
+                          ``runs/release_1.4.sha256``), for a release that leaves
+                          them unchanged
 ``make release-inputs``   writes the checksums of the released inputs from the
                           release 1.4 commit
 ``make bench``            every testbench run in both simulators

@@ -564,10 +564,13 @@ plan. The count stays under the required ceiling of 100,000 cells.
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit b715ee3, on which the testbench, the mutant
-check, coverage and the routed base of the sign-off were run. After it, an
-RTL change needs a reason from a report, a review finding or a failing
-test, and the commit that makes it states that reason.
+The RTL is frozen at commit 963f187, on which the testbench, the mutant
+check, coverage and every layout of the sign-offs were run. It was first
+frozen at commit b715ee3, and the one change since is the input stage's
+line timing and its end of a short stripe (section 7), with the raw window
+and status unit that follow it. An RTL change needs a reason from a report,
+a review finding or a failing test, and the commit that makes it states
+that reason.
 
 14. Compact derivative
 ======================
@@ -590,11 +593,11 @@ macro area, at 67% utilization.
 Quantity                   Value         Derivation
 =========================  ============  ==========================================
 macro area                 39,134 um2    as in section 11.1
-standard-cell area         11,126 um2    synthesized netlist of the frozen RTL
-core area needed           75,015 um2    (11,126 + 39,134) / 0.67
+standard-cell area         11,118 um2    synthesized netlist of the frozen RTL
+core area needed           75,003 um2    (11,118 + 39,134) / 0.67
 core                       326.592 x     1.4:1, height rounded up to 2.16 um steps
                            233.280 um    (108 steps), width to whole sites
-core area                  76,187 um2    65.97% utilization reached
+core area                  76,187 um2    65.96% utilization reached
 die                        330.912 x     core plus a 2.16 um margin on every side,
                            237.600 um    78,625 um2 at 1.393:1
 logic band                 65.28 um      233.28 um less two macro rows of 84 um
@@ -1012,7 +1015,7 @@ the 20 macros, as listed below.
 =========================  ===============  ==============================================
 Quantity                   Value            Derivation
 =========================  ===============  ==============================================
-top's standard cells       1,054 um2        synthesized top, 7,769 cells
+top's standard cells       1,054 um2        synthesized top, 7,743 cells
 pass's standard cells      3,391 um2        synthesized pass, 26,559 cells, four times
 macro area                 50,306 um2       4 x 16.72 x 84 plus 16 x 33.25 x 84 um
 core area needed           129,849 um2      (1,054 + 4 x 3,391 + 50,306) / 0.50
@@ -1099,13 +1102,13 @@ passes' chains ``i``, joined as the RTL joins them, and then through a
 strip of the east end's flops and a strip of the west end's flops to
 ``scan_out[i]`` on the south edge. The passes' chain inputs so keep their
 RTL drivers, which the equivalence checks compare. The 16 chains hold
-1,208 to 1,213 flops each.
+1,209 to 1,213 flops each.
 
 17.8 Results
 ------------
 
-Both levels are signed off whole, the pass first (runs s18 and s19), and
-the project's own checks judge the hierarchy (run d03). The figures are
+Both levels are signed off whole, the pass first (runs s24 and s25), and
+the project's own checks judge the hierarchy (run d04). The figures are
 listed below.
 
 =====================================  ============================================
@@ -1114,18 +1117,20 @@ Figure                                 Four-pass derivative
 die                                    430.704 x 308.880 um, 133,036 um2, 1.394:1
 pass outline                           88.128 x 293.760 um, 60.0% utilized
 utilization over both levels           52.7% of the top's core
-setup WNS at SS                        top +7.8 ps, pass +60.7 ps, flat +15.7 ps
-hold WNS at FF                         top +14.0 ps, pass +13.7 ps, flat +13.8 ps
-pass views against flat timing         at most 3.8 ps more optimistic
-pass budgets, flat                     inputs 15.1 to 181.7 ps, outputs need
-                                       at most 573.2 ps
-cells                                  top 7,769, pass 26,559 at synthesis;
-                                       113,898 logic cells over both levels
-SLVT share over both levels            17.42%
-power at the workload, SS              159.3 mW, of which each pass 34.1 mW
+setup WNS at SS                        top +47.2 ps, pass +60.7 ps, flat +48.4 ps
+hold WNS at FF                         top +14.2 ps, pass +13.7 ps, flat +10.1 ps
+pass views against flat timing         hold through pass 0's scan_in pins up
+                                       to 10.9 ps more optimistic (limit 5 ps,
+                                       open), flat hold there +42.4 ps at FF
+pass budgets, flat                     inputs 19.2 to 173.1 ps, outputs need
+                                       at most 677.8 ps
+cells                                  top 7,743, pass 26,559 at synthesis;
+                                       113,872 logic cells over both levels
+SLVT share over both levels            17.43%
+power at the workload, SS              159.4 mW, of which each pass 34.1 mW
 IR drop                                pass 1.62%, top at the pass pins 0.001%,
                                        sum 1.62%; top's own cells 1.80%
 latency, 2,048 pixels                  12,390 clocks (limit 12,391)
-chains                                 16 of 1,208 to 1,213 flops
+chains                                 16 of 1,209 to 1,213 flops
 =====================================  ============================================
 

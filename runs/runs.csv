@@ -50,3 +50,13 @@ s18,bae20c0,sign-off of rmsc_p4_pass,60.7,0.0,13.7,0,0,25508,4062.0,31034,SIGNOF
 s19,27454bd,sign-off of rmsc_p4,7.8,0.0,14.0,0,0,129860,1419.7,10535,SIGNOFF PASS with 30 checks and the levels check; the run before wrote the record and failed only levels on a stale pass run; power 159.3 mW; IR of the top's cells 1.80%
 s20,2121c6f,make signoff of release 1.5 from a clean checkout,7.8,0.0,14.0,0,0,129860,1419.7,10535,46 minutes with no make warning; every level rebuilt; six released routed DEFs and 254 input files equal to release 1.4; derivative DEFs equal to runs s18 and s19; own checks 183 of 183 and 30 of 30; SIGNOFF PASS for rmsc_p4_pass with 29 checks and rmsc_p4 with 30; CI passed in 12 min 37 s on the same commit; release 1.5
 s21,c369eea,make signoff of release 1.5 from a clean checkout,7.8,0.0,14.0,0,0,129860,1419.7,10535,47 minutes with no make warning; every level rebuilt; six released routed DEFs and 254 input files equal to release 1.4; derivative DEFs equal to runs s18 to s20; own checks 183 of 183 and 30 of 30; SIGNOFF PASS for rmsc_p4_pass with 29 checks and rmsc_p4 with 30; CI passed in 13 min 10 s on the same commit; release 1.5 (adds the four-pass model tests and make own-checks OWN_LEVEL=rmsc_p4 to s20)
+r04,e60d640,every level laid out on the repaired input stage: base,95.7,0.0,10.1,0,0,102060,13121.7,95767,route repair margin 95 ps (45 ps gave +55.1 ps and a grade start of -77.6 ps); room of one site at router markers; flow's final timing at 960 MHz
+r04-eco,e60d640,every level laid out on the repaired input stage: 1.0 GHz round,54.0,0.0,10.1,0,0,102060,13160.3,96376,609 hold cells on 114 crossing endpoints for the 40 ps window; flow's final timing at 1.000 ns
+r04-grade,e60d640,every level laid out on the repaired input stage: 1.1 GHz round,0.4,0.0,9.2,0,0,102060,13172.2,96376,start -37.0 ps and TNS -11034 ps on 729 endpoints at 909 ps; 1827 resized and 8 moved; 2444 cells touched from the base
+r04-compact,e60d640,every level laid out on the repaired input stage: compact derivative,96.3,0.0,9.5,0,0,76187,13212.1,98285,68.98% utilization at 1.000 ns
+r04-p4,e60d640,every level laid out on the repaired input stage: four-pass top,53.0,0.0,14.6,0,0,129860,1430.1,10616,shift SDCs cut hold from each reset pin into its synchronizer's first stage (the flow had padded it to -119.2 ps on the rst_n bound); pass DEF equal to release 1.5
+m03,3785665,metal change on the repaired RTL's spare revision,7.3,0.0,10.1,0,0,102060,13249.2,97294,patch generated again; HEIGHT limit joins the check in one AND2 (-28.7 ps before); one rip-up window at a dead end of _0833_; 9 spares; masks M1 to M3 and V1 to V2 changed
+s22,e60d640,sign-off of the base on the repaired RTL,105.9,0.0,8.7,0,0,102060,13123.7,95812,SIGNOFF PASS with 28 checks and --record; IR 1.79%; power 123.4 mW; mutants 96.7% and 90% in control
+s23,e60d640,sign-off of the 1.0 GHz revision on the repaired RTL,64.2,0.0,7.6,0,0,102060,13162.2,96421,SIGNOFF PASS with 29 checks and --record; touched 0.63%; IR 1.83%; power 126.1 mW
+s24,e60d640,sign-off of rmsc_p4_pass on the repaired RTL's bench,60.7,0.0,13.7,0,0,25508,4062.0,31034,SIGNOFF PASS with 28 checks and --record; layout equal to release 1.5; IR 1.62%; power 34.1 mW
+s25,e60d640,sign-off of rmsc_p4 on the repaired RTL,47.2,0.0,14.2,0,0,129860,1431.5,10649,SIGNOFF PASS with 29 checks and --record; levels check passing; IR of the top's cells 1.80%; power 159.4 mW; mutants 30 of 30 and 17 of 20 in control
