@@ -742,8 +742,9 @@ derivative are listed below.
   pads the clock crossings, so that ``clk`` may arrive up to 40.5 ps after
   ``axil_clk`` at the pins, against 5.2 ps in the base (integration notes,
   section 1.1).
-- The grade's static IR drop is 2.42% on ``VDD`` against the limit of 2.5%
-  (run s08), so this grid leaves little room for a faster grade.
+- The grade's static IR drop is 1.93% against the limit of 2.5% (run s27),
+  and its setup slack +8.5 ps at SS after one round that touched 2.69% of
+  the instances (run s27), so a faster grade has little room in either.
 - The compact derivative's routed utilization is 69.0%, near the 70% that
   the project's own utilization check allows, and its global route needed
   two extra iterations to clear a first overflow of 39,172 tracks (run
@@ -793,11 +794,10 @@ derivative are listed below.
   design, bench, coverage and mutants on ``design_rev2.json``, 6 minutes)
   run beside the flow steps. It took 14 min 48 s alone on commit 2dae4f0,
   before the derivative's and the second design file's checks were added.
-- Whole sign-offs run one after another, because one peaks at about 25 GB
-  and two side by side exceeded the machine's 47 GB. ``make signoff``
-  signs off the metal revision and compares the five unchanged ones with
-  release 1.3. ``make signoff-all`` signs off all six, for about five
-  hours.
+- Whole sign-offs run one after another in ``make signoff``, because one
+  peaks at about 25 GB. Of the runs s22 to s29, two side by side fitted the
+  machine's 47 GB only with ``-j 4`` on one of them, and a third beside
+  them stopped the grade's first attempt.
 
 13. Repository and build targets
 ================================

@@ -465,61 +465,89 @@ and looks for any wire, patch or via of a routed net that overlaps one. The
 three view checks (``views_lef``, ``views_sdc`` and ``views_liberty``) are
 described in the integration notes, section 8.4.
 
-The reserved track count in brackets is the derivative's. The checks were run on the layouts of the whole sign-offs of the four
-revisions: the base of run s04 and the 1.0 GHz revision of run s05 with
-the scripts of commit d8eb207, the 1.1 GHz grade of runs g01 and s08
-with those of commit cf9981c, and the compact derivative of runs c01 and
-s10 with those of commit 36ce688. Each layout was built from the committed
-files, the base at commit 7ecff25, the revision by ``make eco`` at commit
-d10a7cd, the grade by ``make grade`` at commit 267dccb and the derivative
-by ``make compact`` at commit 6920e04. The results follow.
+The reserved track count in brackets is the derivative's. The checks were
+run on the layouts of run r04, which were built from the files of commit
+e60d640: the base, the 1.0 GHz revision (``make eco``), the 1.1 GHz grade
+(``make grade``), the compact derivative (``make compact``) and the spare
+revision (``make spare``). The metal revision was built by run m03 at
+commit 3785665. The check scripts are the same at both commits. The
+results of the base, the two faster revisions and the derivative are
+listed below.
 
 ========================================  ========================  ===========================  ===========================  ===========================  ===========================  =======
-Check                                     Key                       Base, run s04                1.0 GHz, run s05             1.1 GHz, run g01             Compact, run c01             Limit
+Check                                     Key                       Base, run r04                1.0 GHz, run r04             1.1 GHz, run r04             Compact, run r04             Limit
 ========================================  ========================  ===========================  ===========================  ===========================  ===========================  =======
-scan shift, 16 chains, 14,925 flops       scan_shift                0 chains failing             0 chains failing             0 chains failing             0 chains failing             0
+scan shift, 16 chains, 14,928 flops       scan_shift                0 chains failing             0 chains failing             0 chains failing             0 chains failing             0
 reset, RTL                                reset_unknowns_rtl        0 unknown samples            0 unknown samples            0 unknown samples            0 unknown samples            0
 reset, synthesized netlist                reset_unknowns_1_synth    0 unknown samples            0 unknown samples            0 unknown samples            0 unknown samples            0
 reset, routed netlist                     reset_unknowns_6_final    0 unknown samples            0 unknown samples            0 unknown samples            0 unknown samples            0
-SLVT share, routed logic cells            slvt_share                17.68% (17,144 of 96,968)    17.65% (17,144 of 97,119)    17.72% (17,207 of 97,119)    14.93% (14,591 of 97,734)    28%
-utilization, detailed placement           utilization_4_place       51.14%                       51.14%                       51.14%                       68.32%                       70%
-utilization, routed                       utilization_6_final       51.68%                       51.69%                       51.69%                       68.90%                       70%
-clock spread, slow corner                 clock_spread              33.4 ps                      33.4 ps                      33.4 ps                      40.5 ps                      60 ps
-reserved M7 tracks, 1,992 (1,724)         m7_free                   0 of 33,222 M7 shapes        0 of 33,222 M7 shapes        0 of 33,356 M7 shapes        0 of 35,739 M7 shapes        0
+SLVT share, routed logic cells            slvt_share                19.34% (18,532 of 95,812)    19.22% (18,532 of 96,421)    20.32% (19,590 of 96,421)    14.38% (14,137 of 98,330)    28%
+utilization, detailed placement           utilization_4_place       51.08%                       51.08%                       51.08%                       68.27%                       70%
+utilization, routed                       utilization_6_final       51.54%                       51.58%                       51.59%                       68.98%                       70%
+clock spread, slow corner                 clock_spread              41.2 ps                      41.2 ps                      41.3 ps                      38.6 ps                      60 ps
+reserved M7 tracks, 1,992 (1,724)         m7_free                   0 of 37,143 M7 shapes        0 of 37,143 M7 shapes        0 of 37,910 M7 shapes        0 of 39,115 M7 shapes        0
 LEF, reserved tracks open                 lef_m7_open               0 obstructions on a track    0 obstructions on a track    0 obstructions on a track    0 obstructions on a track    0
 LEF, block M7 covered                     lef_m7_covered            0 shapes uncovered           0 shapes uncovered           0 shapes uncovered           0 shapes uncovered           0
 LEF, pins on edge and layer               lef_pins                  0 of 174 misplaced           0 of 174 misplaced           0 of 174 misplaced           0 of 174 misplaced           0
 SDC read, 6 files                         sdc_read_*                0 messages                   0 messages                   0 messages                   0 messages                   0
-SDC against the project's SDC             sdc_slack_*               0.41 ps worst gap            0.22 ps worst gap            0.78 ps worst gap            0.14 ps worst gap            1.0 ps
-Liberty arcs, 3 corners                   liberty_*                 0.26 ps worst gap            0.25 ps worst gap            0.25 ps worst gap            0.39 ps worst gap            0.5 ps
-Liberty setup and late arcs               liberty_late_*            0.99 ps worst gap            0.99 ps worst gap            0.99 ps worst gap            1.02 ps worst gap            1.5 ps
+SDC against the project's SDC             sdc_slack_*               0.16 ps worst gap            1.05 ps worst gap, FAIL      0.96 ps worst gap            0.44 ps worst gap            1.0 ps
+Liberty arcs, 3 corners                   liberty_*                 0.33 ps worst gap            0.32 ps worst gap            0.33 ps worst gap            0.32 ps worst gap            0.5 ps
+Liberty setup and late arcs               liberty_late_*            0.81 ps worst gap            0.81 ps worst gap            0.81 ps worst gap            0.93 ps worst gap            1.5 ps
 ========================================  ========================  ===========================  ===========================  ===========================  ===========================  =======
 
-Every check passed on the four layouts. The release run s11 (commit
-a1ba3f2) ran the checks again on the four layouts that it built from a
-clean checkout, and every figure above came out the same. The derivative also passed the
-pin order check (``pin_order_check.py``), which finds every one of its 174
-signal pins on the edge and in the order of the routed base
-(``compact/pin_order.txt``), and which runs only for a layout with a
-pin order table of its own to keep. On the grade the SDC and Liberty
-view checks were run a second time, because the views were written again
-while the first run read them, and that first run failed them. The detailed
-placement is the base's in each, because the ECO rounds work on the routed
-base. In each revision the ``clk`` spread is 33.4 ps over the registers and
-macros, the ``axil_clk`` spread 2.1 ps, and the largest difference between
-a ``clk`` and an ``axil_clk`` sink 29.4 ps. In the derivative the
-``clk`` spread is 40.5 ps over its registers and macros, the ``axil_clk``
-spread 1.9 ps, and the largest difference between a ``clk`` and an
-``axil_clk`` sink 39.5 ps. The ECO round added 151 cells,
-all LVT, so the SLVT count stayed at 17,144 while the share fell. The
-grade's round made 100 cells SLVT and 37 LVT, which raised the count to
-17,207. The whole set takes about 30 minutes, most of it in the twelve
-timer sessions of ``views_sdc``.
+The spare and metal revisions give the results below. Their scan-shift
+check leaves out the 54 spare flops, whose outputs are all open.
 
-An earlier form of this table gave an SLVT share of 10.98% of 96,934 cells.
-That figure was measured on the layout of run r02, before the port buffers
-of run r03, whose repair swapped more cells to SLVT, and it did not belong
-to the signed-off layout.
+========================================  ========================  ===========================  ===========================  =======
+Check                                     Key                       Spare, run r04               Metal, run m03               Limit
+========================================  ========================  ===========================  ===========================  =======
+scan shift, 16 chains, 14,928 flops       scan_shift                0 chains failing             0 chains failing             0
+reset, RTL                                reset_unknowns_rtl        0 unknown samples            0 unknown samples            0
+reset, synthesized netlist                reset_unknowns_1_synth    0 unknown samples            0 unknown samples            0
+reset, routed netlist                     reset_unknowns_6_final    0 unknown samples            0 unknown samples            0
+SLVT share, routed logic cells            slvt_share                19.02% (18,532 of 97,447)    19.02% (18,532 of 97,447)    28%
+utilization, detailed placement           utilization_4_place       51.08%                       51.08%                       70%
+utilization, routed                       utilization_6_final       51.67%                       51.67%                       70%
+clock spread, slow corner                 clock_spread              41.2 ps                      41.2 ps                      60 ps
+reserved M7 tracks, 1,992                 m7_free                   0 of 37,143 M7 shapes        0 of 37,143 M7 shapes        0
+LEF, reserved tracks open                 lef_m7_open               0 obstructions on a track    0 obstructions on a track    0
+LEF, block M7 covered                     lef_m7_covered            0 shapes uncovered           0 shapes uncovered           0
+LEF, pins on edge and layer               lef_pins                  0 of 174 misplaced           0 of 174 misplaced           0
+SDC read, 6 files                         sdc_read_*                0 messages                   0 messages                   0
+SDC against the project's SDC             sdc_slack_*               1.05 ps worst gap, FAIL      1.05 ps worst gap, FAIL      1.0 ps
+Liberty arcs, 3 corners                   liberty_*                 0.33 ps worst gap            0.32 ps worst gap            0.5 ps
+Liberty setup and late arcs               liberty_late_*            0.81 ps worst gap            0.81 ps worst gap            1.5 ps
+========================================  ========================  ===========================  ===========================  =======
+
+Every check passes on the base, the grade and the derivative. On the
+1.0 GHz, spare and metal revisions ``sdc_slack_func_typical`` fails, and
+this failure is open. At the typical corner the functional hand-off SDC
+gives a worst setup slack 1.05 ps below that of the project's SDC, where
+1.0 ps is allowed. The two slacks are 232.18 and 233.23 ps on the 1.0 GHz
+revision, 232.17 and 233.22 ps on the spare revision, and 231.54 and
+232.59 ps on the metal revision. The hold slacks and the other five files
+of these revisions agree within 0.71 ps.
+
+The derivative also passed the pin order check (``pin_order_check.py``),
+which finds every one of its 174 signal pins on the edge and in the order
+of its pin order table (``compact/pin_order.txt``). The check runs only for
+a layout with a pin order table of its own to keep. The detailed placement
+is the base's in every revision, because each revision is made from the
+routed base. In the base and in the 1.0 GHz, spare and metal revisions the
+``clk`` spread is 36.6 ps over the registers and macros, the ``axil_clk``
+spread 1.6 ps, and the largest difference between a ``clk`` and an
+``axil_clk`` sink 41.2 ps, which is the figure in the tables. The grade's
+largest difference is 41.3 ps. In the derivative the ``clk`` spread is
+38.6 ps over its registers and macros, the ``axil_clk`` spread 1.2 ps, and
+the largest difference between a ``clk`` and an ``axil_clk`` sink 36.1 ps.
+
+The 1.0 GHz round added 609 cells, all LVT, so the SLVT count stayed at
+18,532 while the share fell. The grade's round made 1,190 cells SLVT and
+132 LVT, which raised the count to 19,590. The spare revision adds 1,026
+LVT cells to the 1.0 GHz revision, and the metal revision keeps every cell
+of the spare revision. The whole set takes about 7 to 14 minutes on one
+layout, most of it in the twelve timer sessions of ``views_sdc`` and in
+``views_liberty``.
 
 ``tests/checks/test_own_checks.py`` and ``tests/checks/test_views.py`` show
 every script failing on a small bad input: a cut chain, two flops exchanged
@@ -567,6 +595,39 @@ scan shift, reset      the checks of section 4 on netlists in which the pass's
                        netlist stands in place of each pass
 =====================  ===============================================================
 
+The own checks of run d04 on the four-pass layouts of run r04 give the
+results below. Each timing figure is the worst over both modes at SS and
+FF.
+
+=================================  ==========================  ==============================  =======
+Check                              Key                         Run d04                         Limit
+=================================  ==========================  ==============================  =======
+flat netlists                      flat_netlists               2 written                       2
+flat timing, setup                 flat_setup_*                48.4 ps worst slack             0
+flat timing, hold                  flat_hold_*                 10.1 ps worst slack             0
+pass views                         pass_view_*                 10.9 ps optimistic, FAIL        5 ps
+pass inputs, latest arrival        pass_input_late_*           173.1 ps                        200 ps
+pass inputs, earliest arrival      pass_input_early_*          19.2 ps                         0
+pass outputs, time behind          pass_output_need_*          677.8 ps                        800 ps
+IR, top at the pass pins           ir_top_at_passes            0.001%                          0.25%
+IR, top and pass                   ir_sum                      1.623%                          2.5%
+pass tracks on the top's grid      m7_assembled_grid           0 off the grid                  0
+reserved M7 tracks, 2,244          m7_assembled                0 of 41,922 M7 shapes           0
+utilization, both levels           levels_utilization          52.72%                          70%
+SLVT share, both levels            levels_slvt_share           17.43% (23,489 of 134,785)      28%
+chain lengths, 1,209 to 1,213      levels_scan_chains          0.33% spread                    2%
+scan shift, 19,358 flops           scan_shift                  0 chains failing                0
+reset, RTL and both netlists       reset_unknowns_*            0 unknown samples               0
+=================================  ==========================  ==============================  =======
+
+The pass views fail in both modes and at both corners, and this failure is
+open. Through the ``scan_in`` pins of pass 0 the views read a hold slack
+7.0 to 10.9 ps higher than flat timing, where 5 ps is allowed. The largest
+gap is in the functional mode at FF, where the hold slack is 42.4 ps flat
+and 53.3 ps with the views. On every other stream and scan pin the views
+are at most 0.2 ps more optimistic than flat timing. The other 26 checks
+pass.
+
 ``tests/checks/test_p4_checks.py`` shows each of these scripts but the
 timing one failing on a small bad input (a pass off the track grid, a wire
 on a reserved track, an IR drop over either share, pins of no pass, a
@@ -583,6 +644,8 @@ flat timing of the whole block and no separate flat-timing script applies.
 The four-pass derivative's flat timing is the own check of section 4.1. Gate-level
 simulation of the synthesized and routed netlists from random and all-ones
 starts, coverage, equivalence and the layout checks are run by the sign-off
-command. They are recorded with its runs in ``runs/``, which are ``s04`` for
-the base, ``s05`` for the 1.0 GHz revision, ``s08`` for the 1.1 GHz grade,
-and the release runs.
+command. They are recorded with its runs in ``runs/``, which on the
+repaired RTL are ``s22`` for the base, ``s23`` for the 1.0 GHz revision,
+``s24`` and ``s25`` for the four-pass pass and top, ``s26`` for the compact
+derivative, ``s27`` for the 1.1 GHz grade, ``s28`` for the spare and
+``s29`` for the metal revision.

@@ -60,3 +60,8 @@ s22,e60d640,sign-off of the base on the repaired RTL,105.9,0.0,8.7,0,0,102060,13
 s23,e60d640,sign-off of the 1.0 GHz revision on the repaired RTL,64.2,0.0,7.6,0,0,102060,13162.2,96421,SIGNOFF PASS with 29 checks and --record; touched 0.63%; IR 1.83%; power 126.1 mW
 s24,e60d640,sign-off of rmsc_p4_pass on the repaired RTL's bench,60.7,0.0,13.7,0,0,25508,4062.0,31034,SIGNOFF PASS with 28 checks and --record; layout equal to release 1.5; IR 1.62%; power 34.1 mW
 s25,e60d640,sign-off of rmsc_p4 on the repaired RTL,47.2,0.0,14.2,0,0,129860,1431.5,10649,SIGNOFF PASS with 29 checks and --record; levels check passing; IR of the top's cells 1.80%; power 159.4 mW; mutants 30 of 30 and 17 of 20 in control
+s26,e60d640,sign-off of the compact derivative on the repaired RTL,102.3,0.0,7.9,0,0,76187,13214.1,98330,SIGNOFF PASS with 28 checks and --record; 69.0% utilization; IR 1.79%; power 125.9 mW
+s27,e60d640,sign-off of the 1.1 GHz grade on the repaired RTL,8.5,0.0,7.6,0,0,102060,13174.1,96421,SIGNOFF PASS with 29 checks and --record (the first attempt was stopped by the kernel for memory); touched 2.69% from the base; IR 1.93%; power 132.9 mW
+s28,e60d640,sign-off of the spare revision on the repaired RTL,64.2,0.0,7.6,0,0,102060,13255.9,97447,SIGNOFF PASS with 29 checks and --record; 972 cells added and 54 nets routed; IR 1.83%; power 126.1 mW
+s29,3785665,sign-off of the metal revision on the repaired RTL,23.6,0.0,7.6,0,0,102060,13255.9,97447,SIGNOFF PASS with 29 checks and --record; 23 nets routed again; V3 to M9 unchanged from the spare revision; IR 1.83%; power 126.1 mW
+d04,e60d640,own checks of the four-pass hierarchy on the repaired RTL,48.4,0.0,10.1,,,,,113872,26 of 30 pass; the four pass_view checks fail (hold through pass 0's scan_in pins up to 10.9 ps more optimistic than flat timing against 5 ps); pass inputs 19.2 to 173.1 ps and outputs need at most 677.8 ps; IR sum 1.62%; SLVT 17.43%; 52.7% utilization over both levels
