@@ -19,7 +19,11 @@ spare and metal revisions, and rows H1 to H8 findings of the plan for the
 four-pass derivative, worked the same way. Rows D1 to D7 are findings on
 the four-pass derivative's implementation. The table
 gives each finding's severity, the fix taken or the reason for none, and the
-test or run that covers it.
+test or run that covers it. The figures of a failing case are those of the
+layout on which it was found. Every level was laid out again on the
+repaired input stage (run r04), and the runs that cover the findings were
+made again on those layouts (runs s22 to s29 and d04); rows C8 and C9 give
+the new figures, since their cases changed.
 
 .. list-table::
    :header-rows: 1
@@ -346,20 +350,21 @@ test or run that covers it.
        run s11 on commit a1ba3f2, the release commit
    * - C8
      - The derivative had no round on its clock crossings like run e01, so
-       ``clk`` may arrive at most 19.3 ps after ``axil_clk`` at the pins,
-       against 40.5 ps for the 1.0 GHz revision, and ``axil_clk`` at most
-       23.3 ps after ``clk``, against 59.6 ps.
+       ``clk`` may arrive at most 13.3 ps after ``axil_clk`` at the pins,
+       against 65.7 ps for the 1.0 GHz revision, and ``axil_clk`` at most
+       43.4 ps after ``clk``, against 55.0 ps (layouts of run r04).
      - medium
      - Open. The window is given in the integration notes for the chip's
        clock trees. A crossing round as in run e01, on the derivative's
        routed database, would widen it and needs its own sign-off.
-     - hold of run s10 and ``make crossing-slacks`` on the derivative's
+     - hold of run s26 and ``make crossing-slacks`` on the derivative's
        views (integration notes, section 1.1)
    * - C9
-     - The derivative's ``clk`` tree starts at a root buffer at the south
+     - The derivative's ``clk`` tree started at a root buffer at the south
        edge of the band, about 97 um of wire from the pin, so the ``clk``
-       pin presents 11.2 fF at SS against 4.0 fF in the released
-       revisions.
+       pin presented 11.2 fF at SS against 4.0 fF in the released
+       revisions (run c01). On the layouts of run r04 the derivative's pin
+       presents 4.0 fF and the released revisions' 12.8 fF.
      - low
      - The load is given in the integration notes. The tree meets its
        spread and insertion targets (34.7 ps spread at SS after the tree

@@ -732,16 +732,23 @@ derivative are listed below.
 - The sign-off's DRC windows of the spare and metal revisions do not cover
   every cluster (runs s12, s13 and s16). The router's rule check of the
   metal revision's finish stage covers its whole spliced layout (run m02).
+- The metal revision's crossing window with ``axil_clk`` late is 7.4 ps,
+  an estimate from its views, against 55.0 ps in the 1.0 GHz revision,
+  because revision 2's HEIGHT limit lies on the acceptance path from the
+  HEIGHT register, which crosses from ``axil_clk`` in one ``clk`` period.
+  The sign-off times that path at +23.6 ps (runs m03, s29, integration
+  notes, section 1.1). With ``clk`` late it allows 65.7 ps, as the 1.0 GHz
+  revision does.
 - The metal revision's one rip-up window removes 0.38 um of ``_0833_``'s
   M3 wiring, a dead end that covered the only M3 exit of a moved pin, and
   the patch's acceptance path is its worst at +7.3 ps in the flow's timing
   (run m03). The HEIGHT limit of revision 2 lies on the acceptance path,
   which crosses from ``axil_clk`` in one ``clk`` period.
 - The 1.0 GHz revision needed no timing fix. The routed base fails no
-  endpoint at 1.0 GHz in the sign-off's timing (run e00). Its one round
-  pads the clock crossings, so that ``clk`` may arrive up to 40.5 ps after
-  ``axil_clk`` at the pins, against 5.2 ps in the base (integration notes,
-  section 1.1).
+  endpoint at 1.0 GHz in the flow's timing (run r04). Its one round pads
+  the clock crossings, so that ``clk`` may arrive up to 65.7 ps after
+  ``axil_clk`` at the pins, against 17.2 ps in the base (integration
+  notes, section 1.1).
 - The grade's static IR drop is 1.93% against the limit of 2.5% (run s27),
   and its setup slack +8.5 ps at SS after one round that touched 2.69% of
   the instances (run s27), so a faster grade has little room in either.
@@ -754,10 +761,11 @@ derivative are listed below.
   of its DEF, which derates M5 more than the router does, so the maps'
   percentages are not the router's (run c01).
 - The compact derivative had no round on its clock crossings, so ``clk``
-  may arrive at most 19.3 ps after ``axil_clk`` at its pins and
-  ``axil_clk`` at most 23.3 ps after ``clk``, against 40.5 and 59.6 ps for
+  may arrive at most 13.3 ps after ``axil_clk`` at its pins and
+  ``axil_clk`` at most 43.4 ps after ``clk``, against 65.7 and 55.0 ps for
   the 1.0 GHz revision (integration notes, section 1.1, review row C8).
-  Its ``clk`` pin loads 11.2 fF at SS against 4.0 fF (review row C9).
+  Its ``clk`` pin loads 4.0 fF at SS, and the six revisions' 12.8 fF
+  (review row C9).
 - The derivative's pin order table was taken from the base's routed DEF,
   so the pin order own check is run on the derivative only.
 - Mutants 10, 91 and 93 survive the mutant check and stay undecided by
@@ -786,7 +794,10 @@ derivative are listed below.
   an estimate.
 - In a plain OpenSTA session the shift constraints leave the gated flops
   untimed (integration notes, section 9).
-- CI (``bash .ci/run``) passed in 19 min 56 s on a clean clone of commit
+- CI (``bash .ci/run``) passed in 16 min 5 s on a clean clone of commit
+  e8a64f3, on the repaired RTL, beside the metal revision's sign-off at a
+  thread count of 4. Before the repair it passed in 19 min 56 s on a clean
+  clone of commit
   401cb4b with an empty home folder, at a thread count of 4, alone on the
   machine, in 20 min 49 s on commit c5c7b05 beside the builds of run s14
   at 8 threads, and in 19 min 18 s on commit a5513c8 beside the builds of

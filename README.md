@@ -33,7 +33,7 @@ revision has the base's RTL and testbench, so the base's figure holds.
 | Setup at SS | 960 MHz, then 1.0 GHz, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, the grade at 1.1 GHz (909 ps) | +105.9 ps (s22) | +64.2 ps (s23) | +8.5 ps (s27) | +102.3 ps (s26) | +64.2 ps (s28) | +23.6 ps (s29), the patch's acceptance path +7.3 ps in the flow's timing (m03) | top +47.2 ps (s25), pass +60.7 ps (s24), flat +48.4 ps (d04) |
 | Hold at FF | 8 ps uncertainty | +8.7 ps (s22) | +7.6 ps (s23) | +7.6 ps (s27) | +7.9 ps (s26) | +7.6 ps (s28) | +7.6 ps (s29) | top +14.2 ps (s25), pass +13.7 ps (s24), flat +10.1 ps (d04) |
 | Port budgets | 420 ps in, 480 ps out, 950 ps AXI4-Lite | met (s22) | met (s23) | met (s27) | met (s26) | | | met (s25), and the pass's own budgets against the flat arrivals (d04) |
-| Crossing window | as the 1.0 GHz revision (integration notes, section 1.1) | | | | | CROSS_SPARE | CROSS_METAL | `clk` late at most 38.5 ps, `axil_clk` 49.4 ps (d04) |
+| Crossing window | as the 1.0 GHz revision (integration notes, section 1.1) | | | | | unchanged from the 1.0 GHz revision, `clk` late at most 65.7 ps, `axil_clk` 55.0 ps (r04) | `clk` late at most 65.7 ps, `axil_clk` only 7.4 ps, an estimate from the views, since the HEIGHT logic lies on a crossing from `axil_clk` (m03, open) | `clk` late at most 38.5 ps, `axil_clk` 49.4 ps (d04) |
 | Throughput | 0.996 pixels a clock or more within a stripe | 0.99659 (s22) | same RTL | same RTL | 0.99659 (s26) | same RTL | | 0.99659 (s25) |
 | Latency, 2,048 pixels | 10,325 clocks at most with three passes, 12,391 with four | 10,324 (s22) | same RTL | same RTL | 10,324 (s26) | same RTL | | 12,390 of 12,391 with four passes (s25) |
 | Size | about 50,000 cells, ceiling 100,000 | 85,917 cells at synthesis, 95,812 placed (s22) | 96,421 placed (s23) | 96,421 placed (s27) | 98,330 placed (s26) | 97,447 placed (s28) | 85,849 at synthesis, 97,447 placed (s29) | 7,743 top and 26,559 pass cells at synthesis, 113,872 logic cells over both levels (d04) |
@@ -88,8 +88,9 @@ section 13.2.
 | `make signoff-released` | as `make signoff`, with whole sign-offs of the derivative's levels alone and the six revisions compared with release 1.4 |
 
 `bash .ci/run` installs `make`, `pytest` and `numpy` and then runs `make ci`.
-CI passed in 13 min 10 s on a clean clone of commit c369eea with an empty
-home folder, at a thread count of 4, beside the builds of run s21.
+CI passed in 16 min 5 s on a clean clone of commit e8a64f3 with an empty
+home folder, at a thread count of 4, beside the metal revision's sign-off
+(run s29). The commits after it change only documents and run records.
 
 ## Tools
 
@@ -137,10 +138,14 @@ Open:
   revisions, 1.05 ps against 1.0 ps, and the own check of the four-pass
   pass's views, whose hold through pass 0's scan_in pins reads up to
   10.9 ps more optimistic than flat timing against 5 ps (`signoff/pending`)
+- the metal revision's crossing window: with `axil_clk` late it allows
+  only 7.4 ps (an estimate from the views; the sign-off times the path at
+  +23.6 ps), against 55.0 ps in the 1.0 GHz revision, because revision 2's
+  HEIGHT limit lies on the acceptance path, which crosses from `axil_clk`
+  in one `clk` period (integration notes, section 1.1)
 - a release run (`make signoff` from a clean checkout) on the repaired RTL
 
-The other open items include the grade's setup of +8.5 ps, the metal
-revision's patch path at the revision's worst setup, the hardened pass's
+The other open items include the grade's setup of +8.5 ps, the hardened pass's
 mutants at the bar, the spare plan's reach, the unclocked spare flops, the
 DRC windows, three undecided mutants, the random compare points of the rtl
 check, and the run times of `make signoff` and CI. All of them are listed
