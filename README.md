@@ -110,7 +110,9 @@ the locked limits (runs s22 to s29). The figures above come from those
 runs. Two of the project's own checks fail and stand in `signoff/pending`,
 so the design is not yet signed off as a whole, and no release run has
 been made on this RTL. Release 1.5 (commit c369eea) remains the last
-release, on the RTL before the repair.
+release, on the RTL before the repair. Its metal patch and rip-up window,
+which the new spare revision no longer takes, stay in `metal/release_1_5/`
+outside the build and CI, and run at commit c369eea.
 
 Closed:
 
