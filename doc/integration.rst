@@ -9,19 +9,19 @@ RMSC Remosaic Engine: Integration Notes
 ``rmsc`` is integrated as one flat hard block with 16 SRAM macros inside.
 It is handed off in four revisions. The first three have the same outline,
 pins, clock trees and function. The 1.0 GHz revision is the base layout
-after one timing ECO round (run e01), which added delay cells on the
+after one timing ECO round (run r04), which added delay cells on the
 clock-domain crossings. The 1.1 GHz grade is the 1.0 GHz revision after
-one more round (run g01), which resized cells on the paths that failed
+one more round (run r04), which resized cells on the paths that failed
 setup at 909 ps. The compact derivative (``rmsc_compact``) is the same
 frozen RTL at 1.0 GHz, floorplanned, placed, clocked and routed anew in a
-smaller die (specification, section 14, and run c01). Its outline and pin
-positions differ from those of the other three, while its pin order, pin
-edges, clocks and function are the same. The spare revision
-(``rmsc_spare``) is the 1.0 GHz revision with 972 spare cells on former
-fill sites (specification, section 15, and run p01), with the same
+smaller die (specification, section 14, and run r04). Its outline, pin
+positions and pin order along each edge differ from those of the other
+three, while its pin edges, clocks and function are the same. The spare
+revision (``rmsc_spare``) is the 1.0 GHz revision with 972 spare cells on
+former fill sites (specification, section 15, and run r04), with the same
 function, timing and views. The metal revision (``rmsc_metal``) is the
 spare revision with register revision 2 made on its metal and via layers
-(specification, section 16, and runs m01 and m02), which changes only the
+(specification, section 16, and run m03), which changes only the
 masks M1 to M3 and V1 to V2. It reads REVISION 0x02 in ID and
 differs from the others only as section 3.3 of the interface states. The
 revisions run at the clock rates below.
@@ -29,12 +29,12 @@ revisions run at the clock rates below.
 ==================  ===========  ==============  ===============
 Revision            ``clk``      ``axil_clk``    Sign-off run
 ==================  ===========  ==============  ===============
-Base                960 MHz      480 MHz         s04
-1.0 GHz             1.0 GHz      500 MHz         s05
-1.1 GHz grade       1.1 GHz      550 MHz         s08
-Compact             1.0 GHz      500 MHz         s10
-Spare               1.0 GHz      500 MHz         s12
-Metal               1.0 GHz      500 MHz         s16
+Base                960 MHz      480 MHz         s22
+1.0 GHz             1.0 GHz      500 MHz         s23
+1.1 GHz grade       1.1 GHz      550 MHz         s27
+Compact             1.0 GHz      500 MHz         s26
+Spare               1.0 GHz      500 MHz         s28
+Metal               1.0 GHz      500 MHz         s29
 ==================  ===========  ==============  ===============
 
 The 1.1 GHz grade runs ``clk`` at 909 ps and ``axil_clk`` at 1,818 ps. The
@@ -79,68 +79,74 @@ already include the 30 ps setup and 8 ps hold uncertainty of the
 constraints, so the difference comes on top of that margin.
 
 The sign-off lists only the worst path of each endpoint. For the hold from
-``axil_clk`` to ``clk`` that path is the crossing itself, and at FF in run
-s04 it is the block's worst hold path, so the sign-off's figures are given.
-In runs s05 and s08 the worst hold path at FF ends at a macro (+7.5 ps),
-and in run s10 it ends at one as well (+8.2 ps). For these runs the
-figure given is the worst hold slack of the endpoints whose worst path is
-a crossing. At most endpoints of the other three kinds a path
-within one clock domain is worse and hides the crossing. Those figures come
-from an OpenSTA session with the hand-off views of section 8 (source
-"views"), which carry the layout tool's extraction. On crossing paths that
-both timers report, the two differ by up to 13.4 ps either way, so the
-"views" figures are estimates to that extent. The "views" figures of every
-revision are made by ``make crossing-slacks``. The worst crossing slacks of
-each revision are listed below, in ps.
+``axil_clk`` to ``clk`` that path is the crossing itself, so the sign-off's
+figures are given. In every run the block's worst hold path at FF ends at
+a macro (+8.7 ps in run s22, +7.6 ps in runs s23 and s27 and +7.9 ps in
+run s26), so the figure given is the worst hold slack of the endpoints
+whose worst path is a crossing. At many endpoints of the other three kinds
+a path within one clock domain is worse and hides the crossing. Those
+figures come from an OpenSTA session with the hand-off views of section 8
+(source "views"), which carry the layout tool's extraction. On crossing
+paths that both timers report, the views give setup slacks 0.6 to 18.6 ps
+below the sign-off's, and hold slacks from 0.6 ps below to 7.5 ps above
+them, so the "views" figures are estimates to that extent. The "views"
+figures of every revision are made by ``make crossing-slacks``. The worst
+crossing slacks of each revision are listed below, in ps.
 
 ===============================  ======  ======  =======  =======  =======  =======  =======  =======  ====================
 Worst slack (ps)                 Base    Base    1.0 GHz  1.0 GHz  1.1 GHz  1.1 GHz  Compact  Compact  Source
                                  SS      FF      SS       FF       SS       FF       SS       FF
 ===============================  ======  ======  =======  =======  =======  =======  =======  =======  ====================
-hold, ``axil_clk`` to ``clk``    +60.5   +5.2    +129.6   +40.5    +129.6   +40.5    +74.0    +19.3    s04, s05, s08, s10
-setup, ``clk`` to ``axil_clk``   +383.4  +443.7  +341.7   +402.0   +250.3   +310.6   +343.2   +412.8   views
-hold, ``clk`` to ``axil_clk``    +65.2   +41.8   +73.3    +59.6    +72.7    +59.6    +42.5    +25.5    views
-setup, ``axil_clk`` to ``clk``   +205.5  +362.1  +137.0   +320.4   +46.2    +229.9   +125.8   +341.4   views
+hold, ``axil_clk`` to ``clk``    +73.0   +17.2   +169.8   +65.7    +152.1   +56.5    +65.0    +13.3    s22, s23, s27, s26
+setup, ``clk`` to ``axil_clk``   +384.1  +452.8  +316.9   +397.6   +225.9   +306.6   +351.3   +411.8   views
+hold, ``clk`` to ``axil_clk``    +44.1   +26.3   +99.6    +59.5    +99.5    +59.5    +61.1    +43.4    views
+setup, ``axil_clk`` to ``clk``   +169.3  +336.9  +55.0    +295.2   +17.6    +210.1   +130.8   +334.6   views
 ===============================  ======  ======  =======  =======  =======  =======  =======  =======  ====================
 
-Hold at the fast corner sets both limits of the base, the 1.0 GHz
-revision and the compact derivative. In the grade the setup from
+Hold at the fast corner sets both limits of the base and the compact
+derivative. In the 1.0 GHz revision and the grade the setup from
 ``axil_clk`` to ``clk`` at SS sets the limit with ``axil_clk`` late. In the
-derivative, four registers of ``axil_clk`` have a crossing from ``clk`` as
-the worst hold path at their inputs at FF in run s10, the worst of them at
-+23.3 ps. That is 2.2 ps below the views' figure, so the derivative's
-limit with ``axil_clk`` late is taken from the sign-off. The allowed
-arrival difference at the pins that follows from these figures is given
-below.
+base, three registers of ``axil_clk`` have a crossing from ``clk`` as the
+worst hold path at their inputs at FF in run s22, the worst of them at
++26.0 ps. That is 0.3 ps below the views' figure, so the base's limit with
+``axil_clk`` late is taken from the sign-off. The allowed arrival
+difference at the pins that follows from these figures is given below.
 
 ==================================  ==========  ==========  ==========  ==========
 Clock pin that arrives late         Base        1.0 GHz     1.1 GHz     Compact
 ==================================  ==========  ==========  ==========  ==========
-``clk``, by at most                 5.2 ps      40.5 ps     40.5 ps     19.3 ps
-``axil_clk``, by at most            41.8 ps     59.6 ps     46.2 ps     23.3 ps
+``clk``, by at most                 17.2 ps     65.7 ps     56.5 ps     13.3 ps
+``axil_clk``, by at most            26.0 ps     55.0 ps     17.6 ps     43.4 ps
 ==================================  ==========  ==========  ==========  ==========
 
-ECO round 1 (run e01) widened the limit of 5.2 ps with ``clk`` late for
-the 1.0 GHz revision, because a chip-level tree that builds ``axil_clk``
-through a divider is hard to hold that close. The shift mode times the
-crossings from ``axil_clk`` to ``clk`` with the same hold slack, so the
-``clk`` limit holds in scan shift as well. The grade's round changed no
-cell on a crossing, and its 46.2 ps limit with ``axil_clk`` late is an
-estimate from the views, to the 13.4 ps stated above.
+The ECO round of run r04 widened the limit of 17.2 ps with ``clk`` late
+for the 1.0 GHz revision, because a chip-level tree that builds
+``axil_clk`` through a divider is hard to hold that close. The shift mode
+times the crossings from ``axil_clk`` to ``clk`` with the same hold slack,
+so the ``clk`` limit holds in scan shift as well. The grade's round
+resized five hold buffers and one register on crossings from ``axil_clk``
+to ``clk``, which lowers its limit with ``clk`` late to 56.5 ps. The
+limits with ``axil_clk`` late of the 1.0 GHz revision and the grade are
+estimates from the views, to the 18.6 ps stated above. The sign-off times
+the same paths at +68.4 ps (run s23) and +32.4 ps (run s27).
 
 The compact derivative was laid out from the base's synthesized netlist
 and had no ECO round on its crossings. Its limit with ``clk`` late is
-therefore 19.3 ps, about half that of the 1.0 GHz revision, and the chip's
+therefore 13.3 ps, about a fifth of the 1.0 GHz revision's, and the chip's
 clock trees must be balanced to it. Its scan shift mode gives the same
-crossing hold slacks as its functional mode in run s10.
+crossing hold slacks as its functional mode in run s26.
 
 The spare and metal revisions keep every clock wire and every cell on a
 crossing of the 1.0 GHz revision, and their views give crossing hold
-slacks at FF at or above the 1.0 GHz revision's (runs p01 and m02). Their
-limits are therefore those of the 1.0 GHz revision, 40.5 ps with ``clk``
-late and 59.6 ps with ``axil_clk`` late. In the metal revision the setup
-from ``axil_clk`` to ``clk`` at SS falls from +137.0 to +102.1 ps through
-the new HEIGHT logic, which still leaves it above both limits.
+slacks at FF at or above the 1.0 GHz revision's (runs r04 and m03). The
+spare revision's limits are therefore those of the 1.0 GHz revision,
+65.7 ps with ``clk`` late and 55.0 ps with ``axil_clk`` late. In the metal
+revision the setup from ``axil_clk`` to ``clk`` at SS falls from +55.0 to
++7.4 ps through the new HEIGHT logic (from ``u_regfile.height_q[8]``
+through the spare AND2 to ``u_input.black_r[4]``). Its limit with ``clk``
+late is 65.7 ps, as in the 1.0 GHz revision, and with ``axil_clk`` late
+only 7.4 ps, an estimate from the views. The sign-off times that path at
++23.6 ps (run s29).
 
 1.2 Clock pins
 --------------
@@ -148,30 +154,33 @@ the new HEIGHT logic, which still leaves it above both limits.
 The clock pins present the load below, taken from the hand-off Liberty
 views of each revision. The base, the 1.0 GHz revision and the grade have
 the same clock trees, and their pin loads are equal. The compact
-derivative has trees of its own. Its ``clk`` root buffer is placed at the
-south edge of the logic band, about 97 um of wire from the ``clk`` pin,
-so that pin presents about 2.8 times the load of the others.
+derivative has trees of its own. In the base the ``clk`` root buffer is
+placed about 104 um north of the south edge, with about 111 um of wire
+from the ``clk`` pin, while the derivative's root buffer is about 18 um of
+wire from its pin. The base's ``clk`` pin therefore presents about 3.2
+times the load of the derivative's.
 
 ==============================  ==========  ==========  ==========
 Pin capacitance                 slow        typical     fast
 ==============================  ==========  ==========  ==========
-``clk``                         4.04 fF     4.22 fF     4.50 fF
-``axil_clk``                    0.94 fF     0.97 fF     1.02 fF
-``clk``, compact                11.21 fF    11.39 fF    11.67 fF
-``axil_clk``, compact           0.90 fF     0.93 fF     0.98 fF
+``clk``                         12.81 fF    13.00 fF    13.27 fF
+``axil_clk``                    0.95 fF     0.98 fF     1.03 fF
+``clk``, compact                4.03 fF     4.21 fF     4.49 fF
+``axil_clk``, compact           0.98 fF     1.01 fF     1.06 fF
 ==============================  ==========  ==========  ==========
 
-The ECO rounds left the trees as they were, and runs s04, s05 and s08
-give the same figures. The insertion delay below is the sign-off's clock arrival
-from the pin to the block's registers in functional mode.
+The ECO rounds left the trees as they were, and runs s22, s23 and s27
+give the same figures to 0.1 ps. The insertion delay below is the
+sign-off's clock arrival from the pin to the block's registers in
+functional mode.
 
 ==============================  ==========  ==========  ==========  ===============
 Insertion delay                 SS          TT          FF          Runs
 ==============================  ==========  ==========  ==========  ===============
-``clk``                         270.7 ps    208.7 ps    174.2 ps    s04, s05, s08
-``axil_clk``                    257.1 ps    190.2 ps    151.0 ps    s04, s05, s08
-``clk``, compact                244.0 ps    183.3 ps    150.3 ps    s10
-``axil_clk``, compact           239.3 ps    176.7 ps    140.1 ps    s10
+``clk``                         254.4 ps    189.9 ps    155.2 ps    s22, s23, s27
+``axil_clk``                    244.4 ps    181.1 ps    143.7 ps    s22, s23, s27
+``clk``, compact                266.9 ps    201.9 ps    165.8 ps    s26
+``axil_clk``, compact           260.0 ps    192.4 ps    152.6 ps    s26
 ==============================  ==========  ==========  ==========  ===============
 
 In scan shift both clocks are driven by the tester at 100 MHz with
@@ -236,11 +245,11 @@ slacks below, in ps, at SS for setup and at FF for hold.
 Ports                  Base      Base      1.0 GHz   1.0 GHz   1.1 GHz   1.1 GHz   Compact   Compact
                        setup     hold      setup     hold      setup     hold      setup     hold
 =====================  ========  ========  ========  ========  ========  ========  ========  ========
-``s_axis_*`` in        +353.2    +17.4     +311.2    +17.2     +220.5    +16.2     +293.9    +19.9
-``m_axis_*`` out       +311.4    +71.9     +270.0    +72.1     +178.7    +73.1     +215.4    +65.8
-``s_axil_*`` in        +659.0    +11.5     +575.7    +11.5     +393.7    +11.5     +617.2    +10.0
-``s_axil_*`` out       +875.7    +53.3     +792.4    +53.3     +610.4    +53.3     +788.3    +51.1
-Run                    s04       s04       s05       s05       s08       s08       s10       s10
+``s_axis_*`` in        +341.0    +20.3     +299.4    +21.1     +209.7    +21.0     +292.4    +15.1
+``m_axis_*`` out       +249.3    +78.2     +207.5    +77.3     +115.4    +77.4     +226.6    +68.7
+``s_axil_*`` in        +685.8    +11.4     +570.5    +11.4     +388.6    +11.4     +605.1    +10.6
+``s_axil_*`` out       +863.2    +51.5     +779.8    +51.5     +597.8    +51.5     +818.8    +51.1
+Run                    s22       s22       s23       s23       s27       s27       s26       s26
 =====================  ========  ========  ========  ========  ========  ========  ========  ========
 
 The figures are the worst endpoint slacks whose path starts or ends at a
@@ -264,10 +273,10 @@ The west edge carries the pixel input.
 ==========================  =====  ==============  ==============
 Pins                        Layer  From (um)       To (um)
 ==========================  =====  ==============  ==============
-``s_axis_tvalid``           M4     185.628
-``s_axis_tlast``            M4     186.012
-``s_axis_tdata[11:0]``      M4     186.492         187.740
-``s_axis_tuser``            M4     190.140
+``s_axis_tvalid``           M4     173.052
+``s_axis_tdata[11:0]``      M4     186.108         187.548
+``s_axis_tlast``            M4     188.316
+``s_axis_tuser``            M4     189.756
 ==========================  =====  ==============  ==============
 
 The east edge carries the pixel output.
@@ -275,27 +284,27 @@ The east edge carries the pixel output.
 ==========================  =====  ==============  ==============
 Pins                        Layer  From (um)       To (um)
 ==========================  =====  ==============  ==============
-``m_axis_tdata[11:0]``      M4     148.476         150.300
-``m_axis_tuser``            M4     164.988
-``m_axis_tvalid``           M4     165.084
-``m_axis_tlast``            M4     165.852
+``m_axis_tdata[11:0]``      M4     157.404         158.652
+``m_axis_tuser``            M4     170.556
+``m_axis_tlast``            M4     170.844
+``m_axis_tvalid``           M4     171.132
 ==========================  =====  ==============  ==============
 
 Pin placement set apart the bits of the AXI4-Lite port that the register
 map never reads (address bits 1:0 and data bits 31:28) or always drives low
 (bit 0 of both responses). The other 97 signal pins of the port, from
-``s_axil_wstrb[3]`` to ``s_axil_wdata[9]`` and with ``axil_rst_n`` among
-them, are interleaved within one span. The north edge carries the
-AXI4-Lite port as listed below.
+``s_axil_wstrb[3]`` to ``s_axil_wvalid`` and with ``axil_rst_n`` among
+them, are interleaved within one span, and ``axil_clk`` is placed as its
+third pin. The north edge carries the AXI4-Lite port as listed below.
 
 ==================================  =====  ==============  ==============
 Pins                                Layer  From (um)       To (um)
 ==================================  =====  ==============  ==============
 ``s_axil_wdata[31:28]``             M5     5.052           5.340
-``axil_clk``                        M5     121.404
-``s_axil_*``, ``axil_rst_n``        M5     121.500         130.716
-``s_axil_rresp[0]``                 M5     194.844
-``s_axil_bresp[0]``                 M5     195.132
+``s_axil_*``, ``axil_rst_n``        M5     120.444         129.756
+``axil_clk``                        M5     120.636
+``s_axil_rresp[0]``                 M5     187.452
+``s_axil_bresp[0]``                 M5     194.748
 ``s_axil_awaddr[1:0]``              M5     376.956         377.052
 ``s_axil_araddr[1:0]``              M5     377.148         377.244
 ==================================  =====  ==============  ==============
@@ -308,11 +317,11 @@ Pins                                Layer  From (um)       To (um)
 ``scan_in[0]``                      M5     5.052
 ``scan_in[15:10]``                  M5     5.148           5.628
 ``scan_in[3:1]``                    M5     5.724           5.916
-``rst_n``                           M5     127.260
-``test_mode``                       M5     127.740
-``scan_en``                         M5     180.636
-``scan_out[15:0]``                  M5     187.644         192.252
-``clk``                             M5     193.308
+``rst_n``                           M5     128.028
+``test_mode``                       M5     128.124
+``scan_en``                         M5     182.460
+``scan_out[15:0]``                  M5     187.740         192.924
+``clk``                             M5     193.020
 ``scan_in[9:4]``                    M5     376.188         377.244
 ==================================  =====  ==============  ==============
 
@@ -320,13 +329,15 @@ Pins                                Layer  From (um)       To (um)
 -------------------------------------
 
 The compact derivative keeps every pin on the edge and layer of section
-4.2, as the same rectangle, and in the same order along the edge. Only the
-positions change with its outline. On the north and south edges each pin
-keeps about its share of the edge's length. On the west and east edges the
-macro rows leave only the logic band open, so the 15 pixel pins of each
-edge stand in the band at a pitch of 0.96 um. Positions are measured as in
-section 4.2 and are read from the derivative's routed DEF, which its
-abstract matches.
+4.2, as the same rectangle. Its pins follow the order along each edge that
+``compact/pin_order.txt`` records from an earlier base layout, and on the
+north and south edges each pin keeps about its share of the edge's length
+in that layout. The base of run r04 placed its pins afresh, so the order
+on every edge now differs from that of section 4.2. On the west and east
+edges the macro rows leave only the logic band open, so the 15 pixel pins
+of each edge stand in the band at a pitch of 0.96 um. Positions are
+measured as in section 4.2 and are read from the derivative's routed DEF,
+which its abstract matches.
 
 The west edge carries the pixel input.
 
@@ -392,7 +403,7 @@ has only an inverting output, so a chain's output is the inverse of its
 input wherever the flops and inverters on it are odd in number.
 
 The lengths are from the layout's chain report, and the inversions from the
-scan-shift check among the own checks of run s04. ECO round 1 (run e01)
+scan-shift check among the own checks, both of run r04. The ECO round
 left the chains as they were, and the scan-shift check of the 1.0 GHz
 layout gives the same lengths and inversions. So does that of the 1.1 GHz
 grade. The chains of the base layout are listed below.
@@ -402,33 +413,33 @@ Chain   Input             Output             Clock          Flops   Inverted
 ======  ================  =================  =============  ======  =========
 0       ``scan_in[0]``    ``scan_out[0]``    ``clk``        982     no
 1       ``scan_in[1]``    ``scan_out[1]``    ``clk``        982     no
-2       ``scan_in[2]``    ``scan_out[2]``    ``clk``        981     yes
+2       ``scan_in[2]``    ``scan_out[2]``    ``clk``        982     no
 3       ``scan_in[3]``    ``scan_out[3]``    ``clk``        982     no
 4       ``scan_in[4]``    ``scan_out[4]``    ``clk``        982     no
-5       ``scan_in[5]``    ``scan_out[5]``    ``clk``        981     yes
-6       ``scan_in[6]``    ``scan_out[6]``    ``clk``        982     no
+5       ``scan_in[5]``    ``scan_out[5]``    ``clk``        982     no
+6       ``scan_in[6]``    ``scan_out[6]``    ``clk``        981     yes
 7       ``scan_in[7]``    ``scan_out[7]``    ``clk``        982     no
-8       ``scan_in[8]``    ``scan_out[8]``    ``clk``        981     yes
+8       ``scan_in[8]``    ``scan_out[8]``    ``clk``        982     no
 9       ``scan_in[9]``    ``scan_out[9]``    ``clk``        982     no
-10      ``scan_in[10]``   ``scan_out[10]``   ``clk``        981     yes
+10      ``scan_in[10]``   ``scan_out[10]``   ``clk``        982     no
 11      ``scan_in[11]``   ``scan_out[11]``   ``clk``        982     no
-12      ``scan_in[12]``   ``scan_out[12]``   ``clk``        982     no
+12      ``scan_in[12]``   ``scan_out[12]``   ``clk``        981     yes
 13      ``scan_in[13]``   ``scan_out[13]``   ``axil_clk``   200     no
-14      ``scan_in[14]``   ``scan_out[14]``   ``clk``        981     yes
+14      ``scan_in[14]``   ``scan_out[14]``   ``clk``        982     no
 15      ``scan_in[15]``   ``scan_out[15]``   ``clk``        982     no
 ======  ================  =================  =============  ======  =========
 
-The chains hold 14,925 flops. The reset synchronizers are not on a chain.
+The chains hold 14,928 flops. The reset synchronizers are not on a chain.
 
 The compact derivative's chains were stitched by its own placement. Its
-scan-shift check (own checks of run c01) gives the lengths, clocks and
+scan-shift check (own checks of run r04) gives the lengths, clocks and
 inversions of the base for every chain except chains 13 and 14, which are
 swapped as listed below. The longest chain still holds 982 flops.
 
 ======  ================  =================  =============  ======  =========
 Chain   Input             Output             Clock          Flops   Inverted
 ======  ================  =================  =============  ======  =========
-13      ``scan_in[13]``   ``scan_out[13]``   ``clk``        981     yes
+13      ``scan_in[13]``   ``scan_out[13]``   ``clk``        982     no
 14      ``scan_in[14]``   ``scan_out[14]``   ``axil_clk``   200     no
 ======  ================  =================  =============  ======  =========
 
@@ -452,7 +463,7 @@ Net        Straps  First x        Pitch       Width
 
 The compact derivative's straps have the same pitch, width and order
 over its own core. They run from y = 2.151 um to 235.449 um, and their
-numbers are given below (routed DEF of run c01).
+numbers are given below (routed DEF of run r04).
 
 =========  ======  =============  ==========  ==========
 Net        Straps  First x        Pitch       Width
@@ -474,21 +485,19 @@ their typical-only timing views, with 4 mW for each 256 x 256 macro and
 estimates (section 8.5). The figures of the four revisions follow.
 
 =========================  =================  =================  =================  =================
-Figure                     Base (s04)         1.0 GHz (s05p)     1.1 GHz (s08)      Compact (s10)
+Figure                     Base (s22)         1.0 GHz (s23)      1.1 GHz (s27)      Compact (s26)
 =========================  =================  =================  =================  =================
-power at the workload      123.5 mW           126.1 mW           132.7 mW           125.7 mW
-of which macros            99.6 mW (81%)      101.3 mW (80%)     105.6 mW (80%)     101.4 mW (81%)
-IR drop, ``VDD``           2.11% (13.3 mV)    2.20% (13.9 mV)    2.42% (15.2 mV)    1.69% (10.7 mV)
-IR drop, ``VSS``           1.99% (12.6 mV)    2.08% (13.1 mV)    2.28% (14.4 mV)    1.79% (11.3 mV)
+power at the workload      123.4 mW           126.1 mW           132.9 mW           125.9 mW
+of which macros            99.6 mW (81%)      101.3 mW (80%)     105.6 mW (79%)     101.4 mW (81%)
+IR drop, ``VDD``           1.69% (10.6 mV)    1.71% (10.8 mV)    1.78% (11.2 mV)    1.69% (10.7 mV)
+IR drop, ``VSS``           1.79% (11.2 mV)    1.83% (11.5 mV)    1.93% (12.1 mV)    1.79% (11.3 mV)
 =========================  =================  =================  =================  =================
 
-The 1.0 GHz figures come from the power and IR checks of run s05, run
-again with the workload at 1,000 ps, because run s05 itself ran the
-workload at the base's period (run record s05). Run s08 ran the workload
-at 909 ps, and run s10 at 1,000 ps. The static IR drop is the
-block's own, with each net fed at its M9 pins as an ideal supply. It is
-held to 2.5% of the supply on each rail at SS. The chip-level grid must
-leave that share to the block, because the drops of the levels add.
+Runs s23 and s26 ran the workload at 1,000 ps, and run s27 at 909 ps.
+The static IR drop is the block's own, with each net fed at its M9 pins as
+an ideal supply. It is held to 2.5% of the supply on each rail at SS. The
+chip-level grid must leave that share to the block, because the drops of
+the levels add.
 
 M8 runs over the macros only. An M8 strap over the standard-cell rows
 would leave the rails under it without a via stack where the reserved M7
@@ -504,13 +513,13 @@ ISP fabric that crosses above the block. The block's DEF places the
 vertical M7 tracks at x = 0.016 um with a pitch of 0.064 um, so the free
 tracks lie at x = 0.016 + 0.192 *k* um for *k* = 0 to 1,991, 1,992 tracks
 in all. No wire, patch or via of the block lies on them (own checks of run
-s04).
+r04).
 
 The compact derivative's DEF places its 5,171 vertical M7 tracks from the
 same x and at the same pitch. Its free tracks therefore lie at
 x = 0.016 + 0.192 *k* um for *k* = 0 to 1,723, 1,724 tracks in all
-(floorplan of run c01). No signal shape of the derivative lies on them
-(own checks of run c01).
+(floorplan of run r04). No signal shape of the derivative lies on them
+(own checks of run r04).
 
 8. Hand-off views
 =================
@@ -569,7 +578,7 @@ and an early table (the group with an ``sdf_cond``). Tables run from zero
 clock slew and from the pin's own load.
 
 The layout tool writes the setup arcs and the late clock-to-output arcs up
-to 1.02 ps above what its own timer gives for the same paths, never below.
+to 0.93 ps above what its own timer gives for the same paths, never below.
 The cause is not known. These arcs are therefore pessimistic by up to
 1.5 ps against the block's timing, and every other arc agrees with it to
 0.5 ps.
@@ -591,8 +600,13 @@ of the compact derivative are made with the ``clk`` period of 1000 ps and
 8.4 Checks of the views
 -----------------------
 
-Three checks of ``make own-checks`` compare the views with the layout.
-They pass on the views of all four revisions (verification, section 4).
+Three checks of ``make own-checks`` compare the views with the layout
+(verification, section 4). They pass on the views of the base, the grade
+and the compact derivative (own checks of run r04). On the views of the
+1.0 GHz, spare and metal revisions ``views_sdc`` fails at the typical
+corner, where the setup slack lies 1.05 ps from that of ``sta`` under the
+project's own constraints (own checks of runs r04 and m03), and the other
+two checks pass.
 
 ==================  ====================================================  =========
 Check               Pass condition                                        Limit
@@ -612,16 +626,16 @@ Check               Pass condition                                        Limit
                     every pin is on its edge and layer
 ==================  ====================================================  =========
 
-The own checks of run c01 give the results below on the views of the
+The own checks of run r04 give the results below on the views of the
 compact derivative, each the worst over its corners or files.
 
 =============================  ==================================  ==========  ========
 Own check                      Figure                              Result      Limit
 =============================  ==================================  ==========  ========
 ``sdc_read``, 6 files          warnings and errors                 0           0
-``sdc_slack``, 6 files         slack gap against ``sta``           0.14 ps     1.0 ps
-``liberty``, 3 corners         gap, hold and early arcs            0.39 ps     0.5 ps
-``liberty_late``, 3 corners    gap, setup and late arcs            1.02 ps     1.5 ps
+``sdc_slack``, 6 files         slack gap against ``sta``           0.44 ps     1.0 ps
+``liberty``, 3 corners         gap, hold and early arcs            0.32 ps     0.5 ps
+``liberty_late``, 3 corners    gap, setup and late arcs            0.93 ps     1.5 ps
 ``lef_m7_open``                M7 obstructions on a free track     0           0
 ``lef_m7_covered``             M7 shapes outside an obstruction    0           0
 ``lef_pins``                   pins off their edge or layer        0           0
@@ -643,20 +657,20 @@ macros are black boxes in DRC and LVS.
 The shift SDC holds ``scan_en`` at 1 by case analysis. In a plain OpenSTA
 session that holds ``SE`` at 1 on the five integrated clock gates as well,
 and OpenSTA then disables the arc of each gate that has no condition and
-carries the rising clock edge. The shift paths into the 7,651 flops behind
-the gates and into 10 scan outputs are then not timed. With the base views
+carries the rising clock edge. The shift paths into the 7,661 flops behind
+the gates and into 9 scan outputs are then not timed. With the base views
 at the slow corner, ``check_setup`` reports 12,962 unconstrained endpoints.
 The sign-off times these paths. A chip that times the shift mode in
-OpenSTA should set the case analysis on the ``SE`` pins of the 14,925 scan
+OpenSTA should set the case analysis on the ``SE`` pins of the 14,928 scan
 flops instead of on ``scan_en``. The same session then reports no
 unconstrained endpoint.
 
 The compact derivative's shift SDC holds ``scan_en`` at 1 in the same way,
-and the same workaround applies to its views. Its netlist has six
-integrated clock gates, one more than the base, because the layout tool
-also cloned the gate of pass 0. They gate the same flops as the five gates
-of the base. The count of unconstrained endpoints was not taken on the
-derivative's views.
+and the same workaround applies to its views. Its netlist has four
+integrated clock gates, one fewer than the base, in which the layout tool
+also cloned the gate ``u_gate_front``. The four gate the same 7,661 flops
+as the five gates of the base. The count of unconstrained endpoints was
+not taken on the derivative's views.
 
 The spare and metal revisions hold 54 spare scan flops whose clock, data,
 scan and enable pins are tied low and whose outputs are open. A timing
@@ -670,7 +684,7 @@ clock. The spares are not on any scan chain.
 
 A later functional fix on the spare or metal revision is made on its metal
 and via layers alone, from the 972 spares of the spare revision, of which
-964 are left after register revision 2. Every cluster holds 18 spares and a
+963 are left after register revision 2. Every cluster holds 18 spares and a
 tie-low cell (specification, section 15). The fix is made in four steps,
 each a make stage on the routed database.
 
@@ -690,7 +704,7 @@ each a make stage on the routed database.
    off with a ``[frozen]`` table that holds V3 to M9.
 
 Register revision 2 changed M1, V1, M2, V2 and M3 and nothing above
-(specification, section 16.2, and run m02). A fix whose spares lie farther
+(specification, section 16.2, and run m03). A fix whose spares lie farther
 than about 20 um from its logic needs buffers that the spare plan does not
 hold near the register file (run m01, section 4).
 
@@ -708,14 +722,14 @@ reserved tracks lie inside the top's outline.
 ---------
 
 The pins keep their edges, placed for the derivative's floorplan as listed
-below (routed DEF of run d02).
+below (routed DEF of run r04).
 
 =======================================  =====  ======  ===========================================
 Pins                                     Edge   Layer   Place (um)
 =======================================  =====  ======  ===========================================
 ``s_axis_*`` (15)                        west   M4      y 153.132 to 166.572, 0.96 apart
 ``m_axis_*`` (15)                        east   M4      y 153.132 to 166.572, 0.96 apart
-``s_axil_*``, ``axil_clk``,               north  M5      x 3.180 to 54.060, over the west end
+``s_axil_*``, ``axil_clk``,              north  M5      x 3.180 to 54.060, over the west end
 ``axil_rst_n`` (108)
 ``scan_in[*]``, ``scan_out[*]`` (32)     south  M5      x 39.084 to 42.060
 ``clk``, ``rst_n``, ``test_mode``,       south  M5      x 44.076 to 54.060
@@ -733,20 +747,20 @@ the scan inputs, because each chain ends on the west end's flops.
 ``axil_clk`` must be ``clk`` divided by 2 with aligned rising edges, as in
 section 1. The clock pin loads and the insertion delay to the top's own
 registers are listed below, from the flat timing of the assembled layout
-(own checks, run d03) and the top's clock report (run d02). The passes'
-registers are clocked within 8.4 ps of the top's mean ``clk`` arrival at
+(own checks, run d04) and the top's clock report (run r04). The passes'
+registers are clocked within 10.9 ps of the top's mean ``clk`` arrival at
 every corner.
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          TT          FF
 =====================================  ==========  ==========  ==========
-``clk`` pin load                       3.71 fF     not taken   4.17 fF
-``axil_clk`` pin load                  0.92 fF     not taken   1.00 fF
-``clk`` insertion delay                355.4 ps    271.1 ps    223.4 ps
-``axil_clk`` insertion delay           337.9 ps    249.3 ps    196.8 ps
+``clk`` pin load                       4.84 fF     not taken   5.29 fF
+``axil_clk`` pin load                  1.09 fF     not taken   1.17 fF
+``clk`` insertion delay                439.4 ps    334.0 ps    274.5 ps
+``axil_clk`` insertion delay           416.6 ps    308.0 ps    243.4 ps
 =====================================  ==========  ==========  ==========
 
-The ``clk`` tree is deeper than the released block's (270.7 ps at SS),
+The ``clk`` tree is deeper than the released block's (254.4 ps at SS),
 because the top's registers are balanced to the passes, whose own trees
 take 213.5 ps at SS behind their pins. The worst crossing slacks between
 the two clocks, from the same flat timing, are listed below.
@@ -754,16 +768,16 @@ the two clocks, from the same flat timing, are listed below.
 ===============================  ==========  ==========
 Worst slack (ps)                 SS          FF
 ===============================  ==========  ==========
-hold, ``axil_clk`` to ``clk``    +117.5      +39.3
-setup, ``clk`` to ``axil_clk``   +530.0      +706.1
-hold, ``clk`` to ``axil_clk``    +71.4       +48.9
-setup, ``axil_clk`` to ``clk``   +85.6       +313.9
+hold, ``axil_clk`` to ``clk``    +130.0      +38.5
+setup, ``clk`` to ``axil_clk``   +529.9      +708.9
+hold, ``clk`` to ``axil_clk``    +79.4       +49.4
+setup, ``axil_clk`` to ``clk``   +88.0       +332.9
 ===============================  ==========  ==========
 
-``clk`` may therefore arrive late at its pin by at most 39.3 ps, and
-``axil_clk`` by at most 48.9 ps, both set by hold at FF. The shift mode
+``clk`` may therefore arrive late at its pin by at most 38.5 ps, and
+``axil_clk`` by at most 49.4 ps, both set by hold at FF. The shift mode
 gives the same crossing hold slacks. The derivative's limits lie about
-1 ps and 11 ps below the 1.0 GHz revision's.
+27 ps and 6 ps below the 1.0 GHz revision's.
 
 11.3 Power and supply pins
 --------------------------
@@ -783,11 +797,11 @@ with every strap taken as an ideal feed, as in section 6.2.
 =====================================  ==============================
 Figure                                 Four-pass derivative
 =====================================  ==============================
-power at the workload, SS              159.3 mW (run s19)
+power at the workload, SS              159.4 mW (run s25)
 of which each pass                     34.1 mW (run s18)
 IR drop in a pass                      1.62%, 10.2 mV (run s18)
-IR drop of the top at the pass pins    0.001% (run d03)
-sum at the passes                      1.62% (run d03)
-IR drop of the top's own cells         1.80%, 11.3 mV (run s19)
+IR drop of the top at the pass pins    0.001% (run d04)
+sum at the passes                      1.62% (run d04)
+IR drop of the top's own cells         1.80%, 11.3 mV (run s25)
 =====================================  ==============================
 

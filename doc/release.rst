@@ -766,8 +766,12 @@ derivative are listed below.
   the 1.0 GHz revision (integration notes, section 1.1, review row C8).
   Its ``clk`` pin loads 4.0 fF at SS, and the six revisions' 12.8 fF
   (review row C9).
-- The derivative's pin order table was taken from the base's routed DEF,
-  so the pin order own check is run on the derivative only.
+- The base places its pins from its own layout, so the layout of run r04
+  moved them along their edges against release 1.5, and chip integration
+  must take the new pin map (integration notes, section 4.2). The compact
+  derivative keeps the pin order of release 1.5's base
+  (``compact/pin_order.txt``), which no longer equals the base's, and the
+  pin order own check is run on the derivative only.
 - Mutants 10, 91 and 93 survive the mutant check and stay undecided by
   proof, after proofs of 900 s and of 14,400 s at one thread. The longer
   proofs ended with no answer after about 9,800 s (verification, section
@@ -856,85 +860,85 @@ Folder            Contents
 
 The targets of the root ``Makefile`` are listed below.
 
-========================  ============================================================
-Command                   What it does
-========================  ============================================================
-``make place``            synthesis, floorplan, global and detailed placement into
-                          ``build/flow``
-``make final``            clock trees, routing, final timing, GDS and the routed
-                          picture of the base
-``make eco``              the 1.0 GHz revision from the routed base into
-                          ``build/eco``, each round proved equal to the RTL
-``make grade``            the 1.1 GHz grade from the 1.0 GHz revision into
-                          ``build/grade``, each round proved equal to the RTL
-``make grade-start``      the 1.0 GHz revision timed at 909 ps, with its failing
-                          endpoints sorted into classes
-``make compact``          the compact derivative from the base's synthesized netlist
-                          to GDS and its routed picture, in ``build/compact`` (``make
-                          compact-place`` through placement, ``make
-                          compact-congestion`` the clock trees and the congestion
-                          maps)
-``make spare``            the spare revision from the routed 1.0 GHz revision into
-                          ``build/spare`` (``make spare-plan`` the plan and its
-                          figures alone)
-``make metal``            register revision 2 on the spare revision's metal layers
-                          into ``build/metal``, with its proof, the mask comparison,
-                          the paths through the patch and the zoomed picture
-``make rev2-sources``     the patched copy of the RTL, testbench and model under
-                          ``build/rev2``
-``make rev2-synth``       its synthesis
-``make rev2-bench``       its bench runs through ``design_rev2.json``
-``make p4-sources``       the four-pass copy under ``build/p4``, on register
-                          revision 2, with its vectors
-``make p4-bench``         its bench runs through ``design_p4.json``
-``make p4-pass``          the hardened pass to GDS and views in ``build/p4_pass``
-                          (``make p4-pass-place`` through placement)
-``make p4-top``           the four-pass top on the pass's views to GDS in
-                          ``build/p4_top`` (``make p4-top-place`` through
-                          placement)
-``make p4-own-checks``    the own checks of the hierarchy, on both levels and
-                          their sign-off runs (also ``make own-checks
-                          OWN_LEVEL=rmsc_p4``)
-``make views``            hand-off views of the six revisions in ``build/flow/views``,
-                          ``build/eco/views``, ``build/grade/views``,
-                          ``build/compact/views``, ``build/spare/views`` and
-                          ``build/metal/views``
-``make crossing-slacks``  worst slacks between ``clk`` and ``axil_clk`` from a
-                          revision's views (``CROSSING_FLOW``, default the grade)
-``make own-checks``       the project's own checks on the base (``OWN_FLOW=build/eco
-                          OWN_PERIOD=1000`` for the 1.0 GHz revision,
-                          ``OWN_FLOW=build/grade OWN_PERIOD=909`` for the grade,
-                          ``OWN_FLOW=build/compact OWN_PERIOD=1000
-                          OWN_PIN_ORDER=compact/pin_order.txt OWN_FLOORPLAN_PCT=67``
-                          for the derivative, ``OWN_FLOW=build/spare OWN_PERIOD=1000``
-                          for the spare revision, and for the metal revision the
-                          settings ``OWN_METAL`` of the Makefile);
-                          ``OWN_LEVEL=rmsc_p4`` for the four-pass derivative's
-                          hierarchy
-``make signoff``          every level from a clean checkout to GDS and views, the
-                          own checks of the six revisions in two streams, the whole
-                          sign-offs of all eight levels one after another, and the
-                          four-pass derivative's own checks
-``make signoff-released`` as ``make signoff``, with the whole sign-offs of the
-                          four-pass pass and top alone, and the comparison of the
-                          six revisions' input files and routed DEFs with release
-                          1.4 (``runs/release_1.4_inputs.sha256``,
-                          ``runs/release_1.4.sha256``), for a release that leaves
-                          them unchanged
-``make release-inputs``   writes the checksums of the released inputs from the
-                          release 1.4 commit
-``make bench``            every testbench run in both simulators
-``make ci``               the CI set: sign-off design, bench, coverage and mutant
-                          checks, model and check tests, the flow through global
-                          placement with its equivalence proof, the early sign-off and
-                          the floorplan target check, the same early sign-off and
-                          target check on the compact derivative's placement, the
-                          four-pass pass to its views and its top through
-                          placement with the early sign-off of both, and beside
-                          them the source-only checks of register revision 2 and
-                          of both four-pass levels
-``bash .ci/run``          installs what CI needs, then runs ``make ci``
-========================  ============================================================
+===========================  ============================================================
+Command                      What it does
+===========================  ============================================================
+``make place``               synthesis, floorplan, global and detailed placement into
+                             ``build/flow``
+``make final``               clock trees, routing, final timing, GDS and the routed
+                             picture of the base
+``make eco``                 the 1.0 GHz revision from the routed base into
+                             ``build/eco``, each round proved equal to the RTL
+``make grade``               the 1.1 GHz grade from the 1.0 GHz revision into
+                             ``build/grade``, each round proved equal to the RTL
+``make grade-start``         the 1.0 GHz revision timed at 909 ps, with its failing
+                             endpoints sorted into classes
+``make compact``             the compact derivative from the base's synthesized netlist
+                             to GDS and its routed picture, in ``build/compact`` (``make
+                             compact-place`` through placement, ``make
+                             compact-congestion`` the clock trees and the congestion
+                             maps)
+``make spare``               the spare revision from the routed 1.0 GHz revision into
+                             ``build/spare`` (``make spare-plan`` the plan and its
+                             figures alone)
+``make metal``               register revision 2 on the spare revision's metal layers
+                             into ``build/metal``, with its proof, the mask comparison,
+                             the paths through the patch and the zoomed picture
+``make rev2-sources``        the patched copy of the RTL, testbench and model under
+                             ``build/rev2``
+``make rev2-synth``          its synthesis
+``make rev2-bench``          its bench runs through ``design_rev2.json``
+``make p4-sources``          the four-pass copy under ``build/p4``, on register
+                             revision 2, with its vectors
+``make p4-bench``            its bench runs through ``design_p4.json``
+``make p4-pass``             the hardened pass to GDS and views in ``build/p4_pass``
+                             (``make p4-pass-place`` through placement)
+``make p4-top``              the four-pass top on the pass's views to GDS in
+                             ``build/p4_top`` (``make p4-top-place`` through
+                             placement)
+``make p4-own-checks``       the own checks of the hierarchy, on both levels and
+                             their sign-off runs (also ``make own-checks
+                             OWN_LEVEL=rmsc_p4``)
+``make views``               hand-off views of the six revisions in ``build/flow/views``,
+                             ``build/eco/views``, ``build/grade/views``,
+                             ``build/compact/views``, ``build/spare/views`` and
+                             ``build/metal/views``
+``make crossing-slacks``     worst slacks between ``clk`` and ``axil_clk`` from a
+                             revision's views (``CROSSING_FLOW``, default the grade)
+``make own-checks``          the project's own checks on the base (``OWN_FLOW=build/eco
+                             OWN_PERIOD=1000`` for the 1.0 GHz revision,
+                             ``OWN_FLOW=build/grade OWN_PERIOD=909`` for the grade,
+                             ``OWN_FLOW=build/compact OWN_PERIOD=1000
+                             OWN_PIN_ORDER=compact/pin_order.txt OWN_FLOORPLAN_PCT=67``
+                             for the derivative, ``OWN_FLOW=build/spare OWN_PERIOD=1000``
+                             for the spare revision, and for the metal revision the
+                             settings ``OWN_METAL`` of the Makefile);
+                             ``OWN_LEVEL=rmsc_p4`` for the four-pass derivative's
+                             hierarchy
+``make signoff``             every level from a clean checkout to GDS and views, the
+                             own checks of the six revisions in two streams, the whole
+                             sign-offs of all eight levels one after another, and the
+                             four-pass derivative's own checks
+``make signoff-released``    as ``make signoff``, with the whole sign-offs of the
+                             four-pass pass and top alone, and the comparison of the
+                             six revisions' input files and routed DEFs with release
+                             1.4 (``runs/release_1.4_inputs.sha256``,
+                             ``runs/release_1.4.sha256``), for a release that leaves
+                             them unchanged
+``make release-inputs``      writes the checksums of the released inputs from the
+                             release 1.4 commit
+``make bench``               every testbench run in both simulators
+``make ci``                  the CI set: sign-off design, bench, coverage and mutant
+                             checks, model and check tests, the flow through global
+                             placement with its equivalence proof, the early sign-off and
+                             the floorplan target check, the same early sign-off and
+                             target check on the compact derivative's placement, the
+                             four-pass pass to its views and its top through
+                             placement with the early sign-off of both, and beside
+                             them the source-only checks of register revision 2 and
+                             of both four-pass levels
+``bash .ci/run``             installs what CI needs, then runs ``make ci``
+===========================  ============================================================
 
 The flow runs at the default ``THREADS=8``. The stages' content stamps
 record the thread count, so a call with another count rebuilds the layouts

@@ -2,9 +2,9 @@
 .. d04.rst: own checks of the four-pass hierarchy on the repaired RTL
 .. ===========================================================================
 
-===========================================================
+============================================================
 Run d04: Own Checks of the Four-Pass Hierarchy, Repaired RTL
-===========================================================
+============================================================
 
 ``make p4-own-checks THREADS=8`` read the layouts of run r04 and the
 sign-off runs s24 and s25, at commit e60d640. 26 of its 30 checks pass.
