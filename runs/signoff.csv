@@ -72,20 +72,20 @@ rmsc_eco,wire_length_um,772010
 rmsc_metal,bench_latency_cycles,10324
 rmsc_metal,bench_passes,3
 rmsc_metal,bench_pixels_per_clock,0.996594
-rmsc_metal,cell_area_um2,13372.8
+rmsc_metal,cell_area_um2,13255.9
 rmsc_metal,core_area_um2,102060
 rmsc_metal,die_area_um2,104878
-rmsc_metal,excepted_endpoints,8
-rmsc_metal,exceptions,8
-rmsc_metal,hold_slack_ns,0.007485
+rmsc_metal,excepted_endpoints,12
+rmsc_metal,exceptions,10
+rmsc_metal,hold_slack_ns,0.007569
 rmsc_metal,latency_slack_cycles,1
 rmsc_metal,max_delays_ns,3
 rmsc_metal,period_ns,1
-rmsc_metal,power_mw,126.128
-rmsc_metal,setup_slack_ns,0.054604
-rmsc_metal,synth_cells,85793
-rmsc_metal,timed_endpoints,67260
-rmsc_metal,wire_length_um,771321
+rmsc_metal,power_mw,126.127
+rmsc_metal,setup_slack_ns,0.023648
+rmsc_metal,synth_cells,85849
+rmsc_metal,timed_endpoints,67273
+rmsc_metal,wire_length_um,772813
 rmsc_p4,bench_latency_cycles,12390
 rmsc_p4,bench_passes,4
 rmsc_p4,bench_pixels_per_clock,0.996594
