@@ -709,6 +709,9 @@ derivative are listed below.
   on the repaired RTL. Release 1.5's layouts, patch and rip-up window
   stand at commit c369eea, and the metal revision's old patch and window
   are kept in ``metal/release_1_5/``.
+- The four-pass derivative's crossing window is 38.5 ps with ``clk`` late
+  and 49.4 ps with ``axil_clk`` late (run d04), 27.2 and 5.6 ps below the
+  1.0 GHz revision's (integration notes, section 11.2).
 - The four-pass derivative's known limits of section 5: the core's 10 um2
   to the next height step, the pass bench's blind spot on the reset
   register and its control mutants at the bar, and 7 clocks of margin

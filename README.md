@@ -147,8 +147,10 @@ Open:
   in one `clk` period (integration notes, section 1.1)
 - a release run (`make signoff` from a clean checkout) on the repaired RTL
 
-The other open items include the grade's setup of +8.5 ps, the hardened pass's
-mutants at the bar, the spare plan's reach, the unclocked spare flops, the
+The other open items include the grade's setup of +8.5 ps, the four-pass
+top's crossing window of 38.5 and 49.4 ps, narrower than the 1.0 GHz
+revision's 65.7 and 55.0 ps, the base's pins moved against release 1.5,
+the hardened pass's mutants at the bar, the spare plan's reach, the unclocked spare flops, the
 DRC windows, three undecided mutants, the random compare points of the rtl
 check, and the run times of `make signoff` and CI. All of them are listed
 in [the release notes](doc/release.rst), section 12.
