@@ -25,9 +25,62 @@ foreach pass $passes {
     read_spef -path $pass $::env(PASS_SPEF)
 }
 
+# With FLAT_REFERENCES, a file of lines 'clock pin', the port delays count
+# from the registers that the session with the pass's views took as each
+# clock's mean arrival, in place of the helper's own choice, which here
+# takes the passes' registers into the mean too. Both sessions then time
+# the same port budgets, and a gap between them is the views' own.
+set references {}
+if {[info exists ::env(FLAT_REFERENCES)]} {
+    set file [open $::env(FLAT_REFERENCES)]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[llength $line] != 2} {
+            error "unreadable line in $::env(FLAT_REFERENCES): $line"
+        }
+        dict set references {*}$line
+    }
+    close $file
+    if {![dict size $references]} {
+        error "$::env(FLAT_REFERENCES) names no reference register"
+    }
+    set references_taken {}
+    set references_installed 0
+    # Once a sourced file (the constraints' helper) has defined
+    # at_mean_arrival, it is replaced by the fixed choice.
+    proc take_references {command code result op} {
+        if {$::references_installed || [info procs ::at_mean_arrival] eq ""} {
+            return
+        }
+        set ::references_installed 1
+        proc ::at_mean_arrival {clock} {
+            if {![dict exists $::references $clock]} {
+                error "no reference register for $clock in $::env(FLAT_REFERENCES)"
+            }
+            set name [dict get $::references $clock]
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                error "reference register pin $name matches [llength $pin] pins"
+            }
+            dict set ::references_taken $clock $name
+            return [list -clock $clock -reference_pin $pin]
+        }
+    }
+    trace add execution source leave take_references
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+if {[dict size $references]} {
+    trace remove execution source leave take_references
+    if {[lsort [dict keys $references_taken]] ne [lsort [dict keys $references]]} {
+        error "the constraints took reference registers for [dict keys $references_taken],\
+               not for every clock of $::env(FLAT_REFERENCES)"
+    }
+    dict for {clock name} $references_taken {
+        puts "reference register of $clock: $name"
+    }
+}
 
 # The passes' macros have a typical view only, as in the pass's own
 # constraints.

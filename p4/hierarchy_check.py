@@ -8,7 +8,12 @@ fast corners, each session in sta of its own. Judges:
 
 - flat setup and hold slack, which must not be negative;
 - the views against flat timing on the paths through the passes' stream
-  and scan pins, where the views may not be more optimistic than OPTIMISM_PS;
+  and scan pins, where the views may not be more optimistic than OPTIMISM_PS.
+  The constraints count the top's port delays from the register nearest
+  each clock's mean arrival, and flat timing takes the passes' registers
+  into that mean too, which moved the reference by 11 ps. For this
+  comparison a third session times the design flat with the reference
+  registers that the session with the views took;
 - the pass's port budgets against the flat arrivals: at its inputs the
   latest arrival after its registers' mean clock arrival at most the input
   budget and the earliest at least its minimum, and behind its outputs the
@@ -85,7 +90,9 @@ def main():
     top = Path(arguments.top)
     block = Path(arguments.pass_layout)
 
-    jobs = {}
+    # The flat sessions with the views' reference registers wait for the
+    # sessions with the views, which name them.
+    first, second = {}, {}
     for mode, sdc in MODES.items():
         for corner in CORNERS:
             common = {"TOP_NETLIST": str(top / "6_final.v"), "TOP_SPEF": str(top / "6_final.spef"),
@@ -94,21 +101,30 @@ def main():
                         PASS_NETLIST=str(block / "6_final.v"), PASS_SPEF=str(block / "6_final.spef"),
                         FLAT_OUT=str(work / f"flat_{mode}_{corner}.txt"))
             model = dict(common, FLAT_LIBS=" ".join(libraries[corner] + [pass_views[corner]]),
-                         MODEL_OUT=str(work / f"model_{mode}_{corner}.txt"))
-            jobs[("flat", mode, corner)] = (FLAT_SCRIPT, flat, flat["FLAT_OUT"])
-            jobs[("model", mode, corner)] = (MODEL_SCRIPT, model, model["MODEL_OUT"])
+                         MODEL_OUT=str(work / f"model_{mode}_{corner}.txt"),
+                         MODEL_REFERENCES=str(work / f"model_{mode}_{corner}.references"))
+            same = dict(flat, FLAT_OUT=str(work / f"same_{mode}_{corner}.txt"),
+                        FLAT_REFERENCES=model["MODEL_REFERENCES"])
+            first[("flat", mode, corner)] = (FLAT_SCRIPT, flat, flat["FLAT_OUT"])
+            first[("model", mode, corner)] = (MODEL_SCRIPT, model, model["MODEL_OUT"])
+            second[("same", mode, corner)] = (FLAT_SCRIPT, same, same["FLAT_OUT"])
 
     results = {}
     failed = []
-    with ThreadPoolExecutor(max_workers=len(jobs)) as pool:
-        futures = {key: pool.submit(run_session, script, environment, out,
-                                    work / f"{key[0]}_{key[1]}_{key[2]}.log")
-                   for key, (script, environment, out) in jobs.items()}
-        for key, future in futures.items():
-            try:
-                results[key] = future.result()
-            except (OSError, Unreadable) as error:
-                failed.append(f"{'/'.join(key)}: {error}")
+    for jobs in (first, second):
+        runnable = {key: job for key, job in jobs.items()
+                    if key[0] != "same" or ("model", key[1], key[2]) in results}
+        for key in jobs.keys() - runnable.keys():
+            failed.append(f"{'/'.join(key)}: its session with the views failed")
+        with ThreadPoolExecutor(max_workers=max(1, len(runnable))) as pool:
+            futures = {key: pool.submit(run_session, script, environment, out,
+                                        work / f"{key[0]}_{key[1]}_{key[2]}.log")
+                       for key, (script, environment, out) in runnable.items()}
+            for key, future in futures.items():
+                try:
+                    results[key] = future.result()
+                except (OSError, Unreadable) as error:
+                    failed.append(f"{'/'.join(key)}: {error}")
     if failed:
         for line in failed:
             print(f"hierarchy check: {line}")
@@ -138,11 +154,14 @@ def main():
                 result(f"flat_{side}_{mode}_{corner}", "worst_ps", value, 0, value >= 0)
 
     # ---------------------------------------------------------- views against flat
+    # Flat timing here is the session with the views' reference registers;
+    # the column 'own' gives flat timing with its own, for the record.
     print()
-    print(f"{'mode':<6} {'corner':<6} {'check':<6} {'pins':<28} {'flat':>9} {'view':>9} {'view-flat':>10}")
+    print(f"{'mode':<6} {'corner':<6} {'check':<6} {'pins':<28} {'own':>9} {'flat':>9} {'view':>9} {'view-flat':>10}")
     for mode in MODES:
         for corner in CORNERS:
-            flat = results[("flat", mode, corner)]
+            own = results[("flat", mode, corner)]
+            flat = results[("same", mode, corner)]
             model = results[("model", mode, corner)]
             worst = None
             for (side, name), value in sorted(model.items()):
@@ -155,7 +174,8 @@ def main():
                 if value > 1e8 and flat[(side, name)] > 1e8:
                     continue
                 gap = value - flat[(side, name)]
-                print(f"{mode:<6} {corner:<6} {side:<6} {name:<28} {flat[(side, name)]:>9.1f} {value:>9.1f} {gap:>10.1f}")
+                print(f"{mode:<6} {corner:<6} {side:<6} {name:<28} {own.get((side, name), float('nan')):>9.1f} "
+                      f"{flat[(side, name)]:>9.1f} {value:>9.1f} {gap:>10.1f}")
                 worst = gap if worst is None else max(worst, gap)
             if worst is None:
                 print(f"hierarchy check: no path through the passes' pins in {mode} at {corner}")

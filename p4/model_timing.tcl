@@ -4,7 +4,8 @@
 # Run in sta, one mode and one corner a session, as sign-off times the top:
 # the top's netlist and SPEF, each pass by its Liberty view. Writes the
 # worst slack through each pass's stream and scan pins to MODEL_OUT, in the lines of
-# flat_timing.tcl.
+# flat_timing.tcl, and the reference register of each clock's port delays to
+# MODEL_REFERENCES.
 
 foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
@@ -16,6 +17,25 @@ read_spef $::env(TOP_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# The register that the constraints took as each clock's mean arrival, for
+# the flat session that compares with this one
+set references [open $::env(MODEL_REFERENCES) w]
+set seen {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    if {![regexp {^([^,]+),} $key -> clock]} {
+        error "unreadable reference register entry $key"
+    }
+    if {$clock in $seen} {
+        error "the constraints took two reference registers for $clock"
+    }
+    lappend seen $clock
+    puts $references "$clock [get_full_name $::clock_arrival::chosen($key)]"
+}
+if {![llength $seen]} {
+    error "the constraints took no reference register"
+}
+close $references
 
 set out [open $::env(MODEL_OUT) w]
 puts $out [format "setup worst %.3f" [worst_slack -max]]
