@@ -1,16 +1,24 @@
 # ===========================================================================
-# handoff_sdc.tcl: stand-alone SDC of one mode at every corner
+# handoff_sdc.tcl: stand-alone SDC of one mode at one corner
 # ===========================================================================
-# The constraints are evaluated twice. The timer reads them as sign-off
-# does, to find the clock arrival that the port delays count from, and a
-# second interpreter replays them with every port delay turned into a
-# plain number against its clock, one file per corner.
+# Run in sta, one corner a session, reading the layout as the hand-off
+# views hold it (netlist and SPEF), as the sign-off's timer and the chip's
+# timing read them. The constraints count port budgets from the register
+# nearest each clock's mean arrival, and that choice follows the timer's
+# arrivals to a tenth of a picosecond, so it is made where the file will
+# be read. The constraints are evaluated twice. The timer reads them, to
+# find the clock arrival that the port delays count from, and a second
+# interpreter replays them with every port delay turned into a plain
+# number against its clock.
 
-source flow/corners.tcl
-read_db $::env(FLOW_OUT)/6_final.odb
-foreach corner $corner_names {
-    read_spef -corner $corner $::env(FLOW_OUT)/6_final.spef
+set corner $::env(HANDOFF_CORNER)
+set corner_names [list $corner]
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
 }
+read_verilog $::env(FLOW_OUT)/6_final.v
+link_design rmsc
+read_spef $::env(FLOW_OUT)/6_final.spef
 
 set mode $::env(HANDOFF_MODE)
 set constraints constraints/rmsc_$mode.sdc
@@ -26,14 +34,12 @@ foreach clock [all_clocks] {
     set name [get_name $clock]
     set pin [lindex [at_mean_arrival $name] end]
     set pin_name [get_full_name $pin]
-    foreach corner $corner_names {
-        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-        if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-            error "no rising $name arrival at $pin_name at $corner: $text"
-        }
-        dict set arrival $name $corner [list $early $late]
-        puts [format "%-9s %-8s early %9.3f late %9.3f ps at %s" $name $corner $early $late $pin_name]
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising $name arrival at $pin_name at $corner: $text"
     }
+    dict set arrival $name $corner [list $early $late]
+    puts [format "%-9s %-8s early %9.3f late %9.3f ps at %s" $name $corner $early $late $pin_name]
 }
 
 # ---------------------------------------------------------------- replay
@@ -151,11 +157,11 @@ foreach corner $corner_names {
     puts $header "#"
     puts $header "# Times in ps, loads in fF."
     puts $header "#"
-    puts $header "# Each port delay holds the clock's mean arrival at the registers of this"
-    puts $header "# layout, late for -max and early for -min. The constraints count port"
-    puts $header "# budgets from that arrival, and a plain number keeps the file free of"
-    puts $header "# register names and of any helper. The arrival moves with the corner, so"
-    puts $header "# each corner has its own file."
+    puts $header "# Each port delay holds the clock's arrival at the register nearest its"
+    puts $header "# mean arrival at the registers of this layout, late for -max and early"
+    puts $header "# for -min. The constraints count port budgets from that arrival, and a"
+    puts $header "# plain number keeps the file free of register names and of any helper."
+    puts $header "# The arrival moves with the corner, so each corner has its own file."
     puts $header "#"
     puts $header [format "# %-24s %10s %10s" "Clock arrival (ps)" early late]
     dict for {name corners} $arrival {

@@ -9,7 +9,15 @@
 ECO_OUT       ?= build/eco
 export VIEW_HOOKS = tools/view_hooks.tcl
 VIEW_CORNERS  := slow typical fast
-VIEW_MODES    := func shift
+
+# The hand-off SDC is written by the sign-off's timer, OpenSTA, one mode
+# and corner a session, so that it takes the reference registers that a
+# session reading it takes (flow/handoff_sdc.tcl).
+STA_RUN               = sta -no_splash -threads $(THREADS) -exit
+HANDOFF_LIBS_slow     = $(LIBERTY_FILES)
+HANDOFF_LIBS_typical  = $(TYPICAL_LIBERTY_FILES)
+HANDOFF_LIBS_fast     = $(FAST_LIBERTY_FILES)
+handoff_run           = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" $(STA_RUN) flow/handoff_sdc.tcl
 
 .PHONY: views views-base views-eco
 
@@ -30,16 +38,19 @@ endef
 # $(1) layout folder, $(2) clk period in ps, empty for the constraints' own.
 # The SDC come first, because each Liberty view is made under its corner's.
 define view_rules
-$(1)/views/rmsc.lef: handoff_env = FLOW_OUT=$(1) VIEWS_OUT=$(1)/views BACKEND_CORNERS="$(VIEW_CORNERS)" \
-                                   $(if $(2),RMSC_CLK_PERIOD_PS=$(2))
+$(1)/views/rmsc.lef: handoff_env = FLOW_OUT=$(1) VIEWS_OUT=$(1)/views $(if $(2),RMSC_CLK_PERIOD_PS=$(2))
 $(1)/views/rmsc.lef: views_env = FLOW_OUT=$(1) VIEWS_OUT=$(1)/views VIEWS_WORK=$(1)/views_work
 $(1)/views/rmsc.lef: $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef $(1)/6_final.gds \
         constraints/rmsc_func.sdc constraints/rmsc_shift.sdc flow/handoff_sdc.tcl flow/views.tcl \
         flow/abstract_m7.py scripts/m7_free.py flow/corners.tcl $(VIEW_HOOKS) | $(CORNER_FILES)
 	rm -rf $(1)/views $(1)/views_work
 	mkdir -p $(1)/views $(1)/views_work
-	$$(call view_step,$(1),handoff_sdc_func,$$(handoff_env) HANDOFF_MODE=func $$(PNR_RUN) flow/handoff_sdc.tcl)
-	$$(call view_step,$(1),handoff_sdc_shift,$$(handoff_env) HANDOFF_MODE=shift $$(PNR_RUN) flow/handoff_sdc.tcl)
+	$$(call view_step,$(1),handoff_sdc_func_slow,$$(handoff_env) $$(call handoff_run,func,slow))
+	$$(call view_step,$(1),handoff_sdc_func_typical,$$(handoff_env) $$(call handoff_run,func,typical))
+	$$(call view_step,$(1),handoff_sdc_func_fast,$$(handoff_env) $$(call handoff_run,func,fast))
+	$$(call view_step,$(1),handoff_sdc_shift_slow,$$(handoff_env) $$(call handoff_run,shift,slow))
+	$$(call view_step,$(1),handoff_sdc_shift_typical,$$(handoff_env) $$(call handoff_run,shift,typical))
+	$$(call view_step,$(1),handoff_sdc_shift_fast,$$(handoff_env) $$(call handoff_run,shift,fast))
 	$$(call view_step,$(1),views_slow,$$(views_env) BACKEND_CORNERS=slow $$(PNR_RUN) flow/views.tcl)
 	$$(call view_step,$(1),views_typical,$$(views_env) BACKEND_CORNERS=typical $$(PNR_RUN) flow/views.tcl)
 	$$(call view_step,$(1),views_fast,$$(views_env) BACKEND_CORNERS=fast $$(PNR_RUN) flow/views.tcl)

@@ -16,9 +16,10 @@ SCRIPT = ROOT / "flow" / "sdc_read.tcl"
 NAME = re.compile(r"^rmsc_(?P<mode>[a-z]+)_(?P<corner>[a-z]+)\.sdc$")
 
 # The hand-off SDC rounds each port delay to 0.001 ps. The reference
-# register of the project's constraints is chosen over the corners that a
-# session loads, which moved its arrival by 0.35 ps between a one-corner
-# and a three-corner session, and moved the slack by 0.41 ps.
+# register of the project's constraints is the one nearest each clock's
+# mean arrival in the session that reads them. Chosen in a three-corner
+# session, or by the router's timer, it moved the slack by up to 1.22 ps;
+# the hand-off SDC is now written in a session like the one here.
 TOLERANCE_PS = 1.0
 TIME_LIMIT_S = 1800
 MESSAGE = re.compile(r"^\s*(\[?(warning|error)\b|.*invalid command)", re.I)
