@@ -13,7 +13,11 @@
 
 set corner $::env(HANDOFF_CORNER)
 set corner_names [list $corner]
-foreach lib $::env(HANDOFF_LIBS) {
+set corner_views [dict create \
+    slow    $::env(LIBERTY_FILES) \
+    typical $::env(TYPICAL_LIBERTY_FILES) \
+    fast    $::env(FAST_LIBERTY_FILES)]
+foreach lib [dict get $corner_views $corner] {
     read_liberty $lib
 }
 read_verilog $::env(FLOW_OUT)/6_final.v

@@ -9,15 +9,26 @@
 ECO_OUT       ?= build/eco
 export VIEW_HOOKS = tools/view_hooks.tcl
 VIEW_CORNERS  := slow typical fast
+VIEW_MODES    := func shift
 
 # The hand-off SDC is written by the sign-off's timer, OpenSTA, one mode
 # and corner a session, so that it takes the reference registers that a
-# session reading it takes (flow/handoff_sdc.tcl).
-STA_RUN               = sta -no_splash -threads $(THREADS) -exit
-HANDOFF_LIBS_slow     = $(LIBERTY_FILES)
-HANDOFF_LIBS_typical  = $(TYPICAL_LIBERTY_FILES)
-HANDOFF_LIBS_fast     = $(FAST_LIBERTY_FILES)
-handoff_run           = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" $(STA_RUN) flow/handoff_sdc.tcl
+# session reading it takes (flow/handoff_sdc.tcl). The six sessions of a
+# revision run side by side, one thread each, about 1.3 GB each.
+STA_RUN       := sta -no_splash -threads 1 -exit
+
+define handoff_steps
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "== handoff_sdc"
+	@start=$$(date +%s); rm -f $(1)/logs/handoff_sdc_*.failed; \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),{ $(handoff_env) HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) $(STA_RUN) flow/handoff_sdc.tcl > $(1)/logs/handoff_sdc_$(mode)_$(corner).log 2>&1 || touch $(1)/logs/handoff_sdc_$(mode)_$(corner).failed; } & )) \
+	  wait; \
+	  for failed in $(1)/logs/handoff_sdc_*.failed; do \
+	    [ -e "$$failed" ] || continue; log=$${failed%.failed}.log; tail -20 $$log; \
+	    echo "== $$(basename $${failed%.failed}) failed, see $$log"; status=1; \
+	  done; [ -z "$$status" ] || exit 1; \
+	  echo "handoff_sdc $$(( $$(date +%s) - start )) s" | tee -a $(1)/reports/run_times.txt
+endef
 
 .PHONY: views views-base views-eco
 
@@ -45,12 +56,7 @@ $(1)/views/rmsc.lef: $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_fin
         flow/abstract_m7.py scripts/m7_free.py flow/corners.tcl $(VIEW_HOOKS) | $(CORNER_FILES)
 	rm -rf $(1)/views $(1)/views_work
 	mkdir -p $(1)/views $(1)/views_work
-	$$(call view_step,$(1),handoff_sdc_func_slow,$$(handoff_env) $$(call handoff_run,func,slow))
-	$$(call view_step,$(1),handoff_sdc_func_typical,$$(handoff_env) $$(call handoff_run,func,typical))
-	$$(call view_step,$(1),handoff_sdc_func_fast,$$(handoff_env) $$(call handoff_run,func,fast))
-	$$(call view_step,$(1),handoff_sdc_shift_slow,$$(handoff_env) $$(call handoff_run,shift,slow))
-	$$(call view_step,$(1),handoff_sdc_shift_typical,$$(handoff_env) $$(call handoff_run,shift,typical))
-	$$(call view_step,$(1),handoff_sdc_shift_fast,$$(handoff_env) $$(call handoff_run,shift,fast))
+	$$(call handoff_steps,$(1))
 	$$(call view_step,$(1),views_slow,$$(views_env) BACKEND_CORNERS=slow $$(PNR_RUN) flow/views.tcl)
 	$$(call view_step,$(1),views_typical,$$(views_env) BACKEND_CORNERS=typical $$(PNR_RUN) flow/views.tcl)
 	$$(call view_step,$(1),views_fast,$$(views_env) BACKEND_CORNERS=fast $$(PNR_RUN) flow/views.tcl)
