@@ -271,10 +271,11 @@ endef
 
 # The derivative's pass and then its top, each whole and in the default
 # folder, where the top's levels check finds the pass's run; then the
-# derivative's own checks, which read both runs
+# derivative's own checks, which read both runs. $(1) holds further flags
+# of the sign-off runs.
 define signoff_p4
-signoff run signoff/rmsc_p4_pass.toml || status=1; \
-	    signoff run signoff/rmsc_p4.toml || status=1; \
+signoff run signoff/rmsc_p4_pass.toml $(1) || status=1; \
+	    signoff run signoff/rmsc_p4.toml $(1) || status=1; \
 	    $(MAKE) --no-print-directory -f p4/top.mk THREADS=$(THREADS) own-checks || status=1
 endef
 
@@ -288,19 +289,23 @@ echo "Released inputs against $(RELEASE_NAME):"; \
 	    sha256sum $(P4_PASS_OUT)/6_final.def $(P4_TOP_OUT)/6_final.def
 endef
 
+# make signoff applies the sign-off's release bars, under which an open
+# item fails: signoff/pending must then be empty.
+RELEASE_FLAGS       ?= --release
+
 .PHONY: signoff signoff-all signoff-released release-inputs
 
 signoff: final eco grade compact spare metal views p4-top
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	    $(own_checks_all) & own_checks=$$!; \
-	    signoff run signoff/rmsc.toml --out $(SIGNOFF_OUT) || status=1; \
-	    signoff run signoff/rmsc_eco.toml --out $(SIGNOFF_ECO_OUT) || status=1; \
-	    signoff run signoff/rmsc_1100.toml --out $(SIGNOFF_GRADE_OUT) || status=1; \
-	    signoff run signoff/rmsc_compact.toml --out $(SIGNOFF_COMPACT_OUT) || status=1; \
-	    signoff run signoff/rmsc_spare.toml --out $(SIGNOFF_SPARE_OUT) || status=1; \
-	    signoff run signoff/rmsc_metal.toml --out $(SIGNOFF_METAL_OUT) || status=1; \
-	    $(signoff_p4); \
+	    signoff run $(RELEASE_FLAGS) signoff/rmsc.toml --out $(SIGNOFF_OUT) || status=1; \
+	    signoff run $(RELEASE_FLAGS) signoff/rmsc_eco.toml --out $(SIGNOFF_ECO_OUT) || status=1; \
+	    signoff run $(RELEASE_FLAGS) signoff/rmsc_1100.toml --out $(SIGNOFF_GRADE_OUT) || status=1; \
+	    signoff run $(RELEASE_FLAGS) signoff/rmsc_compact.toml --out $(SIGNOFF_COMPACT_OUT) || status=1; \
+	    signoff run $(RELEASE_FLAGS) signoff/rmsc_spare.toml --out $(SIGNOFF_SPARE_OUT) || status=1; \
+	    signoff run $(RELEASE_FLAGS) signoff/rmsc_metal.toml --out $(SIGNOFF_METAL_OUT) || status=1; \
+	    $(call signoff_p4,$(RELEASE_FLAGS)); \
 	    wait $$own_checks || status=1; \
 	    cat $(SIGNOFF_LOGS)/own_checks.txt; \
 	    exit $$status
@@ -311,7 +316,7 @@ signoff-released: final eco grade compact spare metal views p4-top
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	    $(own_checks_all) & own_checks=$$!; \
-	    $(signoff_p4); \
+	    $(call signoff_p4,); \
 	    wait $$own_checks || status=1; \
 	    cat $(SIGNOFF_LOGS)/own_checks.txt; \
 	    $(release_compare); \
