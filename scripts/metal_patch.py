@@ -37,6 +37,21 @@ CONSTANTS = {"test_mode": 0, "scan_en": 0}
 BYPASSES = [
     ("u_input._0844_", "A", "hold20919"),
 ]
+
+# Spare gates put in front of one load for hold: (instance, pin, kinds),
+# each gate with all its inputs on the net before it, so that a NAND2 or a
+# NOR2 inverts. Without hold20919 the NAND3's path through its pin A and
+# the AOI21 u_input._1469_ to u_input.line_open, a crossing from axil_clk,
+# meets hold by 51.0 ps at FF, below the 67.4 ps of the next crossing
+# endpoint, while its setup at SS has more than 500 ps. A NAND2 and a NOR2
+# between the AOI21, whose one load is line_open, and that register's D
+# give the path its delay back from the nearest cluster (pass0n, whose one
+# buffer the change already takes). Put in front of the AOI21's pin A1
+# instead, they loaded the NAND3's output, which the acceptance path
+# shares, and took 18.2 ps of its setup slack at SS.
+DELAYS = [
+    ("u_input.line_open$_DFFE_PP_", "D", ("nand2", "nor2")),
+]
 PREFIX = "eco_rev2_"
 INNER_BITS = 20
 MOST_BITS = 32
@@ -624,6 +639,23 @@ class Plan:
                            "loads": loads, "meaning": meaning})
         return output
 
+    # ------------------------------------------------------------ hold delays
+    def delays(self, delays=DELAYS):
+        for name, pin, kinds in delays:
+            if name not in self.netlist.instances or pin not in self.netlist.instances[name][1]:
+                sys.exit(f"metal_patch: no pin {name}/{pin} for a hold delay")
+            if sum(kind in ("inv", "nand2", "nor2") for kind in kinds) % 2 or \
+                    any(kind not in ("buf", "inv", "nand2", "nor2") for kind in kinds):
+                sys.exit(f"metal_patch: the hold delay at {name}/{pin} does not pass its input")
+            net = self.netlist.instances[name][1][pin]
+            base = "hold_" + re.sub(r"[^A-Za-z0-9]+", "_", plain(name).split(".")[-1]).strip("_") + f"_{pin}"
+            meaning = f"hold delay in front of {name}/{pin}"
+            for index, kind in enumerate(kinds):
+                label = f"{base}_{index}"
+                loads = [(name, pin)] if index == len(kinds) - 1 else []
+                inputs = [net] * len(KINDS[kind][1])
+                net = self.add(label, kind, inputs, loads, f"{meaning}, {index + 1} of {len(kinds)}, {kind}")
+
     def proved(self, label, net, function):
         equal, how = prove(self.netlist, net, function)
         if not equal:
@@ -1206,6 +1238,7 @@ def main():
         plan.height()
         plan.identity()
         plan.stripes()
+        plan.delays()
 
     registers = plan.registers
     size_nets = []
