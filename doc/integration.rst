@@ -136,17 +136,27 @@ therefore 13.3 ps, about a fifth of the 1.0 GHz revision's, and the chip's
 clock trees must be balanced to it. Its scan shift mode gives the same
 crossing hold slacks as its functional mode in run s26.
 
-The spare and metal revisions keep every clock wire and every cell on a
-crossing of the 1.0 GHz revision, and their views give crossing hold
-slacks at FF at or above the 1.0 GHz revision's (runs r04 and m03). The
-spare revision's limits are therefore those of the 1.0 GHz revision,
-65.7 ps with ``clk`` late and 55.0 ps with ``axil_clk`` late. In the metal
-revision the setup from ``axil_clk`` to ``clk`` at SS falls from +55.0 to
-+7.4 ps through the new HEIGHT logic (from ``u_regfile.height_q[8]``
-through the spare AND2 to ``u_input.black_r[4]``). Its limit with ``clk``
-late is 65.7 ps, as in the 1.0 GHz revision, and with ``axil_clk`` late
-only 7.4 ps, an estimate from the views. The sign-off times that path at
-+23.6 ps (run s29).
+The spare revision keeps every clock wire and every cell on a crossing of
+the 1.0 GHz revision, and its views give crossing hold slacks at FF at or
+above the 1.0 GHz revision's (run r04). Its limits are therefore those of
+the 1.0 GHz revision, 65.7 ps with ``clk`` late and 55.0 ps with
+``axil_clk`` late.
+
+The metal revision's HEIGHT logic lies on the acceptance path from
+``u_regfile.height_q[8]`` to the input stage's black level registers,
+which crosses from ``axil_clk`` in one ``clk`` period. Its patch therefore
+also takes the hold buffer ``hold20919`` off that path at the NAND3
+``u_input._0844_`` and puts a spare NAND2 and NOR2 in front of
+``u_input.line_open``, whose crossing hold that had lowered (run m04,
+specification, section 16.3). Its sign-off (run s31) gives +64.0 ps of
+hold at FF at the worst endpoint whose worst path crosses from
+``axil_clk`` to ``clk`` (``u_input.event_start``) and +60.0 ps at the
+worst that crosses back (``u_regfile.errors_q[1]``), and its views give
++69.8 ps of setup from ``axil_clk`` to ``clk`` at SS. Its limits are
+therefore 64.0 ps with ``clk`` late and 60.0 ps with ``axil_clk`` late.
+The metal revision of run m03 (commit 3785665, signed off in run s29),
+which no release carried, had no timing edit and allowed ``axil_clk``
+only 7.4 ps late, an estimate from the views.
 
 1.2 Clock pins
 --------------
@@ -588,11 +598,15 @@ The cause is not known. These arcs are therefore pessimistic by up to
 
 The SDC files stand alone. They name no register of the netlist and need
 no script beside them. In the project's constraints the port budgets of
-section 4.1 count from the mean clock arrival at the block's registers. In
-the hand-off files that arrival is added into each port delay, the late
-arrival into every ``-max`` value and the early arrival into every
-``-min`` value. The arrival changes with the corner, so each corner has a
-file of its own, and each file lists the arrivals it holds in its header.
+section 4.1 count from the clock arrival at the register nearest the mean
+arrival at the block's registers. In the hand-off files that arrival is
+added into each port delay, the late arrival into every ``-max`` value
+and the early arrival into every ``-min`` value. The arrival changes with
+the corner, so each corner has a file of its own, and each file lists the
+arrivals it holds in its header. Each file is written by OpenSTA from the
+routed netlist and SPEF in a session that holds only its own mode and
+corner, so it takes the register that a timing session reading the
+project's constraints takes (run h01).
 The clocks are set as propagated. The files of the 1.0 GHz revision and
 of the compact derivative are made with the ``clk`` period of 1000 ps and
 ``axil_clk`` at 2000 ps, and those of the grade with 909 ps and 1,818 ps.
@@ -601,12 +615,9 @@ of the compact derivative are made with the ``clk`` period of 1000 ps and
 -----------------------
 
 Three checks of ``make own-checks`` compare the views with the layout
-(verification, section 4). They pass on the views of the base, the grade
-and the compact derivative (own checks of run r04). On the views of the
-1.0 GHz, spare and metal revisions ``views_sdc`` fails at the typical
-corner, where the setup slack lies 1.05 ps from that of ``sta`` under the
-project's own constraints (own checks of runs r04 and m03), and the other
-two checks pass.
+(verification, section 4). They pass on the views of all six revisions
+(runs h01 and m04), and every hand-off SDC reads the slack of the
+project's own constraints to 0.00 ps.
 
 ==================  ====================================================  =========
 Check               Pass condition                                        Limit
@@ -626,14 +637,14 @@ Check               Pass condition                                        Limit
                     every pin is on its edge and layer
 ==================  ====================================================  =========
 
-The own checks of run r04 give the results below on the views of the
-compact derivative, each the worst over its corners or files.
+The own checks of runs r04 and h01 give the results below on the views of
+the compact derivative, each the worst over its corners or files.
 
 =============================  ==================================  ==========  ========
 Own check                      Figure                              Result      Limit
 =============================  ==================================  ==========  ========
 ``sdc_read``, 6 files          warnings and errors                 0           0
-``sdc_slack``, 6 files         slack gap against ``sta``           0.44 ps     1.0 ps
+``sdc_slack``, 6 files         slack gap against ``sta``           0.00 ps     1.0 ps
 ``liberty``, 3 corners         gap, hold and early arcs            0.32 ps     0.5 ps
 ``liberty_late``, 3 corners    gap, setup and late arcs            0.93 ps     1.5 ps
 ``lef_m7_open``                M7 obstructions on a free track     0           0

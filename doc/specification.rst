@@ -822,32 +822,38 @@ second design file ``design_rev2.json`` names.
 The patched RTL is synthesized by the base's own script, and the logic
 that differs is mapped by hand onto spares, with the nets to tap found in
 the routed netlist and each proved over its whole support by
-``scripts/metal_patch.py``. The patch takes eight spares of cluster
-``pass0n``, the nearest to the register file and the input stage, as
-listed below. It is kept as 36 pin moves in ``metal/patch.tsv``.
+``scripts/metal_patch.py``. The function takes nine spares of cluster
+``pass0n``, the nearest to the register file and the input stage, and two
+more of that cluster serve the timing of section 16.3, as listed below.
+The patch is kept as 46 pin moves in ``metal/patch.tsv``: 38 for the
+function, one bypass and seven for the hold delay.
 
-============================  ==========  =============  ================================================
-Net                           Cell        Distance (um)  Function
-============================  ==========  =============  ================================================
-``eco_rev2_rdata8``           AND2        20.1           RDATA[8] cleared on an ID read
-``eco_rev2_rdata9``           XNOR2       22.1           RDATA[9] set on an ID read
-``eco_rev2_stripes_reset``    OAI21       15.7           reset or STRIPES clear, into stripes_q[7:1]
-``eco_rev2_stripes_reset_n``  inverter    20.0           its inverse, into stripes_q[7:1]
-``eco_rev2_stripes_count0``   OR2         19.7           stripes_q[0] counted from 0 while cleared
-``eco_rev2_height_13_14``     NAND2       7.9            HEIGHT[13] or HEIGHT[14]
-``eco_rev2_height_15_n``      NAND2       7.4            not (HEIGHT at least 4 and HEIGHT[15] low)
-``eco_rev2_height_ok``        NOR2        5.8            HEIGHT at least 4 and below 8,192
-============================  ==========  =============  ================================================
+=========================================  ==========  =============  ======================================================
+Net                                        Cell        Distance (um)  Function
+=========================================  ==========  =============  ======================================================
+``eco_rev2_height_13_14``                  NAND2       7.9            HEIGHT[13] or HEIGHT[14]
+``eco_rev2_height_15``                     inverter    7.1            HEIGHT[15]
+``eco_rev2_height_fits``                   NOR2        0.5            HEIGHT below 8,192
+``eco_rev2_height_ok``                     AND2        8.1            HEIGHT at least 4 and below 8,192
+``eco_rev2_rdata8``                        AO22        15.6           RDATA[8] cleared on an ID read
+``eco_rev2_rdata9``                        XNOR2       16.0           RDATA[9] set on an ID read
+``eco_rev2_stripes_reset``                 OAI21       12.1           reset or STRIPES clear, into stripes_q[7:1]
+``eco_rev2_stripes_reset_n``               inverter    18.0           its inverse, into stripes_q[7:1]
+``eco_rev2_stripes_count0``                OR2         14.6           stripes_q[0] counted from 0 while cleared
+``eco_rev2_hold_line_open_DFFE_PP_D_0``    NAND2       3.8            hold delay in front of line_open, inverting
+``eco_rev2_hold_line_open_DFFE_PP_D_1``    NOR2        4.7            hold delay in front of line_open, inverting
+=========================================  ==========  =============  ======================================================
 
 Distances are Manhattan, from the spare to the centroid of the pins that
 it connects. The ID read, the STATUS write and HEIGHT enter through nets
 that the released netlist already holds, so the patch needs no new
-decoding.
+decoding. The two gates of the hold delay have both inputs on one net, so
+each inverts and the pair passes its input.
 
 16.2 Wiring and masks
 ---------------------
 
-The 22 nets whose pins change keep their wiring. Where a pin leaves a net,
+The 28 nets whose pins change keep their wiring. Where a pin leaves a net,
 the wiring on M1 to M3 that served that pin alone is removed, and wiring
 from V3 up stays as a dead-end branch of the net, whose load the extracted
 timing includes. The router then adds only what the change needs, on M2
@@ -863,19 +869,20 @@ held as special wiring:
   parent. The join's wiring is added to the net's own, where it lands on
   the kept wire.
 
-One net needed more. The kept junction of ``net949`` covers the only access
-tracks of the B pins of ``u_regfile._1018_`` and ``u_regfile._1023_``,
-which move to ``eco_rev2_stripes_reset``, so its M2 and M3 wiring inside a
-0.27 um window there is removed as well and its three parts are joined on
-M2 and M3 like a gained pin (``metal/windows.tsv``). The masks change as
-follows.
+Two nets needed more, each with a rip-up window in ``metal/windows.tsv``.
+A dead end of ``_0833_`` under its kept V3 covers the only clean M3 exit
+of the C pin of ``u_regfile._1018_``, which joins
+``eco_rev2_stripes_reset_n``, so its low wiring within 0.04 um there is
+removed. ``net18608``, which gains the bypass of section 16.3, is wired by
+0.13 um of M3 and two M2 stubs, too short to join a new pin to, so it is
+cleared and routed whole. The masks change as follows.
 
 ==================  =============  ================================================
 Masks               State          Reason
 ==================  =============  ================================================
 base layers         kept           no cell changes
 M1, V1, M2          changed        new wiring, and wiring of moved pins removed
-V2, M3              changed        as M1 to M2, in 21 of the 22 nets
+V2, M3              changed        as M1 to M2, in 27 of the 28 nets
 V3 to V8, M4 to M9  kept           no wire of the change reaches them
 ==================  =============  ================================================
 
@@ -884,8 +891,32 @@ V3 to V8, M4 to M9  kept           no wire of the change reaches them
 through its own shapes with no shape on a pin of another changed net. The
 sign-off's ``[frozen]`` table holds V3 to M9. A patch that touches only
 nets wired on M1 to M3 needs 23 spares, 11 of them 62 to 133 um from their
-logic, and misses setup by 1,154 ps at SS (run m01), so the eight-gate
-patch is the one made.
+logic, and misses setup by 1,154 ps at SS (run m01), so the patch on
+cluster ``pass0n`` is the one made.
+
+16.3 Timing of the crossings
+----------------------------
+
+HEIGHT's check lies on the stream's acceptance path from
+``u_regfile.height_q`` to the input stage's black level registers, which
+crosses from ``axil_clk`` to ``clk`` in one ``clk`` period, so the AND2 of
+``eco_rev2_height_ok`` lowered that path's setup slack at SS from +55.0 ps
+to +7.4 ps in the views (run m03), and with it the time by which the chip
+may let ``axil_clk`` arrive late (*RMSC Remosaic Engine: Integration
+Notes*, section 1.1). The patch therefore adds two timing edits, which
+``scripts/metal_patch.py`` checks to keep the function (run m04):
+
+- the NAND3 ``u_input._0844_`` reads the path through its pin A from the
+  input of the hold buffer ``hold20919`` instead of its output, which
+  takes 63.3 ps at SS off the path, while the buffer's other load keeps
+  it;
+- the path through that pin to ``u_input.line_open``, a crossing whose
+  hold at FF then fell to +51.0 ps, gets a spare NAND2 and NOR2 in front
+  of that register's D, where no setup-critical path passes.
+
+The views then give +69.8 ps of setup from ``axil_clk`` to ``clk`` at SS,
+and +67.4 ps and +60.6 ps of hold at FF from ``axil_clk`` to ``clk`` and
+back.
 
 17. Four-pass derivative
 ========================
@@ -1108,7 +1139,7 @@ RTL drivers, which the equivalence checks compare. The 16 chains hold
 ------------
 
 Both levels are signed off whole, the pass first (runs s24 and s25), and
-the project's own checks judge the hierarchy (run d04). The figures are
+the project's own checks judge the hierarchy (runs d04 and d05). The figures are
 listed below.
 
 =====================================  ============================================
@@ -1119,9 +1150,8 @@ pass outline                           88.128 x 293.760 um, 60.0% utilized
 utilization over both levels           52.7% of the top's core
 setup WNS at SS                        top +47.2 ps, pass +60.7 ps, flat +48.4 ps
 hold WNS at FF                         top +14.2 ps, pass +13.7 ps, flat +10.1 ps
-pass views against flat timing         hold through pass 0's scan_in pins up
-                                       to 10.9 ps more optimistic (limit 5 ps,
-                                       open), flat hold there +42.4 ps at FF
+pass views against flat timing         within 0.2 ps under the same port
+                                       references (limit 5 ps, run d05)
 pass budgets, flat                     inputs 19.2 to 173.1 ps, outputs need
                                        at most 677.8 ps
 cells                                  top 7,743, pass 26,559 at synthesis;

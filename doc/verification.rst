@@ -469,8 +469,9 @@ The reserved track count in brackets is the derivative's. The checks were
 run on the layouts of run r04, which were built from the files of commit
 e60d640: the base, the 1.0 GHz revision (``make eco``), the 1.1 GHz grade
 (``make grade``), the compact derivative (``make compact``) and the spare
-revision (``make spare``). The metal revision was built by run m03 at
-commit 3785665. The check scripts are the same at both commits. The
+revision (``make spare``). The metal revision was built by run m04 at
+commit 83cf4a2, with the check scripts of commit 44db755, which the
+other five revisions' views and SDC checks used as well (run h01). The
 results of the base, the two faster revisions and the derivative are
 listed below.
 
@@ -490,7 +491,7 @@ LEF, reserved tracks open                 lef_m7_open               0 obstructio
 LEF, block M7 covered                     lef_m7_covered            0 shapes uncovered           0 shapes uncovered           0 shapes uncovered           0 shapes uncovered           0
 LEF, pins on edge and layer               lef_pins                  0 of 174 misplaced           0 of 174 misplaced           0 of 174 misplaced           0 of 174 misplaced           0
 SDC read, 6 files                         sdc_read_*                0 messages                   0 messages                   0 messages                   0 messages                   0
-SDC against the project's SDC             sdc_slack_*               0.16 ps worst gap            1.05 ps worst gap, FAIL      0.96 ps worst gap            0.44 ps worst gap            1.0 ps
+SDC against the project's SDC             sdc_slack_*               0.00 ps worst gap            0.00 ps worst gap            0.00 ps worst gap            0.00 ps worst gap            1.0 ps
 Liberty arcs, 3 corners                   liberty_*                 0.33 ps worst gap            0.32 ps worst gap            0.33 ps worst gap            0.32 ps worst gap            0.5 ps
 Liberty setup and late arcs               liberty_late_*            0.81 ps worst gap            0.81 ps worst gap            0.81 ps worst gap            0.93 ps worst gap            1.5 ps
 ========================================  ========================  ===========================  ===========================  ===========================  ===========================  =======
@@ -499,7 +500,7 @@ The spare and metal revisions give the results below. Their scan-shift
 check leaves out the 54 spare flops, whose outputs are all open.
 
 ========================================  ========================  ===========================  ===========================  =======
-Check                                     Key                       Spare, run r04               Metal, run m03               Limit
+Check                                     Key                       Spare, run r04               Metal, run m04               Limit
 ========================================  ========================  ===========================  ===========================  =======
 scan shift, 16 chains, 14,928 flops       scan_shift                0 chains failing             0 chains failing             0
 reset, RTL                                reset_unknowns_rtl        0 unknown samples            0 unknown samples            0
@@ -514,19 +515,22 @@ LEF, reserved tracks open                 lef_m7_open               0 obstructio
 LEF, block M7 covered                     lef_m7_covered            0 shapes uncovered           0 shapes uncovered           0
 LEF, pins on edge and layer               lef_pins                  0 of 174 misplaced           0 of 174 misplaced           0
 SDC read, 6 files                         sdc_read_*                0 messages                   0 messages                   0
-SDC against the project's SDC             sdc_slack_*               1.05 ps worst gap, FAIL      1.05 ps worst gap, FAIL      1.0 ps
+SDC against the project's SDC             sdc_slack_*               0.00 ps worst gap            0.00 ps worst gap            1.0 ps
 Liberty arcs, 3 corners                   liberty_*                 0.33 ps worst gap            0.32 ps worst gap            0.5 ps
 Liberty setup and late arcs               liberty_late_*            0.81 ps worst gap            0.81 ps worst gap            1.5 ps
 ========================================  ========================  ===========================  ===========================  =======
 
-Every check passes on the base, the grade and the derivative. On the
-1.0 GHz, spare and metal revisions ``sdc_slack_func_typical`` fails, and
-this failure is open. At the typical corner the functional hand-off SDC
-gives a worst setup slack 1.05 ps below that of the project's SDC, where
-1.0 ps is allowed. The two slacks are 232.18 and 233.23 ps on the 1.0 GHz
-revision, 232.17 and 233.22 ps on the spare revision, and 231.54 and
-232.59 ps on the metal revision. The hold slacks and the other five files
-of these revisions agree within 0.71 ps.
+Every check passes on all six revisions (183 of 183). The hand-off SDC
+figures are those of run h01, in which the hand-off SDC of each revision
+was written again by the sign-off's timer, one mode and corner a session,
+at commit 44db755; the other figures are those of runs r04 and m03, and
+the views' Liberty figures did not change in run h01. Written before by
+the router's timer, the functional SDC at TT of the 1.0 GHz, spare and
+metal revisions read setup 1.05 ps below the project's constraints, and
+the check failed: the constraints count port budgets from the register
+nearest each clock's mean arrival, and the two timers chose different
+registers. Each file now reads the slack of the project's constraints to
+0.00 ps.
 
 The derivative also passed the pin order check (``pin_order_check.py``),
 which finds every one of its 174 signal pins on the edge and in the order
@@ -581,7 +585,9 @@ flat timing            the top's and the pass's netlists and SPEF assembled, bot
                        modes at SS and FF in OpenSTA, worst setup and hold slack
 pass views             the top timed with the pass's views against flat timing, on
                        the paths through every stream and scan pin of each pass, the
-                       views at most 5 ps more optimistic
+                       views at most 5 ps more optimistic; the flat session for this
+                       takes the port delays' reference registers that the session
+                       with the views took
 pass budgets           latest and earliest flat arrival at each pass input after the
                        mean clock arrival at its registers, within 200 ps and 0 ps,
                        and the time behind each pass output within 800 ps
@@ -595,17 +601,17 @@ scan shift, reset      the checks of section 4 on netlists in which the pass's
                        netlist stands in place of each pass
 =====================  ===============================================================
 
-The own checks of run d04 on the four-pass layouts of run r04 give the
+The own checks of run d05 on the four-pass layouts of run r04 give the
 results below. Each timing figure is the worst over both modes at SS and
 FF.
 
 =================================  ==========================  ==============================  =======
-Check                              Key                         Run d04                         Limit
+Check                              Key                         Run d05                         Limit
 =================================  ==========================  ==============================  =======
 flat netlists                      flat_netlists               2 written                       2
 flat timing, setup                 flat_setup_*                48.4 ps worst slack             0
 flat timing, hold                  flat_hold_*                 10.1 ps worst slack             0
-pass views                         pass_view_*                 10.9 ps optimistic, FAIL        5 ps
+pass views                         pass_view_*                 0.2 ps optimistic               5 ps
 pass inputs, latest arrival        pass_input_late_*           173.1 ps                        200 ps
 pass inputs, earliest arrival      pass_input_early_*          19.2 ps                         0
 pass outputs, time behind          pass_output_need_*          677.8 ps                        800 ps
@@ -620,21 +626,26 @@ scan shift, 19,358 flops           scan_shift                  0 chains failing 
 reset, RTL and both netlists       reset_unknowns_*            0 unknown samples               0
 =================================  ==========================  ==============================  =======
 
-The pass views fail in both modes and at both corners, and this failure is
-open. Through the ``scan_in`` pins of pass 0 the views read a hold slack
-7.0 to 10.9 ps higher than flat timing, where 5 ps is allowed. The largest
-gap is in the functional mode at FF, where the hold slack is 42.4 ps flat
-and 53.3 ps with the views. On every other stream and scan pin the views
-are at most 0.2 ps more optimistic than flat timing. The other 26 checks
-pass.
+All 30 checks pass. The top's constraints count its port delays from the
+register nearest each clock's mean arrival. In flat timing that mean
+takes the passes' registers in as well, and the register it gave
+(``g_pass[3]``, ``residual_b[15]``) is clocked 11.0 ps before the one that
+the session with the views takes (``u_window``, ``window_body[4][0][1]``)
+at FF. Compared under each session's own reference, as in run d04, the
+paths from the top's ``scan_in`` ports through pass 0 read 7.0 to 10.9 ps
+more hold slack with the views, which failed the check. Under the same
+reference registers the views lie within 0.2 ps of flat timing on every
+stream and scan pin. Flat timing under its own reference still meets hold
+there with 42.4 ps at FF, and that session judges the flat slack checks.
 
 ``tests/checks/test_p4_checks.py`` shows each of these scripts but the
 timing one failing on a small bad input (a pass off the track grid, a wire
 on a reserved track, an IR drop over either share, pins of no pass, a
 connection of another width, SLVT over the cap, a flop off the chains),
 and the abstract check failing on signal wiring on M9 and on a supply
-without an M9 strap. The timing check was seen failing once on the
-layouts of run d03, with the pass's slow view given as its fast one.
+without an M9 strap. The timing check was seen failing on the layouts of
+runs d03 and d05 with the pass's slow view given as its fast one, in d05
+with views 125.1 ps more optimistic than flat timing at FF.
 
 5. Sign-off
 ===========

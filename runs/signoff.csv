@@ -82,10 +82,10 @@ rmsc_metal,latency_slack_cycles,1
 rmsc_metal,max_delays_ns,3
 rmsc_metal,period_ns,1
 rmsc_metal,power_mw,126.127
-rmsc_metal,setup_slack_ns,0.023648
+rmsc_metal,setup_slack_ns,0.064213
 rmsc_metal,synth_cells,85849
 rmsc_metal,timed_endpoints,67273
-rmsc_metal,wire_length_um,772813
+rmsc_metal,wire_length_um,772823
 rmsc_p4,bench_latency_cycles,12390
 rmsc_p4,bench_passes,4
 rmsc_p4,bench_pixels_per_clock,0.996594
