@@ -3,11 +3,138 @@
 .. ===========================================================================
 
 ==================================
-RMSC Remosaic Engine: Release 1.5
+RMSC Remosaic Engine: Release 1.6
 ==================================
 
 1. Release
 ==========
+
+Release 1.6 hands chip integration every level of release 1.5 on the
+repaired input stage, which keeps the next stripe exact after a malformed
+one (RTL of commit 963f187, specification, section 7): the base, the
+1.0 GHz revision, the 1.1 GHz grade, the compact derivative, the spare and
+metal revisions and the four-pass derivative's pass and top. Every level
+was laid out again on that RTL. The metal revision's patch adds two timing
+edits on the HEIGHT logic's crossing from ``axil_clk``, which give it a
+crossing window of 64.0 ps with ``clk`` late and 60.0 ps with ``axil_clk``
+late (specification, section 16.3). Nothing is pending: every own check
+passes, and ``signoff/pending`` is empty.
+
+Release 1.6 is commit bd0c52c, and the release run (run s30) was made on
+that commit itself: ``make signoff`` in a fresh clone of bd0c52c with an
+empty build folder, at the fixed thread count of 8. It built every level
+from the committed files to GDS and views, ran the own checks of the six
+revisions in two streams beside the sign-offs, signed off all eight levels
+whole one after another under the sign-off's release bars (``--release``),
+and then ran the four-pass derivative's own checks. The builds and views took 19 minutes, the eight sign-offs 101 minutes
+(17, 17, 18, 8, 16, 13, 4 and 6 in the order above), and the
+derivative's own checks 4 minutes: 2 h 2 min in all (7,347 s), with exit
+status 0 and no make warning. Every sign-off ended in SIGNOFF PASS under
+the release bars, its record check passing against the recorded rows of
+runs s22 to s28 and s31, and every own check passed (183 of 183 on the six
+revisions, 30 of 30 on the hierarchy). The commits after bd0c52c change
+only documents and run records.
+
+2. Contents
+===========
+
+The release holds the items of release 1.5, changed as below.
+
+==============================  ==================================================
+Item                            Where
+==============================  ==================================================
+repaired input stage and the    ``rtl/rmsc_input_stage.sv``,
+units that follow it            ``rtl/rmsc_raw_window.sv``,
+                                ``rtl/rmsc_status_events.sv``, ``rtl/rmsc.sv``;
+                                ``eco/rev2/rtl.patch`` and ``p4/rtl.patch``
+malformed-stripe tests          the errors run of the testbench, and
+                                ``eco/rev2/tb.patch`` and ``p4/tb.patch``
+layout scripts                  ``flow/route.tcl``, ``flow/backend.mk``, the
+                                shift SDCs and ``flow/tree_constraints.tcl``
+hand-off SDC, written by the    ``flow/handoff_sdc.tcl``, ``flow/views.mk``
+sign-off's timer
+metal patch with timing edits   ``scripts/metal_patch.py``, ``metal/patch.tsv``,
+                                ``metal/windows.tsv``, ``scripts/metal_wiring.py``
+own check of the hierarchy      ``p4/hierarchy_check.py``, ``p4/flat_timing.tcl``,
+                                ``p4/model_timing.tcl``
+release sign-off                ``make signoff``: all eight levels, ``--release``
+earlier metal patches, outside  ``metal/release_1_5/`` (run at commit c369eea),
+the build and CI                ``metal/run_m03/`` (run at commit 3785665)
+checksums of the routed DEFs    ``runs/release_1.6.sha256``
+==============================  ==================================================
+
+3. Results
+==========
+
+The figures of the release run s30 are listed below, each from the
+level's sign-off report. They equal the recorded figures of runs s22 to
+s28 and s31, as the record checks found.
+
+==================  =============  ========  =======  =====  ========  =======
+Level               Verdict        Setup,    Hold,    IR     Power,    Placed
+                                   SS        FF       drop   SS        cells
+==================  =============  ========  =======  =====  ========  =======
+Base, 960 MHz       PASS, 29       +105.9    +8.7     1.79%  123.4 mW  95,812
+1.0 GHz revision    PASS, 30       +64.2     +7.6     1.83%  126.1 mW  96,421
+1.1 GHz grade       PASS, 30       +8.5      +7.6     1.93%  132.9 mW  96,421
+Compact derivative  PASS, 29       +102.3    +7.9     1.79%  125.9 mW  98,330
+Spare revision      PASS, 30       +64.2     +7.6     1.83%  126.1 mW  97,447
+Metal revision      PASS, 30       +64.2     +7.6     1.83%  126.1 mW  97,447
+Four-pass pass      PASS, 29       +60.7     +13.7    1.62%  34.1 mW   31,034
+Four-pass top       PASS, 30       +47.2     +14.2    1.80%  159.4 mW  10,649
+==================  =============  ========  =======  =====  ========  =======
+
+Slacks are in ps. The count after PASS is the number of checks passed;
+the record check is among them, and the frozen check counts from the base
+in the 1.0 GHz revision, the grade and the spare and metal revisions. The
+top's power covers the whole derivative with its four passes, and the
+pass's one instance.
+
+The routed DEFs of the release run have the checksums below.
+
+==================  ================================================================  ===================
+Layout              SHA-256 of the routed DEF                                         Against release 1.5
+==================  ================================================================  ===================
+Base                8491ab7ad650f18cd6dfcb2ce52c6f3039354a83b09d5409068e84c5ca1325b6  new
+1.0 GHz revision    421037c6c4def67560b9d3af13e02f81097b2dba2eaf19122df389f7af21426c  new
+1.1 GHz grade       f9691a0f84fad00fbfef51cea915b211ffaeffad20665df0f6d7cfbfec9f1bcb  new
+Compact derivative  fc2e2ef88bb828423431c88f475a652dbe5186ec4f1aa4e0060301af507c8c86  new
+Spare revision      066c580700883892e2958e111df901ee96232192dfedf614843f1afd614abc1f  new
+Metal revision      bb68aa87af9077fdfc5ce5ce94b92c3a3cc5de9eae0cbebf518cb9385b955a2c  new
+Four-pass pass      252a29b836505d4ca46c0755b518f895f92b6e8b137e30d72888f844414f6358  equal
+Four-pass top       85f0576a4d60de5d7199e53ec9d0ac2fbd9feae27f6dd1de9982492727d836cd  new
+==================  ================================================================  ===================
+
+``runs/release_1.6.sha256`` holds the eight checksums in the form that
+``sha256sum -c`` reads, written by ``sha256sum`` on the release run's
+DEFs. The pass's DEF equals release 1.5's, since the repair leaves the
+pass's RTL and scripts unchanged.
+
+4. Not run or not judged
+========================
+
+The items of release 1.5 in section 6.4 hold, with the changes below.
+
+- The own checks' figures of the views and SDC come from run h01 and the
+  metal revision's from run m04, on the same layouts as the release run.
+- ``make signoff-released`` still compares the six revisions with release
+  1.4, whose inputs they no longer equal, so it fails its comparison by
+  design until its reference is moved to this release.
+
+5. Known limits
+===============
+
+The open items and known limits of section 13 hold for this release. The
+narrowest figures are the grade's setup of +8.5 ps at SS, the compact
+derivative's crossing window of 13.3 ps with ``clk`` late, and the
+four-pass derivative's of 38.5 and 49.4 ps (integration notes, sections
+1.1 and 11.2).
+
+6. Release 1.5
+==============
+
+6.1 Release
+-----------
 
 Release 1.5 hands chip integration the four-pass derivative ``rmsc_p4``
 beside the six revisions of release 1.4, which are unchanged. The
@@ -35,8 +162,8 @@ verdicts and own-check results in 2,755 s. Commit c369eea adds the
 four-pass model's tests and ``make own-checks OWN_LEVEL=rmsc_p4`` to it,
 and changes no input of a layout.
 
-2. Contents
-===========
+6.2 Contents
+------------
 
 The release holds the items of release 1.4 and those below.
 
@@ -68,8 +195,8 @@ checksums of release 1.4's      ``runs/release_1.4_inputs.sha256``,
 inputs and routed DEFs          ``runs/release_1.4.sha256``
 ==============================  ==================================================
 
-3. Results
-==========
+6.3 Results
+-----------
 
 The derivative's figures are listed below (runs s18, s19 and d03, and the
 release run s21).
@@ -115,8 +242,8 @@ again in this run, because their inputs and routed DEFs equal release
 1.4's, which runs s11, s15 and s17 signed off. ``make signoff-all`` signs
 off all eight levels.
 
-4. Not run or not judged
-========================
+6.4 Not run or not judged
+-------------------------
 
 The items of release 1.4 hold, with the changes below.
 
@@ -134,8 +261,8 @@ The items of release 1.4 hold, with the changes below.
   and does not apply to the top, whose clock balance against the passes
   is judged by the sign-off's clocks check and reported by its flow.
 
-5. Known limits
-===============
+6.5 Known limits
+----------------
 
 - The top's worst setup path at SS is the base's bound from ``rst_n`` to
   the synchronizer's first flop, +7.8 ps. It counts the pin's input delay
@@ -152,7 +279,7 @@ The items of release 1.4 hold, with the changes below.
   (verification, section 1.2).
 - The six virtual lines of a stripe end 7 clocks before the earliest legal
   next start at the shortest blanking.
-- The known limits of release 1.4 in section 6.5 hold for the six released
+- The known limits of release 1.4 in section 7.5 hold for the six released
   revisions.
 
 The derivative departs from the plan of its hierarchy in these points.
@@ -171,10 +298,10 @@ The derivative departs from the plan of its hierarchy in these points.
   the chains run through the four passes before the top's own flops
   (specification, sections 17.2 and 17.7).
 
-6. Release 1.4
+7. Release 1.4
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.4 hands the ``rmsc`` block to chip integration in the six
@@ -196,7 +323,7 @@ and no make warning. The sign-off passed its record check against the
 rows of run s16. The commits after a5513c8 change
 only documents and run records.
 
-6.2 Contents
+7.2 Contents
 ------------
 
 The release holds the items of release 1.3 and those below.
@@ -215,7 +342,7 @@ checksums of release 1.3's      ``runs/release_1.3_inputs.sha256``,
 inputs and routed DEFs          ``runs/release_1.3.sha256``
 ==============================  ==================================================
 
-6.3 Results
+7.3 Results
 -----------
 
 The metal revision's figures in release 1.3 and in this release are
@@ -260,7 +387,7 @@ again in this run, because their inputs and routed DEFs equal release
 1.3's, which runs s11 and s15 signed off. ``make signoff-all`` signs off
 all six.
 
-6.4 Not run or not judged
+7.4 Not run or not judged
 -------------------------
 
 The items of release 1.3 hold, with the changes below.
@@ -272,21 +399,21 @@ The items of release 1.3 hold, with the changes below.
 - The scratch routing session counts violations against gaps and open
   parent nets that the layout does not have, so its count is not judged.
 
-6.5 Known limits
+7.5 Known limits
 ----------------
 
 The metal revision keeps 0.81 um of dead-end wiring from M3 up on two
 reset nets, and one window of ``net949``'s M2 and M3 wiring was routed
 again, because it covered the only access of two moved pins (run m02).
 Its HEIGHT paths lose 7.4 ps of setup against release 1.3 and keep
-+101.9 ps at SS. The known limits of release 1.3 in section 7.5 hold,
++101.9 ps at SS. The known limits of release 1.3 in section 8.5 hold,
 except the nine masks and the serial own checks, which this release
 closes.
 
-7. Release 1.3
+8. Release 1.3
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.3 hands the ``rmsc`` block to chip integration in six
@@ -308,7 +435,7 @@ last sign-off: 153 minutes in all, with exit status 0. Both sign-offs
 passed their record check against the rows of runs s12 and s13. The
 commits after ad43278 change only documents and run records.
 
-7.2 Contents
+8.2 Contents
 ------------
 
 The release holds the items of release 1.2 and those below.
@@ -334,7 +461,7 @@ inputs and routed DEFs          ``runs/release_1.2.sha256``
 ``make spare`` and ``make metal`` build the two new databases, and ``make
 views`` writes the views of all six into ``build/*/views``.
 
-7.3 Results
+8.3 Results
 -----------
 
 The figures of the two new revisions in the release run are listed below.
@@ -380,7 +507,7 @@ signed off again in this run, because their inputs and routed DEFs equal
 release 1.2's, which run s11 signed off. ``make signoff-all`` signs off
 all six.
 
-7.4 Not run or not judged
+8.4 Not run or not judged
 -------------------------
 
 The items of release 1.2 below hold for the two new revisions too, with
@@ -399,7 +526,7 @@ the items that follow them.
 - The low-net variant of the metal patch, which would change five masks,
   was timed only by the flow and not signed off (run m01).
 
-7.5 Known limits
+8.5 Known limits
 ----------------
 
 The metal change alters nine masks, because the router routes each changed
@@ -429,7 +556,7 @@ and two side by side exceeded the machine's 47 GB. The own checks of the
 six revisions run one after another beside them, so ``make signoff``
 waited 21 minutes for them after its last sign-off.
 
-8. Release 1.2
+9. Release 1.2
 ==============
 
 Release 1.2 hands the ``rmsc`` block to chip integration in four
@@ -489,8 +616,8 @@ Base                129a8dcd47e1ea7e4f55b5204208b043c5b419a9207fb95da0c869cca03d
 Compact derivative  636288e1876875466eec5074e4a263060b8cd4f8d258992cbd359591dd346dd3  new, as in run s10
 ==================  ================================================================  ===================
 
-9. Release 1.1
-==============
+10. Release 1.1
+===============
 
 Release 1.1 is commit 514461b. It handed off the base, the 1.0 GHz
 revision and the 1.1 GHz grade, signed off by ``make signoff`` from a
@@ -503,7 +630,7 @@ was run was not the release's own. Its routed DEFs are those whose
 checksums ``runs/release_1.1.sha256`` holds, and run s11 built them again
 byte for byte.
 
-10. Release 1.0
+11. Release 1.0
 ===============
 
 Release 1.0 is commit 1e44364. It handed off the base and the 1.0 GHz
@@ -512,7 +639,7 @@ revision, signed off by ``make signoff`` from a clean clone of commit
 passing). Its routed DEFs are those whose checksums
 ``runs/release_1.0.sha256`` holds.
 
-11. Run history
+12. Run history
 ===============
 
 Every figure of the six revisions names the run that made it, and the run
@@ -520,7 +647,7 @@ records are kept in ``runs/``. This section gives the commit of each run,
 the sign-off runs behind each revision and the status of each release as
 it was made.
 
-11.1 Runs and commits
+12.1 Runs and commits
 ---------------------
 
 The runs were made on the commits below.
@@ -560,9 +687,14 @@ r04, own checks                 963f187 (RTL) and e60d640 (layout scripts and
 m03                             3785665
 s22 to s29                      e60d640, the metal revision's s29 on 3785665
 d04                             e60d640
+h01                             44db755
+d05                             2d29040
+m04                             5168bb9 and 83cf4a2 (the layout kept)
+s31                             83cf4a2
+s30                             bd0c52c (release 1.6)
 ==============================  ========================================================
 
-11.2 Sign-off runs
+12.2 Sign-off runs
 ------------------
 
 Run s04 is the recorded whole sign-off of the base, run s05 that of the
@@ -602,13 +734,32 @@ Metal revision      s13, 29 checks, then s16 in   s15, 30 checks with the record
                     five masks, 29 checks         then s17, 30 checks
 ==================  ============================  ========================================
 
+On the repaired RTL of commit 963f187 every level was signed off whole
+with ``--record`` again, and the release run of release 1.6 (run s30)
+signed off all eight levels under the release bars (``--release``). The
+verdicts are listed below. Every one is SIGNOFF PASS.
+
+==================  ============================  ========================================
+Level               Recorded sign-off             Release run s30
+==================  ============================  ========================================
+Base                s22, 28 checks                PASS, 29 checks
+1.0 GHz revision    s23, 29 checks                PASS, 30 checks
+1.1 GHz grade       s27, 29 checks                PASS, 30 checks
+Compact derivative  s26, 28 checks                PASS, 29 checks
+Spare revision      s28, 29 checks                PASS, 30 checks
+Metal revision      s29 on the patch of run m03,  PASS, 30 checks
+                    then s31, 29 checks each
+Four-pass pass      s24, 28 checks                PASS, 29 checks
+Four-pass top       s25, 29 checks                PASS, 30 checks
+==================  ============================  ========================================
+
 The touched share of the ECO rounds is counted over all rounds of the
 1.0 GHz revision and recorded for the grade. The spare and metal revisions
 keep the 1.0 GHz revision's outline, pins, clock trees and limits, and the
 metal change keeps the base layers, V5 to V8 and M6 to M9 in run m01 and
 V3 to V8 and M4 to M9 in run m02.
 
-11.3 Compact derivative
+12.3 Compact derivative
 -----------------------
 
 The compact derivative was laid out in one attempt, judged at placement
@@ -626,7 +777,7 @@ routed, flow's timing  setup +49.7 ps at SS, hold +9.7 ps at FF, 0 markers      
 sign-off               SIGNOFF PASS, setup +63.4 ps, hold +8.2 ps, IR 1.79%        s10
 =====================  ==========================================================  ======
 
-11.4 Status at each release
+12.4 Status at each release
 ---------------------------
 
 The spare revision (run p01) holds 972 LVT spares in 54 clusters on former
@@ -693,26 +844,30 @@ After release 1.5 the input stage was repaired so that a malformed stripe
 no longer costs the next one (commit 963f187, specification, section 7).
 Every level was laid out again on the repaired RTL (runs r04 and m03), and
 each whole sign-off with ``--record`` ended in SIGNOFF PASS (runs s22 to
-s29). Two of the project's own checks fail and stand in
-``signoff/pending`` (section 12). No release run has been made on the
-repaired RTL.
+s29). Two of the project's own checks then failed: the hand-off SDC at TT
+of three revisions (1.05 ps against 1.0 ps) and the four-pass pass's views
+against flat timing (10.9 ps against 5 ps). Both causes lay in the choice
+of the port delays' reference register, and both checks pass after runs
+h01 and d05. The metal revision took two timing edits on its crossing
+from ``axil_clk`` (run m04), and its whole sign-off with ``--record``
+(run s31) ended in SIGNOFF PASS with 29 checks. Release 1.6 (run s30) is
+the first release on the repaired RTL, and the first whose release run
+signs off all eight levels under the release bars.
 
-12. Open items and known limits
+13. Open items and known limits
 ===============================
 
 The open items and known limits of the six revisions and the four-pass
 derivative are listed below.
 
-- The RTL changed after release 1.5 (commit 963f187), so the six
-  revisions and the four-pass derivative were laid out and signed off
-  again (runs r04, m03, s22 to s29), and no release run has yet been made
-  on the repaired RTL. Release 1.5's layouts, patch and rip-up window
-  stand at commit c369eea, and the metal revision's old patch and window
-  are kept in ``metal/release_1_5/``.
+- Release 1.5's layouts, patch and rip-up window stand at commit c369eea,
+  and its metal revision's patch and window are kept in
+  ``metal/release_1_5/``. The metal patch of run m03, which no release
+  carried, is kept in ``metal/run_m03/`` and runs at commit 3785665.
 - The four-pass derivative's crossing window is 38.5 ps with ``clk`` late
   and 49.4 ps with ``axil_clk`` late (run d04), 27.2 and 5.6 ps below the
   1.0 GHz revision's (integration notes, section 11.2).
-- The four-pass derivative's known limits of section 5: the core's 10 um2
+- The four-pass derivative's known limits of section 6.5: the core's 10 um2
   to the next height step, the pass bench's blind spot on the reset
   register and its control mutants at the bar, and 7 clocks of margin
   after the virtual lines.
@@ -720,10 +875,9 @@ derivative are listed below.
   ``make p4-own-checks``, read both of its sign-off runs, so they run only
   after those.
 
-- The own checks of the six revisions run in two streams beside the metal
-  revision's sign-off in ``make signoff``. The release run waited 13 minutes
-  for them after the sign-off, against 21 with two sign-offs in run s15
-  (run s17).
+- ``make signoff`` runs the eight whole sign-offs one after another, since
+  two of the larger ones side by side left 3 GB of the machine's 47 GB
+  free (run s31), and a release run takes 2 h 2 min at 8 threads (run s30).
 - The spare plan's rule for reachable pins was tuned on the released
   layout, and the router proves a spare's pins reachable only for the pins
   it routes. The farthest logic cell is 56.3 um from a spare of each kind,
@@ -735,18 +889,19 @@ derivative are listed below.
 - The sign-off's DRC windows of the spare and metal revisions do not cover
   every cluster (runs s12, s13 and s16). The router's rule check of the
   metal revision's finish stage covers its whole spliced layout (run m02).
-- The metal revision's crossing window with ``axil_clk`` late is 7.4 ps,
-  an estimate from its views, against 55.0 ps in the 1.0 GHz revision,
-  because revision 2's HEIGHT limit lies on the acceptance path from the
-  HEIGHT register, which crosses from ``axil_clk`` in one ``clk`` period.
-  The sign-off times that path at +23.6 ps (runs m03, s29, integration
-  notes, section 1.1). With ``clk`` late it allows 65.7 ps, as the 1.0 GHz
-  revision does.
-- The metal revision's one rip-up window removes 0.38 um of ``_0833_``'s
+- The metal revision's crossing window is 64.0 ps with ``clk`` late and
+  60.0 ps with ``axil_clk`` late (run s31), because revision 2's HEIGHT
+  limit lies on the acceptance path from the HEIGHT register, which crosses
+  from ``axil_clk`` in one ``clk`` period. Two timing edits of its patch
+  hold it there; without them it allowed ``axil_clk`` only 7.4 ps late
+  (runs m03, m04, integration notes, section 1.1). Its ``clk`` limit lies
+  1.7 ps below the 1.0 GHz revision's 65.7 ps. The second edit uses a
+  NAND2 and a NOR2 with their inputs joined as inverters, since the
+  nearest cluster's one buffer serves the function.
+- The metal revision's two rip-up windows remove 0.38 um of ``_0833_``'s
   M3 wiring, a dead end that covered the only M3 exit of a moved pin, and
-  the patch's acceptance path is its worst at +7.3 ps in the flow's timing
-  (run m03). The HEIGHT limit of revision 2 lies on the acceptance path,
-  which crosses from ``axil_clk`` in one ``clk`` period.
+  all 0.23 um of ``net18608``'s wiring, too short to join a new pin to
+  (runs m03, m04).
 - The 1.0 GHz revision needed no timing fix. The routed base fails no
   endpoint at 1.0 GHz in the flow's timing (run r04). Its one round pads
   the clock crossings, so that ``clk`` may arrive up to 65.7 ps after
@@ -801,9 +956,11 @@ derivative are listed below.
   an estimate.
 - In a plain OpenSTA session the shift constraints leave the gated flops
   untimed (integration notes, section 9).
-- CI (``bash .ci/run``) passed in 16 min 5 s on a clean clone of commit
-  e8a64f3, on the repaired RTL, beside the metal revision's sign-off at a
-  thread count of 4. Before the repair it passed in 19 min 56 s on a clean
+- CI (``bash .ci/run``) passed in 9 min 21 s on a clean clone of commit
+  bd0c52c, release 1.6, with an empty home folder at a thread count of 4,
+  beside the builds of the release run s30, and in 16 min 5 s on a clean
+  clone of commit e8a64f3, on the repaired RTL, beside the metal
+  revision's sign-off. Before the repair it passed in 19 min 56 s on a clean
   clone of commit
   401cb4b with an empty home folder, at a thread count of 4, alone on the
   machine, in 20 min 49 s on commit c5c7b05 beside the builds of run s14
@@ -817,10 +974,10 @@ derivative are listed below.
   machine's 47 GB only with ``-j 4`` on one of them, and a third beside
   them stopped the grade's first attempt.
 
-13. Repository and build targets
+14. Repository and build targets
 ================================
 
-13.1 Folders
+14.1 Folders
 ------------
 
 The folders of the repository hold the items below.
@@ -858,7 +1015,7 @@ Folder            Contents
 ``runs/``         run table, run records, layout pictures and report excerpts
 ================  ==============================================================
 
-13.2 Build targets
+14.2 Build targets
 ------------------
 
 The targets of the root ``Makefile`` are listed below.
@@ -920,8 +1077,11 @@ Command                      What it does
                              hierarchy
 ``make signoff``             every level from a clean checkout to GDS and views, the
                              own checks of the six revisions in two streams, the whole
-                             sign-offs of all eight levels one after another, and the
-                             four-pass derivative's own checks
+                             sign-offs of all eight levels one after another under the
+                             sign-off's release bars (``RELEASE_FLAGS``, by default
+                             ``--release``, under which an open item in
+                             ``signoff/pending`` fails), and the four-pass
+                             derivative's own checks
 ``make signoff-released``    as ``make signoff``, with the whole sign-offs of the
                              four-pass pass and top alone, and the comparison of the
                              six revisions' input files and routed DEFs with release

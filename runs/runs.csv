@@ -67,5 +67,6 @@ s29,3785665,sign-off of the metal revision on the repaired RTL,23.6,0.0,7.6,0,0,
 d04,e60d640,own checks of the four-pass hierarchy on the repaired RTL,48.4,0.0,10.1,,,,,113872,26 of 30 pass; the four pass_view checks fail (hold through pass 0's scan_in pins up to 10.9 ps more optimistic than flat timing against 5 ps); pass inputs 19.2 to 173.1 ps and outputs need at most 677.8 ps; IR sum 1.62%; SLVT 17.43%; 52.7% utilization over both levels
 d05,2d29040,own checks of the four-pass hierarchy with the views compared under one reference,48.4,0.0,10.1,,,,,113872,30 of 30 pass; pass views within 0.2 ps of flat timing under the reference registers of the session with the views (10.9 ps in d04 under each session's own); the pass's slow view given as its fast one fails with 125.1 ps
 h01,44db755,hand-off SDC of the six revisions written by the sign-off's timer and their own checks,,,,,,,,,183 of 183 own checks pass; sdc_slack 0.00 ps on every revision (was 1.05 ps on the 1.0 GHz spare and metal revisions); layouts of r04 and m03 unchanged
-m04,83cf4a2,metal revision with a timing bypass and a hold delay on the HEIGHT acceptance path,54.0,0.0,10.1,0,,102060,13249.2,97294,46 edits (38 functional); 28 nets routed again; masks M1 to M3 and V1 to V2; EQUIVALENT; views: setup axil_clk to clk at SS +69.8 ps (was +7.4), hold axil_clk to clk at FF +67.4 ps, clk to axil_clk +60.6 ps
+m04,83cf4a2,metal revision with a timing bypass and a hold delay on the HEIGHT acceptance path,54.0,0.0,10.1,0,,102060,13249.2,97294,46 edits (38 functional); 28 nets routed again; masks M1 to M3 and V1 to V2; EQUIVALENT; views: setup axil_clk to clk at SS +69.8 ps (was +7.4); hold axil_clk to clk at FF +67.4 ps; clk to axil_clk +60.6 ps
 s31,83cf4a2,sign-off of the metal revision with its timing edits,64.2,0.0,7.6,0,0,102060,13256.0,97447,SIGNOFF PASS with 29 checks and --record; crossing hold at FF +64.0 ps (axil_clk to clk) and +60.0 ps (clk to axil_clk); V3 to M9 unchanged; IR 1.83%; power 126.1 mW
+s30,bd0c52c,make signoff of release 1.6 from a clean checkout,105.9,0.0,8.7,0,0,102060,13123.7,95812,2 h 2 min (7347 s) at 8 threads with exit 0 and no make warning; every level rebuilt; all eight levels signed off whole under --release: SIGNOFF PASS with 29/30/30/29/30/30/29/30 checks and every record check passing; own checks 183 of 183 and 30 of 30; figures of the base; pass DEF equal to release 1.5; CI passed in 9 min 21 s on the same commit; release 1.6
