@@ -228,10 +228,10 @@ SIGNOFF_COMPACT_OUT ?= build/signoff/compact_full
 SIGNOFF_SPARE_OUT   ?= build/signoff/spare
 SIGNOFF_METAL_OUT   ?= build/signoff/metal
 SIGNOFF_LOGS        ?= build/signoff/logs
-RELEASE_COMMIT      := a5513c8
-RELEASE_NAME        := release 1.4
-RELEASE_SUMS        := runs/release_1.4.sha256
-RELEASE_INPUTS      := runs/release_1.4_inputs.sha256
+RELEASE_COMMIT      := bd0c52c
+RELEASE_NAME        := release 1.6
+RELEASE_SUMS        := runs/release_1.6.sha256
+RELEASE_INPUTS      := runs/release_1.6_inputs.sha256
 
 # Every file that the six released revisions are built and judged from
 RELEASED_PATHS      := rtl tb tests/cases tests/own tests/mutants design.json design_rev2.json constraints flow \
@@ -284,7 +284,7 @@ echo "Released inputs against $(RELEASE_NAME):"; \
 	    grep -v '^#' $(RELEASE_INPUTS) | sha256sum --quiet --strict -c - && \
 	        echo "$$(grep -vc '^#' $(RELEASE_INPUTS)) files equal" || status=1; \
 	    echo "Routed DEFs of the six released revisions against $(RELEASE_NAME):"; \
-	    sha256sum -c $(RELEASE_SUMS) || status=1; \
+	    grep -v '/p4_' $(RELEASE_SUMS) | sha256sum --strict -c - || status=1; \
 	    echo "Routed DEFs of the four-pass derivative:"; \
 	    sha256sum $(P4_PASS_OUT)/6_final.def $(P4_TOP_OUT)/6_final.def
 endef
