@@ -33,7 +33,8 @@ status 0 and no make warning. Every sign-off ended in SIGNOFF PASS under
 the release bars, its record check passing against the recorded rows of
 runs s22 to s28 and s31, and every own check passed (183 of 183 on the six
 revisions, 30 of 30 on the hierarchy). The commits after bd0c52c change
-only documents and run records.
+only documents, run records and the reference of ``make
+signoff-released`` (run s32).
 
 2. Contents
 ===========
@@ -115,11 +116,14 @@ pass's RTL and scripts unchanged.
 
 The items of release 1.5 in section 6.4 hold, with the changes below.
 
-- The own checks' figures of the views and SDC come from run h01 and the
-  metal revision's from run m04, on the same layouts as the release run.
-- ``make signoff-released`` still compares the six revisions with release
-  1.4, whose inputs they no longer equal, so it fails its comparison by
-  design until its reference is moved to this release.
+- The own checks pass in the release run as in runs h01, d05 and m04,
+  and the documents' own-check figures come from those runs, on the same
+  layouts.
+- The release run compares no level with an earlier release, since the
+  layouts are new on the repaired RTL. After it, ``make
+  signoff-released`` was moved to compare with this release, and passed
+  on the release run's build (run s32): 262 input files and six routed
+  DEFs equal, and the pass and top signed off again.
 
 5. Known limits
 ===============
@@ -692,6 +696,7 @@ d05                             2d29040
 m04                             5168bb9 and 83cf4a2 (the layout kept)
 s31                             83cf4a2
 s30                             bd0c52c (release 1.6)
+s32                             d9acbb3
 ==============================  ========================================================
 
 12.2 Sign-off runs
@@ -1085,11 +1090,11 @@ Command                      What it does
 ``make signoff-released``    as ``make signoff``, with the whole sign-offs of the
                              four-pass pass and top alone, and the comparison of the
                              six revisions' input files and routed DEFs with release
-                             1.4 (``runs/release_1.4_inputs.sha256``,
-                             ``runs/release_1.4.sha256``), for a release that leaves
+                             1.6 (``runs/release_1.6_inputs.sha256``,
+                             ``runs/release_1.6.sha256``), for a release that leaves
                              them unchanged
 ``make release-inputs``      writes the checksums of the released inputs from the
-                             release 1.4 commit
+                             release 1.6 commit
 ``make bench``               every testbench run in both simulators
 ``make ci``                  the CI set: sign-off design, bench, coverage and mutant
                              checks, model and check tests, the flow through global

@@ -70,3 +70,4 @@ h01,44db755,hand-off SDC of the six revisions written by the sign-off's timer an
 m04,83cf4a2,metal revision with a timing bypass and a hold delay on the HEIGHT acceptance path,54.0,0.0,10.1,0,,102060,13249.2,97294,46 edits (38 functional); 28 nets routed again; masks M1 to M3 and V1 to V2; EQUIVALENT; views: setup axil_clk to clk at SS +69.8 ps (was +7.4); hold axil_clk to clk at FF +67.4 ps; clk to axil_clk +60.6 ps
 s31,83cf4a2,sign-off of the metal revision with its timing edits,64.2,0.0,7.6,0,0,102060,13256.0,97447,SIGNOFF PASS with 29 checks and --record; crossing hold at FF +64.0 ps (axil_clk to clk) and +60.0 ps (clk to axil_clk); V3 to M9 unchanged; IR 1.83%; power 126.1 mW
 s30,bd0c52c,make signoff of release 1.6 from a clean checkout,105.9,0.0,8.7,0,0,102060,13123.7,95812,2 h 2 min (7347 s) at 8 threads with exit 0 and no make warning; every level rebuilt; all eight levels signed off whole under --release: SIGNOFF PASS with 29/30/30/29/30/30/29/30 checks and every record check passing; own checks 183 of 183 and 30 of 30; figures of the base; pass DEF equal to release 1.5; CI passed in 9 min 21 s on the same commit; release 1.6
+s32,d9acbb3,make signoff-released against release 1.6 on the build of run s30,47.2,0.0,14.2,0,0,129860,1431.5,10649,1027 s with exit 0 and no make warning; nothing rebuilt; 262 input files and six routed DEFs equal to release 1.6; SIGNOFF PASS rmsc_p4_pass 29 checks and rmsc_p4 30 without --release; own checks 183 of 183 and 30 of 30; figures of the four-pass top

@@ -109,4 +109,5 @@ Not checked
 
 The run does not compare the six revisions with an earlier release, since
 their layouts are new on the repaired RTL. ``make signoff-released``,
-which makes that comparison, still holds release 1.4 as its reference.
+which makes that comparison, was moved to this release afterwards and run
+on this run's build (run s32).

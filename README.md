@@ -88,13 +88,13 @@ section 14.2.
 | `make bench` | every testbench run in both simulators |
 | `make ci` | the CI set of checks, the test command of `.ci/run` |
 | `make signoff` | every level from a clean checkout, all own checks and the whole sign-offs of all eight levels under the sign-off's release bars (`--release`) |
-| `make signoff-released` | as `make signoff`, with whole sign-offs of the derivative's levels alone and the six revisions compared with release 1.4 |
+| `make signoff-released` | as `make signoff`, with whole sign-offs of the derivative's levels alone and the six revisions compared with release 1.6 |
 
 `bash .ci/run` installs `make`, `pytest` and `numpy` and then runs `make ci`.
 CI passed in 9 min 21 s on a clean clone of commit bd0c52c with an empty
 home folder, at a thread count of 4, beside the builds of the release run
 (run s30), with 216 model and check tests. The commits after it change
-only documents and run records.
+only documents, run records and the reference of `make signoff-released`.
 
 ## Tools
 
@@ -119,7 +119,9 @@ threads, 2 h 2 min) built every level again from the committed files,
 signed off all eight whole under the sign-off's release bars, each in
 SIGNOFF PASS with its record check passing, and passed every own check
 (183 of 183 on the six revisions, 30 of 30 on the hierarchy). The commits
-after bd0c52c change only documents and run records. The metal patches of release 1.5 and of run m03, which the
+after bd0c52c change only documents, run records and the reference of
+`make signoff-released`, which now compares with release 1.6 and passed
+on the release run's build (run s32). The metal patches of release 1.5 and of run m03, which the
 new spare revision no longer takes, stay in `metal/release_1_5/` (run at
 commit c369eea) and `metal/run_m03/` (run at commit 3785665), outside the
 build and CI.
@@ -149,7 +151,8 @@ Closed:
   (run h01), the integration notes and CI
 - release 1.6 on commit bd0c52c, all eight levels signed off under the
   release bars from a clean checkout, with the routed DEFs' checksums in
-  `runs/release_1.6.sha256` (run s30)
+  `runs/release_1.6.sha256` (run s30), and `make signoff-released`
+  comparing with it (run s32)
 
 Open:
 
@@ -161,9 +164,6 @@ Open:
 - the base's pins, which moved along their edges against release 1.5,
   so chip integration must take the new pin map (integration notes,
   section 4.2)
-- `make signoff-released` still compares the six revisions with release
-  1.4, whose layouts they no longer equal, so it fails its comparison
-  until its reference is moved to release 1.6
 
 The other open items include the hardened pass's mutants at the bar, the
 spare plan's reach, the unclocked spare flops, the DRC windows, three
