@@ -961,9 +961,10 @@ derivative are listed below.
   an estimate.
 - In a plain OpenSTA session the shift constraints leave the gated flops
   untimed (integration notes, section 9).
-- CI (``bash .ci/run``) passed in 9 min 21 s on a clean clone of commit
-  bd0c52c, release 1.6, with an empty home folder at a thread count of 4,
-  beside the builds of the release run s30, and in 16 min 5 s on a clean
+- CI (``bash .ci/run``) passed in 8 min 22 s on a clean clone of commit
+  4c194e2 alone on the machine, and in 9 min 21 s on a clean clone of
+  commit bd0c52c, release 1.6, beside the builds of the release run s30,
+  each with an empty home folder at a thread count of 4, and in 16 min 5 s on a clean
   clone of commit e8a64f3, on the repaired RTL, beside the metal
   revision's sign-off. Before the repair it passed in 19 min 56 s on a clean
   clone of commit

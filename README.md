@@ -91,10 +91,11 @@ section 14.2.
 | `make signoff-released` | as `make signoff`, with whole sign-offs of the derivative's levels alone and the six revisions compared with release 1.6 |
 
 `bash .ci/run` installs `make`, `pytest` and `numpy` and then runs `make ci`.
-CI passed in 9 min 21 s on a clean clone of commit bd0c52c with an empty
-home folder, at a thread count of 4, beside the builds of the release run
-(run s30), with 216 model and check tests. The commits after it change
-only documents, run records and the reference of `make signoff-released`.
+CI passed in 8 min 22 s on a clean clone of commit 4c194e2 with an empty
+home folder, at a thread count of 4, alone on the machine, with 216 model
+and check tests, and in 9 min 21 s on release 1.6 (commit bd0c52c) beside
+the builds of its release run (run s30). The commits after 4c194e2 change
+only documents.
 
 ## Tools
 
