@@ -171,9 +171,9 @@ columns and lines, applies the black level and checks the stripe's markers.
 The register file's settings are copied into the input stage's shadow when a
 stripe is accepted (section 6.2).
 
-After the last pixel of line ``HEIGHT - 1`` the input stage issues
+After the end of line ``HEIGHT - 1`` (section 3.1) the input stage issues
 ``2 + PASSES`` virtual lines of ``WIDTH`` beats each, the first starting 9
-clocks after that pixel and each following one ``T`` clocks after the one
+clocks after that end and each following one ``T`` clocks after the one
 before. A virtual line carries no data and gives the units below it the
 look-ahead rows that the bottom edge needs.
 
